@@ -31,7 +31,7 @@ used throughout.
    D       Capture FIFO depth (``CAPTURE_DEPTH``)                 4
    N       Log entries per pseudo-channel                         64
    R       Host throttle response, in core cycles                 16
-   S       Maximum status latency, in core cycles                 40
+   S       Maximum status latency, in core cycles                 24
    Q       Quiet period after core reset, in core cycles          48
    K       Lane-to-lane ``wdqs`` skew allowed at the pins         0.75 T
    ======  =====================================================  ==========
@@ -61,13 +61,13 @@ domain enters and leaves reset on one of its own clock edges.
 
 .. table:: Reset domains
 
-   ==========  =============================================================
-   Reset       Domain
-   ==========  =============================================================
-   ``rst_n``   Core registers of the top and every partition, the capture
-               FIFO write side of every lane
-   ``presetn`` APB slave and the ``pclk`` side of its handshake
-   ==========  =============================================================
+   ============  =============================================================
+   Reset         Domain
+   ============  =============================================================
+   ``rst_n``     Core registers of the top and every partition, the capture
+                 FIFO write side of every lane
+   ``presetn``   APB slave and the ``pclk`` side of its handshake
+   ============  =============================================================
 
 At the partition, ``rst_n`` is synchronous to ``clk_core``. The top
 synchronizes the tile pin and distributes the result through registers,
@@ -337,7 +337,10 @@ reset. The host must send no write burst later than R cycles after
 
 The default threshold is 40. With a host that obeys R, at most
 R + D + 2 bursts reach the log after the occupancy reaches the
-threshold, so the log never overflows at any depth from 4 to 6.
+threshold, so the log never overflows at any depth from 4 to 6. At one
+burst per cycle the occupancy settles at 8 + s for a status latency of
+s cycles, which stays below the default threshold for every latency up
+to S, so ``throttle`` stays low at full rate.
 
 8 Read path and steering
 ========================
@@ -364,9 +367,9 @@ read CRC uses the function of section 5.3 over the steered 64 bits.
 ``rdqs`` is ``clk_core`` through a clock gate and a delay matched to a
 launch flip-flop's clock-to-output, so its rising edge coincides with the
 launch of the data. It toggles while ``CTRL.ENABLE`` is 1 and is held low
-otherwise. All 72 bits of every lane change within 45 ps of the rising
-edge of ``rdqs`` at the partition pins, and the host samples them with a
-strobe that it delays itself.
+otherwise. All 72 bits of every lane change within 35 ps of the rising
+edge of ``rdqs`` at the partition pins and within 45 ps at the tile
+pins, and the host samples them with a strobe that it delays itself.
 
 8.2 Steering
 ------------

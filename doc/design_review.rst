@@ -1,0 +1,168 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------
+
+=============================
+Gelada-HCI design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases
+through it. Rows DR-1 to DR-11 come from the review of the first plan and
+rows R2-1 to R2-3 from the review of the revised plan. Each row gives the
+failing case, its severity, the fix now in the specification or the
+interface specification, and the test or run that covers it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Timed from the ``clk_core`` edge at the tile pin, a TSV output
+       must reach its pin within 888.9 - 26.7 - 400 = 462 ps of that
+       edge, after up to 595 ps of clock insertion. ``alert`` fails the
+       same way and the TSV inputs fail hold.
+     - High
+     - Port budgets count from the mean ``clk_core`` arrival at the
+       registers. Port registers sit within 30 ps of it, and the
+       partners align their clocks to it (integration condition).
+     - Tile sign-off timing func SS/FF (sdc, slack and clocks items of
+       ``pc*_tsv_*``, ``pc*_alert``, ``pc*_throttle``)
+   * - DR-2
+     - At a FIFO depth of 3, a lane 100 ps ahead of the others rewrites
+       an entry with burst n+3 before a late pop. That lane joins the
+       other lanes of burst n with good CRCs, so no alert is raised.
+     - High
+     - No full flag, not-empty from the second synchronizer stage, the
+       host's lane skew K stated, and the depth derived to be at least 4
+       (specification 11.5). Depth 4 is used.
+     - Bench run test=lane_phase at depth 4. RTL assertion in
+       ``capture_fifo`` that no entry is written again before it is
+       popped. Depth 6 is not run.
+   * - DR-3
+     - A short ``rst_n`` in mid-traffic ends between two lanes' strobe
+       edges. One lane stores burst n and another drops it, and all
+       later pops join lanes of neighbouring bursts with good CRCs.
+     - High
+     - Lanes open by a handshake and start at the first valid after a
+       cycle with valid low. ``throttle`` stays high until all four are
+       open. Completed by R2-1.
+     - Bench run test=reset_core
+   * - DR-4
+     - Burst 37 fails and ``rst_n`` pulses before its resend. The
+       pointers restart at 0 while the stack still waits for burst 37,
+       so each new burst is discarded and the log rewinds forever.
+     - High
+     - The stack's TSV receiver resets with ``rst_n`` (integration
+       condition). After release the partition sends nothing and ignores
+       statuses for the quiet period Q = 48 cycles.
+     - Replay message model with its reset action. Bench run
+       test=reset_core
+   * - DR-5
+     - A read TSV repair is lost at ``rst_n``, so reads on that lane
+       reach the PHY wrong with a good CRC. A read map written during
+       reads does the same.
+     - Medium
+     - After ``rst_n`` the partition stays disabled until software
+       reloads the maps and sets ``CTRL.ENABLE``. Map writes go to
+       shadows that load only while the path is idle.
+     - Bench runs test=reset_core and test=map_change
+   * - DR-6
+     - ``presetn`` falls just before a ``pclk`` edge during a write. The
+       address and data clear one edge before the request, so the core
+       side writes 0 to register 0 of a live partition.
+     - Medium
+     - Each reset synchronizer asserts and releases on a clock edge, and
+       its fan-out is timed. An access is committed at the first edge of
+       its access phase (interface 11).
+     - Bench run test=reset_apb. Reset fan-out paths in the tile sign-off
+       timing func SS/FF
+   * - DR-7
+     - With ``rdqs`` matched to lane 0's tree node, lane 3's launch clock
+       can be 60 ps later within the partition skew, outside the 45 ps
+       window.
+     - Medium
+     - The launch flip-flops, ``rd_valid`` and the ``rdqs`` gate form
+       one skew group of 15 ps or less, and the window is split between
+       the levels (specification 11.3).
+     - Lane report on the routed partition at SS and FF. Group skew
+       report of the clock tree stage. Tile sign-off timing func SS/FF
+       (``pc*_rd_*``)
+   * - DR-8
+     - With 80 ps used inside a partition, 20 ps remain for the trunk,
+       and two trunk branches of about 600 um drift about 16 ps between
+       SS and FF.
+     - Medium
+     - Partition tree built to 55 ps and trunk and top trees to 45 ps.
+       Top trees balanced to the partitions' extracted latency at each
+       corner.
+     - Skew report over the flat tile at SS and FF
+   * - DR-9
+     - The register bus runs about 1,036 um from the APB slave to PC0.
+       Buffered M4 at SS takes about 660 ps, more than the cycle leaves
+       once the registers are counted.
+     - Medium
+     - Pipeline registers near x = 560 um and at the notch's east edge.
+       The APB crossing waits for ``reg_ack``, so the latency is free.
+     - Placed tile timing at SS and tile sign-off timing func SS/FF on
+       the ``reg_*`` paths of ``u_pchan0``
+   * - DR-10
+     - All 210 signal pins of the log macro lie on M4 along one side
+       edge, so no orientation faces the registers below. A facing pair
+       puts 416 wires into one channel of about 13 um, and a
+       pseudo-channel's log needs about 62 um against 58.5 um of log
+       pins.
+     - Medium
+     - Four macros per pseudo-channel as two facing pairs (MY and R0)
+       around register channels, about 62 um wide and overlapping the
+       TSV corridor. TSV wiring passes over the macros on M5 and M7. R90
+       is not used.
+     - Floorplan check in CI (macro orientation, pin sides). Global-route
+       overflow report of the log area
+   * - DR-11
+     - Port buffers (about 9,360) and log retiming flip-flops (4,208)
+       take about 13,600 of the top's 14,000 cells before hold repair on
+       2,496 macro inputs.
+     - Medium
+     - The synthesized count stays near 14,000, and the placed count is
+       re-estimated at 18,000 to 20,000. The hold repair rests on the
+       typical-only macro model and is an estimate.
+     - Synthesis and placement cell reports of ``hci_tile``. Sign-off
+       size check
+   * - R2-1
+     - The host sends B0, a gap, B1, B2, a gap and B3 around a ``rst_n``
+       pulse. Lanes that only wait for a gap can start with lane 0 at B1
+       and lane 1 at B3, and stay misaligned with every CRC correct.
+     - High
+     - Lanes are held closed until the partition is enabled and the
+       quiet period has passed, so the host has stopped. They are then
+       opened, and ``throttle`` falls only when all four report open
+       (interface 5.2).
+     - Bench run test=reset_core
+   * - R2-2
+     - A permanently failed TSV fails the same burst on each resend, so
+       replay keeps the sender busy and a write map that waits for an
+       idle path is not loaded.
+     - Medium
+     - A pending write map holds the sender until the send pipeline has
+       drained, and is then loaded (interface 8.3).
+     - Bench run test=map_change. Replay pipeline model
+   * - R2-3
+     - With ``scan_en`` held in shift mode, capture is never timed. On
+       ``test_clk`` the lane trees (up to 150 ps) and the core tree (up
+       to 350 ps) leave hold races between the lane and core domains.
+     - Medium
+     - The shift-mode constraints hold ``test_mode`` at 1 and leave
+       ``scan_en`` free, so functional paths are timed on ``test_clk``.
+       The ``test_clk`` branches ahead of the clock muxes are balanced in
+       the clock tree stage, which is not built yet.
+     - Partition and tile sign-off timing shift SS/FF (hold), once the
+       clock trees exist

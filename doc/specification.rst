@@ -1,0 +1,824 @@
+.. ----------------------------------------------------------------------
+.. specification.rst
+.. Design, clocking, floorplan and derived budgets
+.. ----------------------------------------------------------------------
+
+=============================
+Gelada-HCI specification
+=============================
+
+1 Design
+========
+
+Gelada-HCI is an HBM base-die channel interface tile in ASAP7, built for
+1.125 GHz (T = 888.9 ps) and timed at SS (0.63 V, 100 C) and FF. The stack's
+base die carries eight such tiles. One tile serves eight pseudo-channels
+of 32 DQ each, and each pseudo-channel moves one 256-bit write or read
+burst per core cycle (288 Gb/s).
+
+A write burst arrives from the host PHY as four byte lanes, each with
+64 data bits, 8 CRC bits and a valid, on the lane's forwarded strobe
+``wdqs<L>``. Each lane is written into a capture FIFO on its strobe and
+read on ``clk_core``. The four FIFOs are popped together, each lane's
+CRC-8 is checked, and a good burst is written into the pseudo-channel's
+replay log in the top. The sender reads the log in order, adds a fresh
+CRC-8 per lane, steers each lane around its failed TSV and drives the
+burst onto the TSVs with its log index as a sequence number. The stack
+returns one status per burst. A failed status rewinds the sender to that
+burst, and all later bursts are sent again in order while new bursts keep
+landing in the log. Read bursts come from the TSVs, are steered back to
+64 bits per lane, given a CRC-8 and launched to the PHY with ``rdqs``.
+
+What is seen at the ports and registers is specified in the interface
+specification (``doc/interface.rst``), which this document does not
+repeat.
+
+2 Levels and units
+==================
+
+The tile is built in two levels, whose names are fixed by the sign-off
+configurations.
+
+.. table:: Levels
+
+   ==========  ===============  ==================================  =====================
+   Level       Module           Instances                           Estimated cells
+   ==========  ===============  ==================================  =====================
+   Partition   ``hci_pchan``    8 (``u_pchan0`` to ``u_pchan7``)    22,000 each
+   Top         ``hci_tile``     1                                   14,000 synthesized,
+                                                                    18,000 to 20,000
+                                                                    placed
+   ==========  ===============  ==================================  =====================
+
+Each partition contains the units below, one module per file.
+
+.. table:: Partition units
+
+   =====================  =================================================================
+   Unit                   Function
+   =====================  =================================================================
+   ``capture_fifo`` (x4)  Lane FIFO, written on ``wdqs<L>``, read on ``clk_core``
+   ``lane_align``         Pops the four FIFOs together into the capture read register
+   ``crc8_check`` (x4)    CRC-8 check of each lane
+   ``replay_ctrl``        Write, send and acknowledge pointers, status compare, rewind
+   ``write_sender``       CRC-8 generation, write steering, TSV output register
+   ``read_path``          TSV input register, read steering, CRC-8, launch, ``rdqs``
+   ``alert_ctrl``         Alert pulses, throttle, lane opening
+   ``pchan_regs``         Register map of the pseudo-channel on the register bus
+   =====================  =================================================================
+
+The top contains the 32 log macros (``fakeregfile_64x64``, four per
+pseudo-channel, one per byte lane, each behind a ``log_ram`` wrapper),
+one ``log_port`` per pseudo-channel holding the log registers beside its
+macros, the APB4 slave on ``pclk`` with its crossing to ``clk_core``, the
+pipelined register bus, the reset synchronizers and the clock muxes.
+Clock gates, synchronizers and clock muxes are instantiated at both
+levels through the wrappers ``clock_gate``, ``sync_cell`` and
+``clock_mux``.
+
+3 Interface assumptions
+=======================
+
+The design rests on the conditions below, which the partners of the tile
+must meet. They are repeated as conditions in the integration notes.
+
+.. table:: Interface assumptions
+
+   ===================================================  ======  ==================
+   Assumption                                           Symbol  Value
+   ===================================================  ======  ==================
+   Maximum status latency of the stack                  S       24 cycles
+   Host response to ``throttle``                        R       16 cycles
+   Host lane-to-lane ``wdqs`` skew at the pins          K       0.75 T (667 ps)
+   Quiet period after core reset (set by the design)    Q       48 cycles
+   Reset of the stack's TSV receiver                            With ``rst_n``
+   Bump pitch of the supply                                     50 um
+   Notch for the stack's test-port and thermal block            210 x 66 um
+   ===================================================  ======  ==================
+
+The quiet period Q must cover two things. Statuses of bursts sent before
+a core reset arrive at most S = 24 cycles after it, so Q must exceed S
+plus the skew between the tile's and the stack's reset release, and 48
+cycles leave 24 cycles for that skew. The host must also have stopped
+sending before the lanes open (section 7.4), which needs Q above R plus
+the capture path of about 4 cycles, or 20 cycles.
+
+4 Clocks
+========
+
+4.1 Clock list
+--------------
+
+The clocks are listed below. Setup uncertainty is 3% of each period and
+hold uncertainty is 8 ps.
+
+.. table:: Clocks
+
+   ====================  ==============  =========  ==========  ========================================
+   Tile port             Partition port  Period     Modes       Source
+   ====================  ==============  =========  ==========  ========================================
+   ``clk_core``          ``clk_core``    888.9 ps   func        Base-die PLL, tile pin
+   ``pc<N>_wdqs<L>``     ``wdqs<L>``     888.9 ps   func        Host PHY, mesochronous to ``clk_core``
+   ``pc<N>_rdqs``        ``rdqs``        888.9 ps   func        Generated from ``clk_core`` on the port
+   ``pclk``              none            10 ns      func        APB, asynchronous
+   ``test_clk``          ``test_clk``    5 ns       shift       Tester
+   ====================  ==============  =========  ==========  ========================================
+
+The ``wdqs<L>`` domains are crossed only by the capture FIFOs, the
+synchronizers of the lane opening handshake and the lane reset. The FIFO
+storage is read under a synchronized write pointer. An entry is written
+at the same edge as its pointer, and the pointer passes two synchronizer
+stages before the entry can be popped, so the storage-to-read paths are
+bounded at one core period. ``pclk`` is crossed only by the APB request
+and acknowledge handshake, whose address and data stay stable while the
+request is high, and by the synchronized core reset state.
+
+4.2 Core clock
+--------------
+
+``clk_core`` enters on the tile's north edge at x = 560 um and passes the
+top's ``clock_mux``. A balanced trunk on M6 and M7, with double width and
+double spacing and routed before signals, reaches the eight partition
+clock pins and the eight log clusters with equal length. The top's
+trees (log registers, register bus, APB core side, reset fan-out) are
+balanced at each corner to the partitions' extracted pin-to-register
+latency. The log macros' clock pins are taken off the macro tree and
+driven from the register tree beside them.
+
+Inside a partition, ``clk_core`` passes a second ``clock_mux`` and
+drives one tree to all core registers. The insertion and skew targets of
+each level are derived in section 11.4.
+
+4.3 Read strobe
+---------------
+
+``rdqs`` is ``clk_core`` through a clock gate and a delay matched to a
+launch flip-flop's clock-to-output. The 288 launch flip-flops of the four
+lanes, ``rd_valid`` and the ``rdqs`` gate form one skew group, fed from a
+single node at the middle of the south edge. The group skew is 15 ps or
+less at SS and FF. One strobe serves four lanes, so the group replaces the
+partition tree's skew in the read window (section 11.3).
+
+4.4 Lane trees
+--------------
+
+Each ``wdqs<L>`` passes a ``clock_mux`` and a root buffer and drives one
+ICG per FIFO entry, all in a cluster of about 30 x 8 um beside the lane's
+strobe pin. The lane budgets are 150 ps of insertion and 25 ps of skew
+from the pin. Cell delay and wire delay change differently between
+corners, so a tree whose delay lies almost all in cells keeps its skew at
+SS and FF. The lane trees are kept short and cell-dominated for that
+reason, following "Understanding clock net routing with shrinking
+technology" (section "Cell delay variation vs. Net delay variation") and
+"Special Net Routing" (section 6.4, "Clock Net Routing").
+
+4.5 Test clock
+--------------
+
+Every clock root at both levels passes a ``clock_mux`` that selects
+``test_clk`` when ``test_mode`` is 1. These are ``clk_core`` and ``pclk``
+in the top, and ``clk_core`` and the four ``wdqs<L>`` in each partition.
+The ``test_clk`` branches ahead of the muxes are balanced in the clock
+tree stage, so that capture between the lane and core domains holds on
+``test_clk`` (section 6).
+
+5 Resets
+========
+
+Two asynchronous, active-low inputs reset the tile. Each is synchronized
+by two flip-flops in each domain that it resets, so a domain enters and
+leaves reset on one of its clock edges. All flip-flops use a synchronous
+reset because the ASAP7 scan flip-flops have no reset pin. The reset
+fan-out is a timed path and is pipelined where its size needs, with
+equal latency in all copies. An asynchronous assertion would otherwise
+let part of a register group clear one edge before the rest.
+
+The table gives the effect of each domain's reset when it is asserted
+alone.
+
+.. table:: Reset domains
+
+   ============  =======================  ==========================================================
+   Domain        Reset                    Effect when asserted alone
+   ============  =======================  ==========================================================
+   Core          ``rst_n``, synchronized  Log pointers and registers clear. ``throttle`` is
+                 on ``clk_core`` in the   high, nothing is sent, statuses and TSV read bursts are
+                 top and distributed      ignored, APB accesses end with ``apb_pslverr``. After
+                 through registers        release the partition stays disabled until software
+                                          sets ``CTRL.ENABLE``, and sends nothing for Q cycles
+   Lane L        ``rst_n``, synchronized  The lane closes and captures nothing. It reopens only by
+                 again on ``wdqs<L>``     the lane start rule (section 7.4)
+   APB           ``presetn``,             The slave and the ``pclk`` side of the handshake go idle.
+                 synchronized on          Partitions, traffic and registers are unaffected, and an
+                 ``pclk``                 access already committed completes in the core domain
+   ============  =======================  ==========================================================
+
+All partitions and the top's core registers leave core reset at the same
+``clk_core`` edge. The four lanes of a partition leave reset on different
+``wdqs`` edges, which is why the lanes open by a handshake and not at
+reset release. Port behaviour during and after each reset is given in
+the interface specification, section 11.
+
+6 Modes
+=======
+
+The tile has two modes, each with its constraints at both levels.
+
+.. table:: Modes
+
+   ======  =============  ===========  ================================================
+   Mode    ``test_mode``  ``scan_en``  Timing
+   ======  =============  ===========  ================================================
+   func    0              0            Functional clocks at 888.9 ps and 10 ns
+   shift   1              0 or 1       All roots on ``test_clk`` at 5 ns (200 MHz)
+   ======  =============  ===========  ================================================
+
+In shift mode ``test_mode`` is held at 1 by case analysis and ``scan_en``
+is left free. A capture cycle has ``scan_en`` at 0, so the functional
+paths between registers, including those between the lane and core
+domains, are timed on ``test_clk`` together with the shift paths. Port
+budgets in shift mode are 2.0 ns in and out. ``test_mode`` changes only
+while the clocks are stopped.
+
+The tile has 24 scan chains. Chains 0 to 15 pass through the partitions
+from ``u_pchan0`` to ``u_pchan7`` in order, and chains 16 to 23 hold the
+top's flip-flops. All flip-flops are scan flip-flops.
+
+7 Write path and replay
+=======================
+
+7.1 Pipeline
+------------
+
+A write burst takes the stages below from the capture read. The table
+adds where each register stands and what it drives. The port-level
+latencies are those of the interface specification, section 5.4.
+
+.. table:: Write pipeline
+
+   =====  ===============================  ======================================  ==========================================
+   Cycle  Register                         Placed                                  Path into the register
+   =====  ===============================  ======================================  ==========================================
+   0      Capture read register            Partition, above each lane's pins       FIFO read mux under the synced pointer
+   1      ``log_wr_*``, ``alert``          Partition, below the log pins           CRC check, full test
+   2      Log write register (top),        Top register channel beside the         Log bus, up to about 200 um (PC0),
+          ``log_rd_*`` (partition)         macros, partition north edge            and the send decision
+   3      Macro write, read address        Macro, top register channel             Log write register, and the log bus
+          register                                                                 for the read address
+   4      Macro read                       Macro                                   Read address register
+   5      Log read data register           Top register channel                    Macro output, 218 ps after the clock
+                                                                                   (typical model, estimate)
+   6      Log read data register           Partition, below the log pins           Log bus, up to about 200 um (PC0)
+   7      CRC generation register          Partition, toward the TSV pins          64-bit CRC per lane
+   8      TSV output register              Partition, below the TSV pins           Steering mux
+   =====  ===============================  ======================================  ==========================================
+
+The pass-through from the capture read to the TSV output register is 8
+cycles, 3 within the 11 allowed. The stack's write latency fixes it, so
+the log buses cannot take more stages, and each crossing of the tile on
+a log bus is one register-to-register cycle.
+
+7.2 Replay rules
+----------------
+
+The partition keeps write, send and acknowledge pointers of 7 bits (an
+index and a wrap bit). A good burst is logged at the write index in cycle
+1. The sender requests the entry at the send pointer whenever it differs
+from the write pointer, and the write of cycle 1 is seen by that decision
+in cycle 2, which is the only bypass. Each burst leaves with its index in
+``tsv_wr_seq``.
+
+The stack returns one status per received burst in send order. After a
+failed burst it discards all later bursts until the failed one is sent
+again, so the statuses of the discarded bursts are stale. The partition
+registers the status and decides in the next cycle. It acts only on a
+valid status whose sequence equals the acknowledge index while at least
+one burst is outstanding. A pass advances the acknowledge pointer. A
+fail sets the send pointer to the acknowledge pointer and requests that
+entry in the same cycle. Bursts already requested and not yet in the TSV
+output register are squashed, so the failed burst is the next one on the
+TSVs, six cycles after the decision. The decision is a 6-bit compare and
+a pointer select, kept to one cycle. Any other status is ignored and
+counted.
+
+A pending write map holds the sender. No new read is requested until the
+send pipeline is empty, and the map is then loaded. A TSV that fails
+permanently keeps the log replaying and the sender busy, and this hold
+is what lets a map write repair it. Statuses are handled as usual during
+the hold.
+
+7.3 Log occupancy and stale statuses
+------------------------------------
+
+The occupancy is the write pointer less the acknowledge pointer, from 0
+to 64. A burst finding 64 is dropped and counted as an overflow. An
+entry is written again only after it has been acknowledged, and at most
+64 bursts are outstanding.
+
+The 64-entry bound is what makes the 6-bit sequence enough. Let a be the
+acknowledge index when a fail arrives. The bursts sent after burst a and
+before its resend carry indices a + 1 to a + k, and since at most 64
+bursts are outstanding, k is at most 63. None of them equals a modulo 64,
+so none of their stale statuses can be taken for the resend. The stack
+returns statuses in send order, so all of them arrive before the status
+of the resent burst, and the acknowledge pointer cannot pass a while they
+are still due.
+
+At full rate a burst is counted in the occupancy from its log write in
+cycle 1 until the acknowledge, one cycle after its status is registered.
+With a status latency s after the TSV output register, that is 8 + s
+cycles, so the steady occupancy at one burst per cycle is 8 + s. It stays
+below the default threshold of 40 for s up to 31 cycles, so the maximum
+status latency S = 24 keeps full rate with 8 entries to spare. A stack
+slower than 31 cycles would raise the steady occupancy above the
+threshold, and ``throttle`` would then limit the write rate. No threshold
+could give both full rate and a safe margin against overflow (section
+11.6) at such a latency, because 8 + 32 + 22 exceeds 64, which is why S
+is set at 24.
+
+7.4 Lane start
+--------------
+
+After core reset all lanes are closed. The lanes open once
+``CTRL.ENABLE`` is 1 and the quiet period Q has passed. ``throttle`` has
+been high since reset, and Q exceeds R plus the capture path, so the host
+has stopped by then and no burst is in flight. Each lane learns of the
+opening through a synchronizer on its strobe and captures from the first
+valid that follows a cycle with valid low. The core side learns through a
+synchronizer that each lane is open. ``throttle`` falls only when all four
+lanes are open, so all lanes start on the same burst.
+
+7.5 Alerts and throttle
+-----------------------
+
+A burst that fails its CRC in any lane, or finds the log full, is dropped
+and raises one alert pulse at cycle 1, so alerts reach the host in burst
+order. ``throttle`` is registered and is high while the partition is not
+ready or while the occupancy is at or above ``THRESHOLD``. The default
+threshold is derived in section 11.6.
+
+8 Read path
+===========
+
+A read burst is registered at the TSV input register below the TSV pins,
+steered back to 64 bits per lane with a fresh CRC in the next cycle, and
+launched from registers beside the south edge in the cycle after. The
+path crosses the partition from its north to its south edge in these
+three cycles. The read maps are loaded from their shadows in any cycle in
+which the TSV input register holds no valid burst. The launch registers
+and ``rdqs`` form the skew group of section 4.3.
+
+9 Floorplan
+===========
+
+9.1 Tile
+--------
+
+The tile is an L, built as a rectangular die whose northwest notch holds
+no rows and carries a full placement and routing blockage. Its LEF marks
+the notch with an overlap shape. The regions are listed below, with
+coordinates from the southwest corner.
+
+.. table:: Tile regions (first estimate)
+
+   ========================  ====================================  ============================================
+   Region                    Extent (um)                           Contents
+   ========================  ====================================  ============================================
+   Die                       1,120 x 140                           Bounding box of the L
+   South strip               x 0 to 1,120, y 0 to 6                Port buffers of the PHY ports
+   Partition row             x 5 to 1,115, y 6 to 50               PC0 (west) to PC7, all R0, 10 um channels
+   Channel under the notch   x 0 to 210, y 50 to 74                PC0's log buses, repeaters, TSV wiring
+   North band                x 210 to 1,120, y 50 to 140           Log registers, log macros, register bus,
+                                                                   APB slave at the east end
+   Notch                     x 0 to 210, y 74 to 140               Stack's test-port and thermal block
+   ========================  ====================================  ============================================
+
+The die width and height follow from the partition outline W x H
+(section 11.1):
+
+* Width = 8 W + 7 x 10 um + 2 x 5 um = 1,120 um for W = 130 um.
+* Height = 6 um (south strip) + H + 24 um (log register band) + 2 x 28 um
+  (two macro rows) + 10 um (TSV port buffers) = 140 um for H = 44 um.
+
+The plain channels between partitions are 10 um, within the 12 um
+allowed.
+
+9.2 Partition row and pins
+--------------------------
+
+The partitions stand in one row, long side south, all in R0. Pins are
+placed as below, on M5 along the north and south edges.
+
+.. table:: Partition pin placement
+
+   ======  ==========================================================================
+   Edge    Pins, from west to east
+   ======  ==========================================================================
+   South   Per lane, lane 0 west, ``wr_lane<L>_*``, ``wdqs<L>`` and ``rd_lane<L>_*``.
+           ``rdqs`` and ``rd_valid`` at the middle, ``alert`` and ``throttle``
+           beside them (588 pins)
+   North   TSV pins by lane in the west 55%, then clock, reset, test and register
+           bus, then the log buses in the east 45% (1,172 pins)
+   ======  ==========================================================================
+
+The north edge carries 1,172 pins on 130 um, one per 0.11 um, or 2.3 M5
+tracks at the 48 nm pitch. Inside the partition, lane L's capture FIFO
+and launch registers sit above its pin group on the south edge, the TSV
+registers and ``write_sender`` below the TSV pins, and the log registers
+below the log pins.
+
+The order of the north edge keeps PC1's log pins east of the notch. They
+start at x = 15 um + 1.55 W, which is 216.5 um for W = 130 um, 6.5 um
+east of the notch. The partition must stay at least 126 um wide, or the
+pin split must move, for the notch to hold only PC0's log buses.
+
+9.3 Log macros
+--------------
+
+All 210 signal pins of ``fakeregfile_64x64`` (8.36 x 28 um) lie on M4
+along one side edge, and the macro blocks M1 to M4. No orientation makes
+its pins face the registers below. Each pseudo-channel's four macros
+therefore stand as two facing pairs, one MY and one R0, around a register
+channel of about 13 um that holds the pair's log registers and hold
+buffers. A pair is 2 x 8.36 um + 13 um = 29.7 um wide, and a
+pseudo-channel's log is about 62 um. R90 is not used, because it would
+put the M4 pins along a horizontal edge.
+
+.. table:: Log placement
+
+   ============  =============================  ==========================
+   Log           x (um)                         Macro row y (um)
+   ============  =============================  ==========================
+   PC1 to PC7    73 + 140 n to 135 + 140 n      74 to 102
+   PC0           213 to 275 (above PC1's log)   102 to 130
+   ============  =============================  ==========================
+
+The logs of PC1 to PC7 stand above the east part of their partition,
+over its log pins. PC0's log cannot stand under the notch, because the
+channel there (24 um) is lower than a macro (28 um). It stands just east
+of the notch in a second row above PC1's log, and its buses (526 wires)
+run under the notch, about 200 um. The channel has 500 M4 and 375 M6
+tracks, and PC0's buses use 60% of them. M2 is left to the repeaters and
+the cells in the channel. A notch wider than about 210 um would put PC1's
+buses there too, 1,052 wires, beyond the channel. TSV wiring passes over
+the macros on M5 and M7.
+
+9.4 Top pins and layers
+-----------------------
+
+Each partition's PHY ports stand on the tile's south edge below that
+partition in the partition's pin order. The TSV ports stand on the
+tile's north boundary above their partition's TSV pins, which is the
+notch's south edge for PC0 and most of PC1. ``clk_core`` is on the north
+edge at x = 560 um with the test and reset ports beside it. The APB
+ports, ``pclk`` and ``presetn`` are on the east edge. Every tile port
+has a buffer in the top except the ``wdqs`` clock ports, which go
+straight to their partition pins.
+
+The partitions route signals on M1 to M6 and the top on M1 to M7. M8 and
+M9 carry only power. The register bus runs about 1,000 um from the APB
+slave at the east end to PC0, and carries pipeline registers near x =
+560 um and at the notch's east edge. Its latency is free because the APB
+crossing waits for ``reg_ack``.
+
+10 Power grid
+=============
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top adds M8 and M9 straps over the whole tile, fed at
+bumps on a 50 um pitch, and connects them down to the partitions' M6
+pins, to the macros' M4 supply pins and to the rails of the top's rows.
+M7 is used for power only as via landings.
+
+The static drop is limited to 3% per rail. The drops of the two levels
+add, so the limit is shared out as below.
+
+.. table:: Static IR budget
+
+   ================================  ===========  ==========================
+   Level                             Budget       At 0.7 V
+   ================================  ===========  ==========================
+   Tile, bumps to partition pins     2.5%         17.5 mV
+   Partition, M6 pins to cells       0.5%         3.5 mV
+   Total                             3.0%         21.0 mV
+   ================================  ===========  ==========================
+
+Each log macro is taken as 2 mW, 64 mW for the 32 macros. The macro has
+only a typical model, so this figure is an estimate. The partition's
+share is the smaller one because its grid spans only 44 um and is fed
+from directly above at its M6 pins.
+
+11 Budgets and sizes
+====================
+
+11.1 Partition outline
+----------------------
+
+The partition size follows from the first synthesis at a starting
+utilization of 58% and an aspect of 3:1. The cell area A counts each
+flip-flop as its scan twin and includes the clock gates.
+
+* Core area = A / 0.58
+* H = square root of (core area / 3), rounded up to the 0.27 um row
+* W = core area / H, rounded up to the 0.054 um site
+
+The table gives the first estimate and the first synthesis.
+
+.. table:: Partition outline
+
+   ==================================  ==========  ============  ==========  ==============
+   Source                              Cells       A (um2)       Core (um2)  W x H (um)
+   ==================================  ==========  ============  ==========  ==============
+   First estimate                      22,000      3,318         5,720       130 x 44
+   First synthesis (run synth-1)       pending     pending       pending     pending
+   ==================================  ==========  ============  ==========  ==============
+
+The first estimate implies an average cell of 0.151 um2. The row of the
+first synthesis is entered from that run, and the tile's width and
+height then follow from section 9.1 and the notch condition of section
+9.2. The outline joins the locked limits at RTL freeze.
+
+11.2 Port budget reference
+--------------------------
+
+The budgets of the ``clk_core`` ports count from the mean ``clk_core``
+arrival at the registers, as sign-off reads them. Read against the edge
+at the tile pin, a TSV output launched after up to 595 ps of insertion
+could not meet a 400 ps output delay, since 888.9 - 26.7 - 400 = 462 ps
+remain in the cycle. The top's registers are balanced to the partitions'
+internal latency, so the mean arrival stands for the partitions' port
+registers too, and those registers sit within 30 ps of it. The stack's
+and the PHY's clocks must be aligned to that arrival, a condition in the
+integration notes.
+
+11.3 Partition port budgets
+---------------------------
+
+Each partition budget is the tile budget, or for internal buses the
+cycle, less the share that the top keeps for its buffers and wires. The
+write budgets count from the ``wdqs<L>`` edge and the read window from
+the ``rdqs`` edge at the pins. All others count from the mean
+``clk_core`` arrival and have a minimum of 0.
+
+.. table:: Partition port budgets
+
+   ==============================================  ==============  ==========================  ==================
+   Ports                                           Tile budget     Top's share                 Partition budget
+   ==============================================  ==============  ==========================  ==================
+   ``wr_lane<L>_*``                                60 / 380 ps     0 to 50 ps, data buffer     60 / 430 ps
+   ``rd_lane<L>_*``, ``rd_valid``                  +-45 ps         +-10 ps, matched buffers    +-35 ps
+   ``tsv_wr_*``                                    Out 400 ps      60 ps                       Out 460 ps
+   ``tsv_rd_*``, ``tsv_status_*``                  In 440 ps       60 ps                       In 500 ps
+   ``alert``, ``throttle``                         Out 350 ps      50 ps                       Out 400 ps
+   ``log_wr_*``, ``log_rd_en``, ``log_rd_addr``    862 ps cycle    600 ps                      Out 600 ps
+   ``log_rd_data``                                 862 ps cycle    600 ps                      In 600 ps
+   ``reg_*``                                       862 ps cycle    500 ps                      In and out 500 ps
+   ``rst_n``                                       862 ps cycle    500 ps                      In 500 ps
+   ``scan_in``, ``scan_out`` (shift)               2.0 ns          none                        2.0 ns
+   ==============================================  ==============  ==========================  ==================
+
+The derivations are these:
+
+* The write strobe goes straight from the tile pin to the partition pin,
+  while the data passes a port buffer. The data can only arrive later,
+  by up to 50 ps, so the maximum grows to 430 ps and the minimum stays
+  60 ps.
+* The top carries the read data and ``rdqs`` through matched buffers and
+  keeps 10 ps of the 45 ps window for their mismatch.
+* The TSV ports reach the tile's north boundary through a buffer and up
+  to 90 um of wire over the macros, for which the top keeps 60 ps.
+* ``alert`` and ``throttle`` cross only the 6 um south strip and a
+  buffer, for which the top keeps 50 ps.
+* The log buses have one cycle, 888.9 - 26.7 = 862 ps. The top takes
+  600 ps for up to 200 um of buffered wire and the register beside the
+  macros. The partition keeps 262 ps, because its log registers stand
+  below the log pins.
+* The register bus and ``rst_n`` come from the top's last pipeline
+  register, which stands near its partitions, in 500 ps. The partition
+  keeps 362 ps for its first stage.
+
+Sign-off does not check that the budgets of the two levels match, so the
+project's flat timing script checks the linked netlists across the
+boundary.
+
+The 45 ps read window at the tile pins is split as below. The skew group
+is built and reported by the clock tree stage, and the tile's sign-off
+timing checks the window at the pins.
+
+.. table:: Read launch window
+
+   ==========================================  ==========
+   Share                                       Budget
+   ==========================================  ==========
+   ``rdqs`` skew group                         15 ps
+   Launch clock-to-output spread               10 ps
+   ``rdqs`` delay match error                  5 ps
+   Wiring from launch registers to the pins    5 ps
+   Partition window                            +-35 ps
+   Top's matched buffers                       10 ps
+   Tile window                                 +-45 ps
+   ==========================================  ==========
+
+11.4 Clock skew and insertion
+-----------------------------
+
+The core clock limits are 80 ps of skew within a partition and 100 ps
+across the tile, with 350 ps of insertion within a partition and 595 ps
+from the tile pin. Skews add across the levels. Two trunk branches of
+about 600 um with different RC shares drift about 16 ps between SS and
+FF, so a partition tree at its full 80 ps would leave too little for the
+trunk. The targets are therefore split as below.
+
+.. table:: Clock targets
+
+   =========================  =====================  =============  ==============================
+   Tree                       Insertion              Skew           Requirement
+   =========================  =====================  =============  ==============================
+   Partition ``clk_core``     350 ps from its pin    55 ps          80 ps skew, 350 ps insertion
+   Trunk and top trees        245 ps                 45 ps          Share of the tile's limits
+   Tile ``clk_core``          595 ps from the pin    100 ps         100 ps skew, 595 ps insertion
+   ``rdqs`` skew group                               15 ps          Share of the read window
+   Lane tree                  150 ps from ``wdqs``   25 ps          25 ps skew, 150 ps insertion
+   =========================  =====================  =============  ==============================
+
+The trunk's 245 ps is the tile's 595 ps less the partition's 350 ps.
+
+11.5 Capture FIFO depth
+-----------------------
+
+The capture FIFOs have no full flag, because the PHY cannot be stalled,
+so the depth D alone must keep an entry from being written again before
+it is popped. A pointer change that just misses the first synchronizer
+flip-flop is seen one cycle later, passes the second stage in the next,
+and loads the pop register in the third, so a lane's entry is popped up
+to 3T after it is written. The pop waits for the latest lane, which can
+trail the earliest by K at the pins. The earliest lane's entry is
+therefore read up to 3T + K after its write, and its slot is written
+again D T after the write. The depth must satisfy
+
+   D T > 3 T + K + m
+
+where m covers the difference of lane tree insertion, the core skew
+between the synchronizer and the pop register (55 ps at most) and the
+flip-flops' timing.
+
+.. table:: Capture FIFO depth
+
+   =====  ===============  ==========================
+   D      D T - 3T - K     Result
+   =====  ===============  ==========================
+   3      -667 ps          Fails with any skew
+   4      222 ps           Legal, chosen
+   5      1,111 ps         Legal
+   6      2,000 ps         Legal
+   =====  ===============  ==========================
+
+At depth 3 a lane only 100 ps ahead rewrites an entry with burst n + 3
+before the pop, and that lane joins the other lanes of burst n with a
+matching CRC, so no alert is raised. Depth 4 leaves 222 ps for m, and the
+range 4 to 6 is legal with Johnson or Gray pointers. Depth 4 is chosen as
+the smallest. The depth does not change the throughput or the
+pass-through.
+
+11.6 Throttle threshold
+-----------------------
+
+The default threshold is the log size less the bursts that can still
+reach the log after the occupancy reaches the threshold. The interface
+specification bounds these by R + D + 2, and with R = 16 and D up to 6
+that is 24, which gives a default of 64 - 24 = 40.
+
+The exact count shows the margin. Let the occupancy reach the threshold
+at edge e. The bursts logged after e are those popped at e or later, and
+they were written within the window below, counted in core cycles.
+
+.. table:: Window of bursts after the threshold
+
+   ===============================================================  ==========
+   Term                                                             Cycles
+   ===============================================================  ==========
+   Capture path, lane pin to pop register, with lane insertion      3.25
+   Throttle register                                                1
+   Throttle from its register to the pins (350 ps budget)           0.6
+   Host response R                                                  16
+   Lane-to-lane skew K                                              0.75
+   Window                                                           21.6
+   ===============================================================  ==========
+
+A window of 21.6 cycles holds at most 22 bursts at any legal depth, so
+the occupancy stays at or below 40 + 22 = 62 and two entries remain free.
+The bound R + D + 2 equals this count at depth 4 and exceeds it at depths
+5 and 6.
+
+11.7 Cell estimates
+-------------------
+
+The estimated cell counts and those of the first synthesis are given below.
+
+.. table:: Cell counts
+
+   =============================  ============  ==================  ========================
+   Level                          Estimate      First synthesis     Placed
+                                                (run synth-1)
+   =============================  ============  ==================  ========================
+   Partition (each)               22,000        pending             pending
+   Top                            14,000        pending             18,000 to 20,000
+                                                                    (estimate)
+   Tile (8 partitions and top)    190,000       pending             194,000 to 196,000
+                                                                    (estimate)
+   =============================  ============  ==================  ========================
+
+The top's estimate is nearly taken by two groups. The 9,391 tile ports
+less the 32 ``wdqs`` ports need about 9,360 port buffers, and the eight
+log ports hold 8 x 526 = 4,208 retiming flip-flops, together about
+13,600. Hold repair on the 2,496 macro inputs then adds buffers, so the
+placed top is estimated at 18,000 to 20,000 cells. The hold repair rests
+on the macro's typical-only model and is an estimate. The estimate of 14,000
+counts the port buffers whether synthesis or the flow inserts them.
+
+12 Verification plan
+====================
+
+12.1 Testbench
+--------------
+
+The self-checking testbench runs at the tile with the partitions as RTL
+and scores each burst against a transaction-level reference model. Its
+runs are listed below.
+
+.. table:: Testbench runs
+
+   ================  ====================================================================
+   Run               Content
+   ================  ====================================================================
+   ``workload``      One burst per cycle of writes and reads in all eight partitions,
+                     passing statuses, throughput figures and pass-through
+   ``tsv_fail``      Single and back-to-back fails, failed resends, fails near a full
+                     log, stale statuses and statuses with nothing outstanding
+   ``crc``           CRC errors in one and in several lanes, back to back, alert order
+                     and latency, ``CRC_ERRORS<L>``
+   ``throttle``      Host obeying R without overflow, and a host ignoring ``throttle``
+                     with overflows counted
+   ``steering``      Every spare position on both paths and all lanes, set over APB
+   ``apb``           Reset values, access types, counter saturation and clearing,
+                     ``apb_pslverr`` cases, unmapped addresses
+   ``reset_core``    ``rst_n`` alone in mid-traffic, lanes released between strobe
+                     edges, bursts split around a reset, a fail before the resend, a
+                     repair lost at reset, and the first access after release
+   ``reset_apb``     ``presetn`` alone in mid-traffic and during a write, and the first
+                     access after release
+   ``lane_phase``    Each lane's ``wdqs`` phase stepped across a period with lane skew
+                     up to K, all bursts scored, at depth 4
+   ``map_change``    A read map written during reads, and a write map that repairs a
+                     permanently failing TSV while replay runs
+   ================  ====================================================================
+
+The ``workload`` run must give 288 Gb/s per partition, so its stack
+model returns statuses within S = 24 cycles (section 7.3). Depths 5 and 6
+need a parameter override and are not run by the testbench.
+
+12.2 Replay models
+------------------
+
+The replay protocol is model-checked in Murphi before ``replay_ctrl`` is
+written, at the smallest size at which requests collide. One model holds
+the messages between the partition and the stack, with a core reset. The
+other holds the ``replay_ctrl`` pipeline cycle by cycle with its only
+bypass and the send hold. Both check ownership of log entries, data,
+order and freedom from deadlock. ``make model`` runs them outside CI.
+Each counterexample becomes a testbench case, and the models' sizes,
+results and omissions are recorded with the models.
+
+12.3 Project scripts
+--------------------
+
+The checks that sign-off does not make are covered by the project's own
+scripts, planned as below.
+
+.. table:: Planned project scripts
+
+   =========================  ==============================================================
+   Script                     Check
+   =========================  ==============================================================
+   Scan shift simulation      A pattern shifts through each of the 24 chains
+   Four-state reset check     No control output is unknown after reset (Icarus)
+   Flat timing                Both levels linked with their parasitics, across the boundary
+   Lane report                Capture and launch skew and insertion of all 32 lanes, SS, FF
+   Skew report                ``clk_core`` skew and insertion over the flat tile, SS, FF
+   Utilization                Starting utilization of 58% of the partition
+   SLVT share                 At most 28% of cells
+   Pass-through               At most 11 cycles, from the ``workload`` figure
+   =========================  ==============================================================
+
+A floorplan check in CI also holds the placed design and the flow's
+settings to the utilization, keep-outs, pin sides, macro orientation,
+scan flip-flops and routing layers.
+
+13 Status
+=========
+
+RTL freeze is not declared. The figures from the first synthesis are
+pending, and the outline is not yet among the locked limits. Figures that
+rest on the macro's typical-only model are marked as estimates: the macro
+read time, the hold repair on the macro inputs, the top's placed cell
+count and the macro power.
