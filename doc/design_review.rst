@@ -43,10 +43,10 @@ interface specification, and the test or run that covers it.
      - High
      - No full flag, not-empty from the second synchronizer stage, the
        host's lane skew K stated, and the depth derived to be at least 4
-       (specification 11.5). Depth 4 is used.
-     - Bench run test=lane_phase at depth 4. RTL assertion in
+       (specification 11.5). Depth 6 is used.
+     - Bench run test=lane_phase at depth 6. RTL assertion in
        ``capture_fifo`` that no entry is written again before it is
-       popped. Depth 6 is not run.
+       popped. Depth 4 is not run by the bench.
    * - DR-3
      - A short ``rst_n`` in mid-traffic ends between two lanes' strobe
        edges. One lane stores burst n and another drops it, and all

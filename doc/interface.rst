@@ -28,7 +28,7 @@ used throughout.
    Symbol  Meaning                                                Value
    ======  =====================================================  ==========
    T       Core clock period                                      888.9 ps
-   D       Capture FIFO depth (``CAPTURE_DEPTH``)                 4
+   D       Capture FIFO depth (``CAPTURE_DEPTH``)                 6
    N       Log entries per pseudo-channel                         64
    R       Host throttle response, in core cycles                 16
    S       Maximum status latency, in core cycles                 24
@@ -71,9 +71,13 @@ domain enters and leaves reset on one of its own clock edges.
 
 At the partition, ``rst_n`` is synchronous to ``clk_core``. The top
 synchronizes the tile pin and distributes the result through registers,
-so every partition and the top's core registers leave reset at the same
-``clk_core`` edge. Each lane of a partition synchronizes ``rst_n`` again
-on its own ``wdqs<L>``.
+and each partition registers it once more at its pin. The top's own core
+registers take a matching stage, so every core register of the tile
+leaves reset at the same ``clk_core`` edge, three edges after the
+synchronizer's first stage. The write side of each capture FIFO is held
+in reset while its lane is closed (section 5.2), through a synchronizer
+on its own ``wdqs<L>``, so a core reset of any length resets every lane.
+The write strobes must keep running during and after ``rst_n``.
 
 3 Tile ports
 ============
@@ -451,9 +455,9 @@ without an error.
 ----------------
 
 The top sends one access at a time. ``reg_sel`` is high for one cycle
-with ``reg_wr``, ``reg_addr`` and ``reg_wdata``. The partition answers at
-the next edge with ``reg_ack`` high for one cycle and, for a read,
-``reg_rdata``. ``reg_rdata`` is 0 with a write acknowledge and while
+with ``reg_wr``, ``reg_addr`` and ``reg_wdata``. The partition registers
+the access at its pins and answers one edge later, so ``reg_ack`` is high
+for one cycle two edges after ``reg_sel``, with ``reg_rdata`` for a read. ``reg_rdata`` is 0 with a write acknowledge and while
 ``reg_ack`` is low. Between the APB crossing and the partitions the bus
 passes through pipeline registers, and the number of stages differs by
 partition, because its latency is free.
@@ -472,7 +476,7 @@ so that event is not counted. Every register is reset by ``rst_n``.
    Address  Name                  Access  Reset     Fields
    =======  ====================  ======  ========  ============================================
    0x00     ``CTRL``              RW      0x0000    [0] ENABLE
-   0x01     ``STATUS``            RO      0x0000    [0] ENABLE, [1] LANES_OPEN, [2] READY,
+   0x01     ``STATUS``            RO      0x0008    [0] ENABLE, [1] LANES_OPEN, [2] READY,
                                                     [3] THROTTLE, [7:4] WR_MAP_PENDING per lane,
                                                     [11:8] RD_MAP_PENDING per lane
    0x02     ``THRESHOLD``         RW      0x0028    [6:0] throttle threshold
