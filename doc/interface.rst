@@ -441,8 +441,11 @@ ends the access with ``apb_pslverr`` and changes nothing in these cases:
 
 * ``apb_paddr[11]`` is 1.
 * A write whose ``apb_pstrb[1:0]`` is not 2'b11.
-* The core domain is in reset as the ``pclk`` side sees it, at the start
-  of the access or while it waits for the core side.
+* The core domain is in reset as the ``pclk`` side sees it, at the setup
+  phase, at the start of the access or while it waits for the core side.
+  The ``pclk`` side sees the core enter reset at most 34 ns after
+  ``rst_n`` falls and leave it between 12 ns and 34 ns after ``rst_n``
+  rises, so an access set up in those windows can take either outcome.
 
 Otherwise the request crosses to ``clk_core`` by a request and
 acknowledge handshake whose address and data stay stable while the
@@ -494,6 +497,13 @@ so that event is not counted. Every register is reset by ``rst_n``.
 Unused bits read 0. ``THRESHOLD`` takes effect at the next edge.
 ``OCCUPANCY`` and ``STATUS`` show the state after the previous edge.
 
+A counter counts its event one edge after the event's own register loads:
+``CRC_ERRORS<L>``, ``OVERFLOWS`` and ``WR_DROPS`` at cycle 2 of the burst
+(one edge after ``alert``), ``REWINDS`` and ``IGNORED_STATUSES`` at E+2
+for a status registered at E, and ``RD_DROPS`` at read cycle 2. A clearing
+write takes effect at the same edge as a ``THRESHOLD`` write would, and an
+event counted at that edge is lost.
+
 11 Reset behaviour
 ==================
 
@@ -532,9 +542,10 @@ acknowledge before it starts a new access.
    ==========================================  ====================================================
    APB access starting in the first ``pclk``   Waits with ``apb_pready`` low until the slave
    cycle after ``presetn`` rises               leaves reset, then completes normally
-   APB access starting less than 2 ``pclk``    Ends with ``apb_pslverr``
-   cycles after ``rst_n`` rises
-   APB access starting 6 or more ``pclk``      Completes normally
+   APB access set up less than 1 ``pclk``      Ends with ``apb_pslverr`` after a ``rst_n`` pulse
+   cycle after ``rst_n`` rises                 of 40 ns or more. After a shorter pulse it can
+                                               also complete normally, on the values after reset
+   APB access set up 4 or more ``pclk``        Completes normally
    cycles after ``rst_n`` rises
    Write burst in the first core cycle after   Not captured (lanes closed)
    ``rst_n`` rises

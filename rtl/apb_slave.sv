@@ -37,6 +37,7 @@ module apb_slave (
   logic        acknowledge_q;
   logic        acknowledge_sync;
   logic        core_ready_sync;
+  logic        setup_ready_q;
   logic        start;
   logic        refuse;
   logic        done;
@@ -75,9 +76,19 @@ module apb_slave (
   // pclk side
   // ------------------------------------------------------------------
 
+  // The core reset state is taken at the setup phase too, so an access
+  // set up in the first pclk cycle after rst_n rises is refused however
+  // the synchronizer resolves before its access phase
+  always_ff @(posedge pclk) begin
+    if (!presetn)
+      setup_ready_q <= 1'b1;
+    else if (psel & ~penable)
+      setup_ready_q <= core_ready_sync;
+  end
+
   // Access start and checks
   assign start  = psel & penable & ~request_q & ~pready & ~acknowledge_sync;
-  assign refuse = paddr[11] | (pwrite & (pstrb != 2'b11)) | ~core_ready_sync;
+  assign refuse = paddr[11] | (pwrite & (pstrb != 2'b11)) | ~core_ready_sync | ~setup_ready_q;
   assign done   = request_q & acknowledge_sync;
 
   // Request and response

@@ -31,7 +31,6 @@ module fakeregfile_64x64 (
 
   // Read port, typical clock-to-output of the Liberty model
   always @(posedge rclk) begin
-    read_write_collision : assert (collision !== 1'b1);
     if (collision) begin
       rdata_out <= #218ps 'x;
     end else if (ren_in) begin

@@ -53,6 +53,14 @@ module log_port (
     end
   end
 
+  // An entry is read only after it is written and written again only after
+  // it is acknowledged, so a write and a read of one entry never meet at
+  // the macro. The check waits for reset, since the enables start unknown.
+  always_ff @(posedge clk_core) begin
+    if (rst_n && write_enable_q && read_enable_q)
+      read_write_collision : assert (write_addr_q != read_addr_q);
+  end
+
   // Log write register, cycle 2
   always_ff @(posedge write_clk) begin
     write_addr_q <= log_wr_addr;

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build, flow and sign-off targets of Gelada-HCI
+# ----------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+SIGNOFF_CORES ?= 6
+
+.PHONY: all ci model lint signoff-function signoff-early views clean
+
+all: pchan-place tile-place
+
+include flow/pchan.mk
+include flow/tile.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------
+# Sign-off checks of the function, by level
+# ----------------------------------------------------------------------
+
+signoff-function:
+	signoff run signoff/hci_pchan.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function_hci_pchan
+	signoff run signoff/hci_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function_hci_tile
+
+signoff-early: pchan-place tile-synth
+	signoff run signoff/hci_pchan.toml --early build/hci_pchan/place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_hci_pchan
+	signoff run signoff/hci_tile.toml --early build/hci_tile/synth.v -j $(SIGNOFF_CORES) --out build/signoff/early_hci_tile
+
+views: pchan-views
+
+clean:
+	rm -rf build/hci_pchan build/hci_tile build/signoff build/ci build/model

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------
+# pchan.mk
+# Partition flow from synthesis to placed views
+# ----------------------------------------------------------------------
+
+PCHAN_BUILD     ?= build/hci_pchan
+PCHAN_SDC       ?= constraints/hci_pchan_func.sdc
+PCHAN_CORE_SIZE ?=
+
+PCHAN_STAGE     := sh flow/common/stage.sh
+PCHAN_OPENROAD  := openroad -exit -no_splash -threads 4
+PCHAN_ENV        = env PCHAN_BUILD=$(PCHAN_BUILD)
+PCHAN_COMMON    := flow/common/platform.tcl flow/common/vt.tcl flow/common/stage.sh
+
+# The partition's sources in the order of its design description
+PCHAN_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hci_pchan.json"))["files"]))' 2>/dev/null)
+
+.PHONY: pchan-synth pchan-floorplan pchan-pdn pchan-scan pchan-place pchan-views
+.PHONY: check-floorplan check-floorplan-selftest
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+pchan-synth:
+	@test -n "$(PCHAN_RTL)" || { echo "pchan-synth: no sources in designs/hci_pchan.json"; exit 1; }
+	@$(PCHAN_STAGE) synth $(PCHAN_BUILD) \
+	  "$(PCHAN_COMMON) flow/pchan/synth.tcl designs/hci_pchan.json $(PCHAN_RTL)" \
+	  "$(PCHAN_BUILD)/synth.v" \
+	  $(PCHAN_ENV) PCHAN_RTL="$(PCHAN_RTL)" yosys -c flow/pchan/synth.tcl
+
+# ----------------------------------------------------------------------
+# Floorplan, grid and scan
+# ----------------------------------------------------------------------
+
+pchan-floorplan: pchan-synth
+	@$(PCHAN_STAGE) floorplan $(PCHAN_BUILD) \
+	  "$(PCHAN_COMMON) flow/pchan/floorplan.tcl $(PCHAN_BUILD)/synth.v" \
+	  "$(PCHAN_BUILD)/floorplan.odb" \
+	  $(PCHAN_ENV) PCHAN_CORE_SIZE="$(PCHAN_CORE_SIZE)" \
+	  $(PCHAN_OPENROAD) flow/pchan/floorplan.tcl
+
+pchan-pdn: pchan-floorplan
+	@$(PCHAN_STAGE) pdn $(PCHAN_BUILD) \
+	  "$(PCHAN_COMMON) flow/pchan/pdn.tcl $(PCHAN_BUILD)/floorplan.odb" \
+	  "$(PCHAN_BUILD)/pdn.odb" \
+	  $(PCHAN_ENV) $(PCHAN_OPENROAD) flow/pchan/pdn.tcl
+
+pchan-scan: pchan-pdn
+	@$(PCHAN_STAGE) scan $(PCHAN_BUILD) \
+	  "$(PCHAN_COMMON) flow/common/scan_swap.tcl flow/pchan/scan.tcl $(PCHAN_BUILD)/pdn.odb" \
+	  "$(PCHAN_BUILD)/scan.odb" \
+	  $(PCHAN_ENV) $(PCHAN_OPENROAD) flow/pchan/scan.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# Fails on an unconstrained endpoint, an SDC object that matches nothing,
+# an illegal macro or a supply pin off the grid
+pchan-place: pchan-scan
+	@test -f $(PCHAN_SDC) || { echo "pchan-place: $(PCHAN_SDC) is missing"; exit 1; }
+	@$(PCHAN_STAGE) place $(PCHAN_BUILD) \
+	  "$(PCHAN_COMMON) flow/common/place_checks.tcl flow/pchan/place.tcl \
+	   $(PCHAN_BUILD)/scan.odb $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	  "$(PCHAN_BUILD)/place.odb" \
+	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(PCHAN_OPENROAD) flow/pchan/place.tcl
+
+# ----------------------------------------------------------------------
+# Views for the tile
+# ----------------------------------------------------------------------
+
+PCHAN_CORNERS := SS TT FF
+
+pchan-views: pchan-place
+	@for corner in $(PCHAN_CORNERS); do \
+	  $(PCHAN_STAGE) views_$$corner $(PCHAN_BUILD) \
+	    "$(PCHAN_COMMON) flow/pchan/views.tcl $(PCHAN_BUILD)/place.odb \
+	     $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	    "$(PCHAN_BUILD)/views/hci_pchan_$$corner.lib" \
+	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner \
+	    $(PCHAN_OPENROAD) flow/pchan/views.tcl || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------
+
+check-floorplan: pchan-place
+	env FLOORPLAN_LEVEL=partition FLOORPLAN_DB=$(PCHAN_BUILD)/place.odb \
+	  FLOORPLAN_REPORT=$(PCHAN_BUILD)/reports/check_floorplan.txt \
+	  $(PCHAN_OPENROAD) scripts/check_floorplan.tcl
+
+# The case holds three pins and nothing else, so most rules fail on it.
+# The check must exit non-zero and name alert, which sits on the north edge.
+check-floorplan-selftest:
+	@mkdir -p $(PCHAN_BUILD)/reports
+	@if env FLOORPLAN_LEVEL=partition FLOORPLAN_DEF=tests/cases/floorplan_pin_side.def \
+	    FLOORPLAN_REPORT=$(PCHAN_BUILD)/reports/check_floorplan_selftest.txt \
+	    $(PCHAN_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(PCHAN_BUILD)/reports/check_floorplan_selftest.log 2>&1; then \
+	  echo "check-floorplan-selftest: the bad case passed"; exit 1; \
+	fi
+	@grep -q "^FAIL pin_side alert on the north edge" \
+	  $(PCHAN_BUILD)/reports/check_floorplan_selftest.txt || \
+	  { echo "check-floorplan-selftest: alert's side was not flagged"; exit 1; }
+	@echo "check-floorplan-selftest: the bad case failed as expected"

@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------
+# hci_pchan.toml
+# Partition sign-off configuration
+# ----------------------------------------------------------------------
+
+include = "signoff/hci_pchan.limits.toml"
+design  = "designs/hci_pchan.json"
+
+[files]
+synth = "build/hci_pchan/synth.v"
+odb   = "build/hci_pchan/final.odb"
+gds   = "build/hci_pchan/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hci_pchan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hci_pchan_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets toward the top
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Write capture after the lane's wdqs edge at the pin, with 50 ps of top
+# data buffering on the tile's 380 ps
+[[timing.port]]
+name     = ["wr_*"]
+modes    = ["func"]
+input_ns = [0.060, 0.430]
+against  = "pin"
+
+# Read launch within 35 ps of rdqs, 10 ps of the tile's 45 ps for the
+# matched top buffers
+[[timing.port]]
+name      = ["rd_*"]
+modes     = ["func"]
+output_ns = [0.035, -0.035]
+against   = "pin"
+
+# TSV side, with 60 ps for the top's wiring and port buffers
+[[timing.port]]
+name      = ["tsv_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.460]
+
+# Alert and throttle, 50 ps for the top
+[[timing.port]]
+name      = ["alert", "throttle"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+# Log buses, of which the top takes 600 ps of one cycle
+[[timing.port]]
+name      = ["log_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+# Register bus and the top's synchronized core reset
+[[timing.port]]
+name      = ["reg_*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Scan ports, idle while scan_en is low, on the register bus budget
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Scan shift
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low until then"
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The bench runs at the tile, which holds the log macros
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------
+# Crossings between the lanes and the core
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_capture_fifo*.u_pointer_sync.data_in*"]
+reason = "capture FIFO write pointers, Johnson coded so that one bit changes per write, into two-flop synchronizers on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["lane_open*"]
+reason = "lane open level from the core into a two-flop synchronizer in each lane, where it also holds the lane in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_alert_ctrl.g_lane[*].u_armed_sync.data_in*"]
+reason = "lane armed levels back to the core through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_capture_fifo*.g_entry[*].entry_word*"]
+to     = ["capture_crc*", "capture_dq*"]
+reason = "capture FIFO entries, popped only after the synchronized write pointer shows them written, and not written again before the pop"
