@@ -38,3 +38,11 @@ views: pchan-views
 
 clean:
 	rm -rf build/hci_pchan build/hci_tile build/signoff build/ci build/model
+
+# ----------------------------------------------------------------------
+# Layout pictures for the run records (generated, committed)
+# ----------------------------------------------------------------------
+
+runs/hci_pchan_place.png: build/hci_pchan/place.odb scripts/layout_picture.py
+	echo "read_db $<; write_def build/hci_pchan/place.def" | openroad -no_splash -exit > /dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py build/hci_pchan/place.def $@ 1600 600

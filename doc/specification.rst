@@ -417,8 +417,8 @@ placed as below, on M5 along the north and south edges.
    South   Per lane, lane 0 west, ``wr_lane<L>_*``, ``wdqs<L>`` and ``rd_lane<L>_*``.
            ``rdqs`` and ``rd_valid`` at the middle, ``alert`` and ``throttle``
            beside them (588 pins)
-   North   TSV pins by lane in the west 55%, then clock, reset, test and register
-           bus, then the log buses in the east 45% (1,172 pins)
+   North   TSV pins by lane in the west 65%, then clock, reset, test and register
+           bus, then the log buses in the east 35% (1,172 pins)
    ======  ==========================================================================
 
 The north edge carries 1,172 pins on 130 um, one per 0.11 um, or 2.3 M5
@@ -428,9 +428,13 @@ registers and ``write_sender`` below the TSV pins, and the log registers
 below the log pins.
 
 The order of the north edge keeps PC1's log pins east of the notch. They
-start at x = 15 um + 1.55 W, which is 216.5 um for W = 130 um, 6.5 um
-east of the notch. The partition must stay at least 126 um wide, or the
-pin split must move, for the notch to hold only PC0's log buses.
+start at x = 15 um + 1 W + f W, where f is the share of the width west of
+the split. The plan's split of 55% put them at 216.5 um for the first
+estimate of W = 130 um, 6.5 um east of the notch. The outline built from
+the first synthesis is 119.4 um wide (section 11.1), where 55% would
+start them at 200 um, under the notch, so the split was moved to 65%. The
+log pins then start at 212 um, and the 526 log pins take 41.8 um, one
+per 79 nm or 1.7 M5 tracks.
 
 9.3 Log macros
 --------------
@@ -567,13 +571,13 @@ the ``rdqs`` edge at the pins. All others count from the mean
    ==============================================  ==============  ==========================  ==================
    ``wr_lane<L>_*``                                60 / 380 ps     0 to 50 ps, data buffer     60 / 430 ps
    ``rd_lane<L>_*``, ``rd_valid``                  +-45 ps         +-10 ps, matched buffers    +-35 ps
-   ``tsv_wr_*``                                    Out 400 ps      60 ps                       Out 460 ps
-   ``tsv_rd_*``, ``tsv_status_*``                  In 440 ps       60 ps                       In 500 ps
+   ``tsv_wr_*``                                    Out 400 ps      150 ps                      Out 550 ps
+   ``tsv_rd_*``, ``tsv_status_*``                  In 440 ps       150 ps                      In 590 ps
    ``alert``, ``throttle``                         Out 350 ps      50 ps                       Out 400 ps
    ``log_wr_*``, ``log_rd_en``, ``log_rd_addr``    862 ps cycle    600 ps                      Out 600 ps
    ``log_rd_data``                                 862 ps cycle    600 ps                      In 600 ps
-   ``reg_*``                                       862 ps cycle    500 ps                      In and out 500 ps
-   ``rst_n``                                       862 ps cycle    500 ps                      In 500 ps
+   ``reg_*``                                       862 ps cycle    650 ps                      In and out 650 ps
+   ``rst_n``                                       862 ps cycle    650 ps                      In 650 ps
    ``scan_in``, ``scan_out`` (shift)               2.0 ns          none                        2.0 ns
    ==============================================  ==============  ==========================  ==================
 
@@ -585,17 +589,20 @@ The derivations are these:
   60 ps.
 * The top carries the read data and ``rdqs`` through matched buffers and
   keeps 10 ps of the 45 ps window for their mismatch.
-* The TSV ports reach the tile's north boundary through a buffer and up
-  to 90 um of wire over the macros, for which the top keeps 60 ps.
+* The TSV ports reach the tile's north boundary through a buffer and
+  90 um of wire across the north band, for which the top keeps 150 ps.
+  The first tile placement (run tile-place-1) needed 115 ps of the 60 ps
+  first given, while the partition used less than half of its share.
 * ``alert`` and ``throttle`` cross only the 6 um south strip and a
   buffer, for which the top keeps 50 ps.
 * The log buses have one cycle, 888.9 - 26.7 = 862 ps. The top takes
   600 ps for up to 200 um of buffered wire and the register beside the
   macros. The partition keeps 262 ps, because its log registers stand
   below the log pins.
-* The register bus and ``rst_n`` come from the top's last pipeline
-  register, which stands near its partitions, in 500 ps. The partition
-  keeps 362 ps for its first stage.
+* The register bus and ``rst_n`` come from the top's pipeline registers
+  in 650 ps, since a stage serves up to four partitions. The partition
+  registers them at its pins and keeps 212 ps for that. The first tile
+  placement (run tile-place-1) needed 600 ps of the 500 ps first given.
 
 Sign-off does not check that the budgets of the two levels match, so the
 project's flat timing script checks the linked netlists across the

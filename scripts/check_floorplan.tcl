@@ -25,8 +25,8 @@ set targets {
       {rdqs         south}
       {alert        south}
       {throttle     south}
-      {tsv_*        north 0.0  0.55}
-      {log_*        north 0.55 1.0}
+      {tsv_*        north 0.0  0.65}
+      {log_*        north 0.65 1.0}
       {reg_*        north}
       {clk_core     north}
       {test_clk     north}

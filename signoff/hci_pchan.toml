@@ -48,12 +48,13 @@ modes     = ["func"]
 output_ns = [0.035, -0.035]
 against   = "pin"
 
-# TSV side, with 60 ps for the top's wiring and port buffers
+# TSV side, with 150 ps for the top's port buffers and the 90 um of wire
+# across the north band
 [[timing.port]]
 name      = ["tsv_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.460]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.550]
 
 # Alert and throttle, 50 ps for the top
 [[timing.port]]
@@ -68,12 +69,13 @@ modes     = ["func"]
 input_ns  = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 
-# Register bus and the top's synchronized core reset
+# Register bus and the top's synchronized core reset, registered at the
+# partition pins, so the top takes 650 ps of the cycle for its long runs
 [[timing.port]]
 name      = ["reg_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.650]
 
 # Scan ports, idle while scan_en is low, on the register bus budget
 [[timing.port]]

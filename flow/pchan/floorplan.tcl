@@ -151,8 +151,9 @@ place_edge_pins $south south $pin_first $pin_last
 
 # North edge, west of the split: TSV lanes, the shared TSV and status
 # pins, then register bus, clock, reset and test. East of it: the log
-# buses, control first, then data by byte lane.
-set north_split [expr {0.55 * $die_width}]
+# buses, control first, then data by byte lane. The split at 65% of the
+# width keeps PC1's log pins east of the tile's notch at this outline.
+set north_split [expr {0.65 * $die_width}]
 
 set north_west {}
 foreach lane {0 1 2 3} {

@@ -118,6 +118,21 @@ foreach row [lsort -real -index 4 $rows] {
 }
 close $handle
 
+# Worst setup and hold slack of every clock, met or not
+set handle [open $rpt_dir/place_clock_slack.txt w]
+puts $handle [format "%-10s %12s %12s" Clock "Setup (ps)" "Hold (ps)"]
+foreach clock [all_clocks] {
+  set name [get_property $clock full_name]
+  set worst {}
+  foreach delay {max min} {
+    set path_end [find_timing_paths -path_delay $delay -group_path_count 1 \
+                    -endpoint_path_count 1 -path_group $name]
+    lappend worst [expr {[llength $path_end] ? [format %.1f [get_property $path_end slack]] : "none"}]
+  }
+  puts $handle [format "%-10s %12s %12s" $name {*}$worst]
+}
+close $handle
+
 report_design_area
 
 # Cells by threshold flavour, against the SLVT limit

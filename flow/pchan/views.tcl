@@ -25,6 +25,11 @@ read_db $out_dir/place.odb
 # turned into a no-op for this session alone.
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
+
+# Without the forwarded strobe, rdqs and the read launch ports get plain
+# arcs from clk_core, which the top forwards again. As a generated clock
+# rdqs would be a clock pin of its own with no arc from clk_core.
+set ::writing_views 1
 read_sdc $::env(PCHAN_SDC)
 
 source $kit_dir/setRC.tcl

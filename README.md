@@ -1,0 +1,89 @@
+# Gelada-HCI
+
+Gelada-HCI is one HBM base-die channel interface tile in ASAP7 at 1.125 GHz.
+The tile `hci_tile` holds eight hardened pseudo-channel partitions
+(`hci_pchan`, 32 DQ each) and their replay logs in 32 `fakeregfile_64x64`
+macros. Each partition captures one 256-bit write burst per core cycle from
+the host PHY, checks its CRC-8 per byte lane, logs it, sends it to the
+stack's TSVs with a fresh CRC and spare-TSV steering, and replays it in order
+when the stack reports a failure. Read bursts from the TSVs are steered, given
+a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
+holds the steering maps, thresholds and error counters.
+
+![Placed partition hci_pchan, run place-5](runs/hci_pchan_place.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at
+full size. Clock trees, routing, GDS and the full `signoff run` are the next
+stage of work.
+
+## Targets and results
+
+Figures come from commit of this README's landing, from the runs named.
+Timing is at SS (0.63 V, 100 C) with the functional constraints.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Write throughput per partition | 288 Gb/s | 288 Gb/s | bench `test=workload` |
+| Read throughput per partition (lowest) | 288 Gb/s | 288 Gb/s | bench `test=workload` |
+| Tile write and read throughput | 2,304 Gb/s | 2,304 Gb/s | bench `test=workload` |
+| Write pass-through | 11 cycles | 8 cycles | bench `test=workload` |
+| Partition placed setup, `clk_core` | within 5% (-45 ps) | +36.2 ps | place-5 |
+| Partition read launch window (`rdqs`) | +-35 ps | not judged before the clock tree (-103 ps ideal) | place-5 |
+| SLVT share, partition | 28% of cells | 5.6% | place-5 |
+| Partition starting utilization | 58% | 58.0% | place-5 |
+| Channels between partitions | 12 um | 9.7 um | tile floorplan |
+| Capture-lane skew and insertion | 25 ps, 150 ps | not measured (no clock tree) | |
+| `clk_core` skew, partition and tile | 80 ps, 100 ps | not measured (no clock tree) | |
+| `clk_core` insertion, partition and tile | 350 ps, 595 ps | not measured (no clock tree) | |
+| Static IR drop | 3% per rail | not measured | |
+| Lane report, 32 lanes at SS and FF | in budget | not measured | |
+| SIGNOFF PASS, both levels and modes | PASS | not run | |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file, and the log macro model |
+| `tb/` | Self-checking tile testbench and transaction-level reference model |
+| `model/` | Murphi models of the replay protocol (`make model`) |
+| `constraints/` | SDC of each level in modes `func` and `shift` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their makefile fragments |
+| `signoff/` | Sign-off configurations and the specification's locked limits |
+| `doc/` | Specification, interface, design review and integration notes |
+| `runs/` | Run table and records |
+| `scripts/` | CI driver, floorplan check, layout picture |
+
+## Tools
+
+The project needs the machine's `signoff` command (its sign-off), Yosys with
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
+module, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) and, for
+`make model`, rumur (installed from Debian by the target).
+
+## Use
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+partition flow through placement with its gate (unconstrained endpoints,
+constraints that match nothing, illegal macros, unconnected supplies),
+`signoff run --early` on the placed partition and on the synthesized tile,
+and the floorplan check with its self-test. Other targets:
+
+| Target | Result |
+|---|---|
+| `make pchan-place`, `make pchan-views` | Partition to placement, and its LEF and Liberty at SS, TT and FF |
+| `make tile-place` | Tile to placement |
+| `make model` | Replay protocol model checks (outside CI) |
+| `make signoff-function`, `make signoff-early` | The sign-off groups that run before layout |
+
+`build/` is a link to a cache folder outside the checkout, and every stage
+reruns when the content of its inputs changes.
+
+## Open items
+
+Open items stand in `tb/pending`. The clock trees, routing, GDS, hand-off
+views at the routed stage and the full sign-off run are not built yet, so
+skew, insertion, IR drop, DRC, LVS and the lane report have no figures.
