@@ -165,4 +165,7 @@ interface specification, and the test or run that covers it.
        The ``test_clk`` branches ahead of the clock muxes are balanced in
        the clock tree stage, which is not built yet.
      - Partition and tile sign-off timing shift SS/FF (hold), once the
-       clock trees exist
+       clock trees exist. Placed STA of run place-5 with the shift
+       constraints already times the capture FIFO words into the
+       capture read register on ``test_clk`` (hold +87 ps with ideal
+       clocks, before the trees add their difference)

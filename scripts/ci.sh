@@ -40,11 +40,20 @@ partition_branch() {
   step pchan_early signoff run signoff/hci_pchan.toml --early build/hci_pchan/place.odb -j 2 --out build/ci/so_early_hci_pchan || status=1
   step floorplan_check make check-floorplan || status=1
   step floorplan_check_selftest make check-floorplan-selftest || status=1
+  step pchan_views make pchan-views || status=1
+  step pchan_stitch make pchan-stitch || return 1
+  step scan_sim_pchan make scan-sim-pchan || status=1
+  step scan_sim_selftest make scan-sim-selftest || status=1
   return $status
 }
 
+# The tile's early run reads the partition's views, so it waits for the
+# partition branch
 tile_branch() {
   step tile_synth make tile-synth || return 1
+  while kill -0 "$partition_pid" 2> /dev/null; do
+    sleep 10
+  done
   step tile_early signoff run signoff/hci_tile.toml --early build/hci_tile/synth.v -j 2 --out build/ci/so_early_hci_tile || return 1
 }
 
@@ -65,7 +74,7 @@ done
 
 passed=$(cat "$log_dir"/*_branch.txt | grep -c '^PASS' || true)
 failed=$(cat "$log_dir"/*_branch.txt | grep -c '^FAIL' || true)
-expected=9
+expected=13
 missing=$(( expected - passed - failed ))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps did not run because an earlier step of their branch failed"

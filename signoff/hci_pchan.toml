@@ -134,3 +134,12 @@ scheme = "qualified"
 from   = ["u_capture_fifo*.g_entry[*].entry_word*"]
 to     = ["capture_crc*", "capture_dq*"]
 reason = "capture FIFO entries, popped only after the synchronized write pointer shows them written, and not written again before the pop"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock root to another"

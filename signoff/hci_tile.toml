@@ -106,3 +106,12 @@ reason = "response, loaded where the acknowledge rises and held until the reques
 [[goal]]
 figure = "bench_pass_through_cycles"
 max    = 11
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock root to another"

@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# stitch.tcl
+# Tile scan chains through the top's own flops
+# ----------------------------------------------------------------------
+
+source flow/common/tile_platform.tcl
+set_thread_count 2
+
+suppress_message STA 1212
+foreach lib [corner_libs SS $vt_list] {
+  read_liberty $lib
+}
+read_liberty $log_ram_lib
+read_liberty [pchan_lib SS]
+read_db $build_dir/place.odb
+read_sdc $::env(TILE_SDC)
+source $kit_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-M7 -clock $min_clock_layer-M7
+
+# ----------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------
+
+# Chains 0 to 15 pass the partitions in order through the RTL's own
+# connections, so only chains 16 to 23 are stitched here
+set chain_count   8
+set chain_first   16
+set lockup_master DLLx1_ASAP7_75t_R
+set chain_report  $report_dir/stitch.txt
+set chain_list    $build_dir/scan_chains.txt
+source flow/common/scan_stitch.tcl
+
+# ----------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------
+
+# The scan pins stand at the middle of the north edge and the chains
+# reach both ends of the tile, so those wires get buffers here
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
+write_db $build_dir/stitch.odb
+write_verilog $build_dir/stitch.v
