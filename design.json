@@ -84,7 +84,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=lane_phase",
-      "+test=map_change"
+      "+test=map_change",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -200,7 +200,9 @@ sending when the lanes open. Each lane learns of the opening through a
 synchronizer on its ``wdqs`` and then captures from the first valid burst
 that follows a cycle with valid low. The core side learns through a
 synchronizer that each lane is open. Only when all four lanes are open
-is the partition ready, and only then can ``throttle`` fall. Every lane
+is the partition ready, and only then can ``throttle`` fall. A lane
+counts as open once it has also seen a cycle with valid low, so a lane
+whose valid stays high holds ``throttle`` high. Every lane
 therefore starts on the same burst. Once open, lanes stay open until the
 next ``rst_n``.
 
@@ -405,8 +407,10 @@ returns the shadow.
   uses the new map.
 * A pending write map holds the sender: no new log read is requested
   until every burst already requested has been loaded into the TSV
-  output register. The maps are then loaded and sending resumes with
-  the next entry. Statuses are handled as usual during the hold, and new
+  output register. The maps are loaded at the next edge, and the next
+  read request is made at the edge after that. With a backlog in the
+  log the TSV output therefore shows exactly 7 cycles without a burst,
+  and every burst after the gap uses the new map. Statuses are handled as usual during the hold, and new
   bursts keep being logged. A permanently failing TSV that keeps the
   log replaying is therefore repaired by writing its map.
 

@@ -53,7 +53,7 @@ tile-pdn: tile-macros
 
 tile-scan: tile-pdn
 	@$(TILE_STAGE) scan $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/scan.tcl $(TILE_BUILD)/pdn.odb" \
+	  "$(TILE_COMMON) flow/common/scan_swap.tcl flow/tile/scan.tcl $(TILE_BUILD)/pdn.odb" \
 	  "$(TILE_BUILD)/scan.odb" \
 	  $(TILE_ENV) $(TILE_OPENROAD) flow/tile/scan.tcl
 

@@ -48,13 +48,13 @@ set targets {
     pin_layers      {M4 M5}
     macro_orients   {fakeregfile_64x64 {R0 MY} hci_pchan {R0}}
     pins {
+      {pc*_tsv_*    north}
       {pc*_wr_*     south}
       {pc*_wdqs*    south}
       {pc*_rd_*     south}
       {pc*_rdqs     south}
       {pc*_alert    south}
       {pc*_throttle south}
-      {pc*_tsv_*    north}
       {apb_*        east}
       {pclk         east}
       {presetn      east}
@@ -403,6 +403,23 @@ proc scan_source {inst} {
   return ""
 }
 
+# The net behind a chain of buffers, as far back as a port or a gate
+proc buffered_source {net} {
+  for {set hops 0} {$hops < 32 && $net ne "NULL"} {incr hops} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set scan_flops 0
 set plain_flops 0
 set unstitched 0
@@ -411,13 +428,13 @@ foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {[string match SDFH* $cell]} {
     incr scan_flops
-    if {$scan_net eq "" || [[$inst findITerm SE] getNet] ne $scan_net} {
+    if {$scan_net eq "" || [buffered_source [[$inst findITerm SE] getNet]] ne $scan_net} {
       incr loose_enable
     }
     if {[scan_source $inst] eq $inst} {
       incr unstitched
     }
-  } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $cell]} {
+  } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $cell] && ![string match scan_lockup_* [$inst getName]]} {
     result FAIL scan "[$inst getName] ($cell) is not a scan flop"
     incr plain_flops
   }

@@ -21,6 +21,10 @@ module hci_tile_tb;
   localparam realtime LAUNCH_DELAY   = 0.2;
   localparam realtime DRIVE_DELAY    = 0.1;
   localparam realtime NO_EVENT       = 1.0e12;
+  localparam int      STUCK_CYCLES   = 40;
+  localparam int      STAGGER_CYCLES = 6;
+  localparam logic [15:0] DROP_TARGET = 16'h2040;
+  localparam int      OPEN_LIMIT     = 16;
 
   // --------------------------------------------------------------------
   // Run settings
@@ -43,6 +47,13 @@ module hci_tile_tb;
   logic        scan_en;
   logic [23:0] scan_in;
   logic [23:0] scan_out;
+
+  // Bench timing follows test_clk in the test mode run
+  logic        bench_clock;
+  logic        apb_clock;
+  bit          test_clocked = 0;
+
+  assign apb_clock = test_clocked ? test_clk : pclk;
 
   logic        wdqs         [PARTITIONS][LANES];
   logic [63:0] wr_dq        [PARTITIONS][LANES];
@@ -164,7 +175,7 @@ module hci_tile_tb;
 `undef HCI_PCHAN_PINS
 
   apb_master u_apb (
-    .pclk    (pclk),
+    .pclk    (apb_clock),
     .presetn (presetn),
     .psel    (apb_psel),
     .penable (apb_penable),
@@ -214,6 +225,8 @@ module hci_tile_tb;
   int             presetn_low_edges;
 
   bit             clocks_on = 0;
+  bit             valid_stuck  [PARTITIONS][LANES];
+  longint         stuck_until  [PARTITIONS];
   int             trace_partition;
   bit             trace_on;
   register_access last_write;
@@ -224,35 +237,48 @@ module hci_tile_tb;
   // Clocks
   // --------------------------------------------------------------------
 
+  // In the test mode run this process drives test_clk instead, and
+  // clk_core stays low.
   initial begin : core_clock
     clk_core = 0;
+    bench_clock = 0;
     wait (clocks_on);
     for (longint k = 1; ; k++) begin
       #(k * period - $realtime);
-      clk_core = 1;
+      if (test_clocked)
+        test_clk = 1;
+      else
+        clk_core = 1;
+      bench_clock = 1;
       #(k * period + period / 2 - $realtime);
-      clk_core = 0;
+      if (test_clocked)
+        test_clk = 0;
+      else
+        clk_core = 0;
+      bench_clock = 0;
     end
   end
 
-  initial begin : apb_clock
+  initial begin : apb_clock_source
     pclk = 0;
     wait (clocks_on);
-    for (longint k = 0; ; k++) begin
-      #(k * PCLK_PERIOD + PCLK_OFFSET - $realtime);
-      pclk = 1;
-      #(k * PCLK_PERIOD + PCLK_OFFSET + PCLK_PERIOD / 2 - $realtime);
-      pclk = 0;
-    end
+    if (!test_clocked)
+      for (longint k = 0; ; k++) begin
+        #(k * PCLK_PERIOD + PCLK_OFFSET - $realtime);
+        pclk = 1;
+        #(k * PCLK_PERIOD + PCLK_OFFSET + PCLK_PERIOD / 2 - $realtime);
+        pclk = 0;
+      end
   end
 
   initial begin : scan_clock
     test_clk = 0;
     wait (clocks_on);
-    forever begin
-      #(TEST_PERIOD / 2);
-      test_clk = !test_clk;
-    end
+    if (!test_clocked)
+      forever begin
+        #(TEST_PERIOD / 2);
+        test_clk = !test_clk;
+      end
   end
 
   // One process drives every lane strobe and the host's launch after
@@ -303,7 +329,8 @@ module hci_tile_tb;
             fall_at[n][l] = NO_EVENT;
           end
           if (rise_at[n][l] <= now) begin
-            wdqs[n][l] = 1;
+            if (!test_clocked)
+              wdqs[n][l] = 1;
             fall_at[n][l] = rise_at[n][l] + period / 2;
             launch_at[n][l] = rise_at[n][l] + LAUNCH_DELAY;
             count[n][l]++;
@@ -317,6 +344,11 @@ module hci_tile_tb;
             wr_valid[n][l] = slot.valid;
             wr_dq[n][l] = slot.data[64*l +: 64];
             wr_crc[n][l] = slot.crc[8*l +: 8];
+            if (valid_stuck[n][l]) begin
+              wr_valid[n][l] = 1;
+              wr_dq[n][l] = {$urandom, $urandom};
+              wr_crc[n][l] = crc8(wr_dq[n][l]);
+            end
           end
         end
       end
@@ -474,10 +506,46 @@ module hci_tile_tb;
     endfunction
 
     function bit blocked_by_access(input int n, input longint m);
-      foreach (ops[n][i])
+      foreach (ops[n][i]) begin
         if (ops[n][i].calibrated_latency >= 0 && !ops[n][i].done && m >= ops[n][i].start)
           return 1;
+        if (ops[n][i].pin_by_hold && !ops[n][i].pinned && m >= ops[n][i].start)
+          return 1;
+      end
       return 0;
+    endfunction
+
+    // A write map written under a continuous backlog holds the sender at
+    // the edge after it lands, so the first idle TSV cycle comes
+    // SEND_LATENCY + 1 edges after the landing. The model waits at the
+    // start of the transfer until that cycle is seen.
+    function void pin_write_hold(input int n);
+      register_access op;
+      longint         last;
+      foreach (ops[n][i]) begin
+        op = ops[n][i];
+        if (!op.pin_by_hold || op.pinned || !op.done)
+          continue;
+        last = op.finish + SEND_LATENCY + 1;
+        for (longint t = op.start + SEND_LATENCY + 1; t <= last && t < cycle; t++) begin
+          if (!dut_hist[n][t % HISTORY].tsv_valid) begin
+            op.pinned = 1;
+            op.landed = t - SEND_LATENCY - 1;
+            break;
+          end
+        end
+        if (!op.pinned && cycle > last) begin
+          bench_error($sformatf("pc%0d: tsv_wr_valid had no gap from cycle %0d to %0d after a write map was written",
+                                n, op.start + SEND_LATENCY + 1, last));
+          op.pinned = 1;
+          op.landed = op.finish;
+        end
+        if (op.pinned) begin
+          op.apply_at = op.landed;
+          $display("pc%0d: write map landed at cycle %0d, first idle TSV cycle %0d", n, op.landed,
+                   op.landed + SEND_LATENCY + 1);
+        end
+      end
     endfunction
 
     function void score(input int n);
@@ -741,6 +809,7 @@ module hci_tile_tb;
 
     function void advance_models();
       for (int n = 0; n < PARTITIONS; n++) begin
+        pin_write_hold(n);
         while (model_cycle[n] < cycle - 1)
           if (!step(n, model_cycle[n] + 1))
             break;
@@ -786,7 +855,8 @@ module hci_tile_tb;
                              input logic [15:0] value,
                              input bit          expect_error = 0,
                              input bit          aligned = 0,
-                             input int          latency = -1);
+                             input int          latency = -1,
+                             input bit          pin_by_hold = 0);
       register_access op;
       logic [31:0]    read_data;
       bit             error;
@@ -795,6 +865,7 @@ module hci_tile_tb;
       realtime        end_time;
       op = new(n, 1, address, value, cycle);
       op.calibrated_latency = latency;
+      op.pin_by_hold = pin_by_hold;
       ops[n].push_back(op);
       if (address == REG_CTRL && value[0] && !model[n].lanes_open)
         ready_until[n] = NEVER;
@@ -806,7 +877,8 @@ module hci_tile_tb;
       op.error = error || aborted;
       op.access_edge = cycle_of(start_time);
       op.finish = cycle_of(end_time);
-      op.apply_at = (latency >= 0) ? op.access_edge + latency : op.finish;
+      if (!pin_by_hold)
+        op.apply_at = (latency >= 0) ? op.access_edge + latency : op.finish;
       op.done = 1;
       last_write = op;
     endtask
@@ -845,7 +917,7 @@ module hci_tile_tb;
     // --------------------------------------------------------------------
 
     task wait_cycles(input int count);
-      repeat (count) @(posedge clk_core);
+      repeat (count) @(posedge bench_clock);
     endtask
 
     task wait_models();
@@ -924,7 +996,7 @@ module hci_tile_tb;
     endtask
 
     task core_reset_pulse(input int cycles_low, input realtime release_phase);
-      @(posedge clk_core);
+      @(posedge bench_clock);
       #(0.45 * period);
       core_reset_fall();
       wait_cycles(cycles_low);
@@ -933,7 +1005,7 @@ module hci_tile_tb;
     endtask
 
     task release_presetn();
-      repeat (5) @(posedge pclk);
+      repeat (5) @(posedge apb_clock);
       #3.0;
       presetn = 1;
     endtask
@@ -943,7 +1015,7 @@ module hci_tile_tb;
       #(0.5 * period);
       core_reset_rise();
       release_presetn();
-      repeat (7) @(posedge pclk);
+      repeat (7) @(posedge apb_clock);
       if (enable)
         enable_all();
     endtask
@@ -995,6 +1067,8 @@ module hci_tile_tb;
               phase[n][l] = (0.15 + 0.25 * l) * period;
             "lane_phase":
               phase[n][l] = spread[n][l] * period;
+            "test_mode":
+              phase[n][l] = 0.0;
             default:
               phase[n][l] = (0.20 + 0.20 * ((n + l) % 4)) * period;
           endcase
@@ -1218,8 +1292,62 @@ module hci_tile_tb;
     // CRC errors and alerts
     // ------------------------------------------------------------------
 
+    // A lane whose valid never falls must not capture, so the partition
+    // stays not ready and throttle stays high until that lane has seen a
+    // cycle with valid low. Stuck lanes of one partition are let go one
+    // at a time, the last one alone.
+    task release_stuck_lanes();
+      int stuck;
+      int lane;
+      for (int n = 0; n < PARTITIONS; n++) begin
+        stuck = 0;
+        for (int l = 0; l < LANES; l++)
+          stuck += int'(valid_stuck[n][l]);
+        if (stuck == 0)
+          continue;
+        for (int guard = 0; guard < 2000 && !model[n].enable; guard++)
+          wait_cycles(1);
+        wait_cycles(STUCK_CYCLES);
+        for (int k = 0; k < LANES; k++) begin
+          lane = (n + k) % LANES;
+          if (!valid_stuck[n][lane])
+            continue;
+          valid_stuck[n][lane] = 0;
+          stuck--;
+          if (stuck == 0)
+            stuck_until[n] = cycle;
+          else
+            wait_cycles(STAGGER_CYCLES);
+        end
+      end
+    endtask
+
+    task check_lane_start();
+      for (int n = 0; n < PARTITIONS; n++) begin
+        if (stuck_until[n] == NEVER)
+          continue;
+        if (open_edge[n] <= stuck_until[n] + 1)
+          bench_error($sformatf("pc%0d: throttle fell at cycle %0d while a lane valid was still high (until cycle %0d)",
+                                n, open_edge[n], stuck_until[n]));
+        else if (open_edge[n] > stuck_until[n] + OPEN_LIMIT)
+          bench_error($sformatf("pc%0d: throttle fell at cycle %0d, more than %0d cycles after the lane valid fell at cycle %0d",
+                                n, open_edge[n], OPEN_LIMIT, stuck_until[n]));
+        else
+          $display("pc%0d: lanes opened at cycle %0d, lane valid low from cycle %0d", n, open_edge[n], stuck_until[n]);
+      end
+    endtask
+
     task test_crc();
-      startup();
+      for (int n = 0; n < PARTITIONS; n++)
+        for (int l = 0; l < LANES; l++)
+          valid_stuck[n][l] = (n >= 4) || (l == n);
+      startup(0);
+      fork
+        enable_all();
+        release_stuck_lanes();
+      join
+      check_lane_start();
+
       for (int l = 0; l < LANES; l++) begin
         host[0].add(1);
         host[0].add(1, 4'b0001 << l);
@@ -1257,6 +1385,15 @@ module hci_tile_tb;
       reg_check(0, REG_OVERFLOWS);
       reg_write(0, REG_CRC_ERRORS, 16'($urandom));
       reg_check(0, REG_CRC_ERRORS);
+
+      // Events after a read of the same counter
+      host[0].add(1, 4'b0001);
+      host[0].add(1, 4'b0001);
+      host[0].add(1);
+      host[0].add(1, 4'b0011);
+      wait_hosts();
+      wait_cycles(12);
+      reg_check(0, REG_CRC_ERRORS);
       finish_run();
     endtask
 
@@ -1284,10 +1421,22 @@ module hci_tile_tb;
       host[6].start(HOST_IGNORE, 300, 100);
       host[7].start(HOST_OBEY, 60, 100);
 
-      // Log held full
+      // Log held full, then CRC errors, which take precedence over the
+      // full log
       while (host[4].busy())
         wait_cycles(1);
       wait_cycles(60);
+      wait_models();
+      if (model[4].occupancy() != 7'd64)
+        bench_error($sformatf("pc4: log holds %0d bursts before the CRC errors, not 64", model[4].occupancy()));
+      host[4].add(1, 4'b0010);
+      host[4].add(1);
+      host[4].add(1, 4'b1001);
+      host[4].add(1, 4'b0100);
+      host[4].add(1);
+      wait_cycles(20);
+      for (int l = 0; l < LANES; l++)
+        reg_check(4, REG_CRC_ERRORS + 6'(l));
       reg_check(4, REG_OCCUPANCY);
       reg_check(4, REG_STATUS);
       stack[4].fail_percent = 0;
@@ -1443,13 +1592,13 @@ module hci_tile_tb;
 
       // Access during core reset
       release_presetn();
-      repeat (4) @(posedge pclk);
+      repeat (4) @(posedge apb_clock);
       reg_read(0, REG_CTRL, value, 1);
       reg_write(2, REG_THRESHOLD, 16'h0011, 1);
-      @(posedge clk_core);
+      @(posedge bench_clock);
       #(0.5 * period);
       core_reset_rise();
-      repeat (7) @(posedge pclk);
+      repeat (7) @(posedge apb_clock);
 
       // Reset values
       for (int a = 0; a <= int'(REG_LAST); a++)
@@ -1505,6 +1654,11 @@ module hci_tile_tb;
       realtime     release_edge;
       logic [15:0] value;
       logic [15:0] read_maps [LANES];
+      logic [31:0] read_data;
+      bit          error;
+      bit          aborted;
+      realtime     start_time;
+      realtime     end_time;
 
       startup(0);
       reg_write(2, REG_RD_MAP + 1, MAP_REPAIR | 16'd17);
@@ -1533,6 +1687,12 @@ module hci_tile_tb;
       for (int n = 0; n < PARTITIONS; n++)
         host[n].start(HOST_IDLE, 0);
       stack[2].reading = 0;
+
+      // A write set up as rst_n falls may end either way, and the core
+      // reset clears the register whichever way it ends
+      apb_transfer(1, register_address(6, REG_THRESHOLD), 32'h0000_0013, 4'b0011, 0,
+                   read_data, error, aborted, start_time, end_time);
+      $display("THRESHOLD write set up as rst_n fell ended with apb_pslverr %0b", error);
 
       // Release rst_n between the edges of lanes 1 and 2 just after a
       // pclk edge, so that an APB access set up at that edge starts its
@@ -1569,16 +1729,21 @@ module hci_tile_tb;
           stack[6].inject(rise_cycle + 1, 0, 0);
           stack[6].inject(rise_cycle + 30, 0, 0);
           stack[2].start_reads(1);
-          wait_cycles(30);
+          wait_cycles(8);
+          for (int n = 0; n < PARTITIONS; n++)
+            for (int l = 0; l < LANES; l++)
+              valid_stuck[n][l] = 1;
+          wait_cycles(22);
           stack[2].start_reads(100000, 90);
         end
       join
 
       // First normal accesses
-      repeat (7) @(posedge pclk);
+      repeat (7) @(posedge apb_clock);
       reg_check(3, REG_WR_MAP + 0);
       reg_check(2, REG_RD_MAP + 1);
       reg_check(2, REG_STATUS);
+      reg_check(6, REG_THRESHOLD);
 
       // Reads dropped until repair and enable
       reg_write(2, REG_RD_MAP + 1, MAP_REPAIR | 16'd17);
@@ -1589,16 +1754,22 @@ module hci_tile_tb;
       stack[2].reading = 0;
       wait_cycles(4);
       reg_check(2, REG_RD_DROPS);
-      reg_write(2, REG_CTRL, 16'h0001);
-      wait_cycles(6);
-      stack[2].start_reads(300, 90);
+      fork
+        begin
+          reg_write(2, REG_CTRL, 16'h0001);
+          wait_cycles(6);
+          stack[2].start_reads(300, 90);
 
-      reg_write(3, REG_WR_MAP + 0, MAP_REPAIR | 16'd40);
-      for (int n = 0; n < PARTITIONS; n++)
-        if (n != 2)
-          enable_partition(n);
-      for (int n = 0; n < PARTITIONS; n++)
-        wait_ready(n);
+          reg_write(3, REG_WR_MAP + 0, MAP_REPAIR | 16'd40);
+          for (int n = 0; n < PARTITIONS; n++)
+            if (n != 2)
+              enable_partition(n);
+          for (int n = 0; n < PARTITIONS; n++)
+            wait_ready(n);
+        end
+        release_stuck_lanes();
+      join
+      check_lane_start();
       reg_check(6, REG_IGNORED);
       reg_check(5, REG_WR_DROPS);
       for (int n = 0; n < PARTITIONS; n++)
@@ -1630,10 +1801,10 @@ module hci_tile_tb;
         apb_transfer(1, register_address(n, REG_THRESHOLD), {16'h0, value}, 4'b0011, 0,
                      read_data, error, aborted, start_time, end_time);
         begin
-          repeat (edge_count) @(posedge pclk);
+          repeat (edge_count) @(posedge apb_clock);
           #(delay);
           presetn = 0;
-          repeat (5) @(posedge pclk);
+          repeat (5) @(posedge apb_clock);
           #3.0;
           presetn = 1;
         end
@@ -1666,10 +1837,10 @@ module hci_tile_tb;
       wait_cycles(100);
 
       // presetn with the bus idle
-      @(posedge pclk);
+      @(posedge apb_clock);
       #3.0;
       presetn = 0;
-      repeat (5) @(posedge pclk);
+      repeat (5) @(posedge apb_clock);
       #3.0;
       presetn = 1;
       reg_check(1, REG_THRESHOLD);
@@ -1739,18 +1910,41 @@ module hci_tile_tb;
 
     task test_map_change();
       logic [15:0] read_maps [LANES];
+      logic [6:0]  backlog;
 
       startup(0);
       reg_write(0, REG_RD_MAP + 2, MAP_REPAIR | 16'd30);
       stack[0].read_map[2] = MAP_REPAIR | 16'd30;
       stack[1].decode_map[1] = MAP_REPAIR | 16'd23;
       stack[1].broken[1] = 23;
+      reg_write(2, REG_THRESHOLD, 16'd127);
       enable_all();
-      for (int n = 2; n < PARTITIONS; n++) begin
+      for (int n = 3; n < PARTITIONS; n++) begin
         stack[n].fail_percent = 5;
         stack[n].set_latency(1, 24);
         host[n].start(HOST_OBEY, 100000, 70);
       end
+
+      // Write map under a continuous backlog. One failure leaves the
+      // sender behind the host for good, so the hold shows as an exact
+      // gap in tsv_wr_valid.
+      stack[2].set_latency(12, 12);
+      stack[2].fail_plan[20] = 1;
+      host[2].start(HOST_OBEY, 100000, 100);
+      wait_cycles(80);
+      wait_models();
+      backlog = model[2].write_ptr - model[2].send_ptr;
+      if (backlog < 7'd8)
+        bench_error($sformatf("pc2: sender backlog of %0d bursts before the write map", backlog));
+      for (int l = 0; l < LANES; l++)
+        stack[2].next_decode_map[l] = model[2].wr_map[l];
+      stack[2].next_decode_map[3] = MAP_REPAIR | 16'd37;
+      stack[2].next_decode_armed = 1;
+      reg_write(2, REG_WR_MAP + 3, MAP_REPAIR | 16'd37, 0, 0, -1, 1);
+      wait_cycles(40);
+      host[2].start(HOST_OBEY, 100000, 70);
+      if (stack[2].next_decode_armed)
+        bench_error("pc2: the stack never received a burst on the new write map");
 
       // Read map written twice mid-read
       stack[0].start_reads(100000);
@@ -1790,6 +1984,152 @@ module hci_tile_tb;
       finish_run();
     endtask
 
+    // ------------------------------------------------------------------
+    // Test mode capture
+    // ------------------------------------------------------------------
+
+    // APB runs on the core clock here, so CTRL.ENABLE can land within
+    // the quiet period, and the lanes must still open only after it.
+    task enable_from(input int first);
+      int n;
+      for (int k = 0; k < PARTITIONS; k++) begin
+        n = (first + k) % PARTITIONS;
+        enable_partition(n);
+        if (last_write.finish < reset_rise[reset_rise.size() - 1] + QUIET_CYCLES)
+          $display("pc%0d: CTRL.ENABLE written by cycle %0d, within the quiet period", n, last_write.finish);
+      end
+      for (int k = 0; k < PARTITIONS; k++)
+        wait_ready(k);
+    endtask
+
+    task test_traffic(input int bursts);
+      for (int n = 0; n < PARTITIONS; n++) begin
+        stack[n].set_latency(1, 24);
+        host[n].add(1);
+        host[n].add(1, 4'b0001 << (n % 4));
+        host[n].start(HOST_OBEY, bursts, 90);
+        stack[n].start_reads(bursts / 2, 80);
+      end
+      wait_hosts();
+      drain();
+    endtask
+
+    // test_clk alone clocks every root, APB included, while clk_core,
+    // pclk and every wdqs stay low.
+    task test_test_mode();
+      logic [15:0] map;
+      logic [15:0] value;
+      bit          counting;
+
+      startup(0);
+      enable_from(0);
+      stack[5].fail_plan[6] = 1;
+      test_traffic(30);
+      for (int n = 0; n < PARTITIONS; n++)
+        reg_check(n, REG_CRC_ERRORS + 6'(n % 4));
+      reg_check(5, REG_REWINDS);
+
+      // Further core resets, each enabling other partitions first
+      for (int first = 2; first < PARTITIONS; first += 2) begin
+        core_reset_pulse(6, 0.5);
+        repeat (8) @(posedge apb_clock);
+        enable_from(first);
+        test_traffic(10);
+      end
+
+      // Repair at position 0 on every lane, both directions
+      map = MAP_REPAIR;
+      for (int n = 0; n < PARTITIONS; n++) begin
+        wait_quiet(n);
+        for (int l = 0; l < LANES; l++) begin
+          reg_write(n, REG_WR_MAP + 6'(l), map);
+          reg_write(n, REG_RD_MAP + 6'(l), map);
+          stack[n].decode_map[l] = map;
+          stack[n].read_map[l] = map;
+        end
+        for (int i = 0; i < 6; i++)
+          host[n].add(1);
+        stack[n].start_reads(6);
+      end
+      drain();
+
+      // Every register of every partition
+      for (int n = 0; n < PARTITIONS; n++)
+        for (int a = 0; a <= int'(REG_LAST); a++)
+          reg_check(n, 6'(a));
+
+      // Counter events between two reads of the same counter, with no
+      // other access in between
+      for (int l = 0; l < LANES; l++) begin
+        reg_check(0, REG_CRC_ERRORS + 6'(l));
+        for (int n = 0; n < PARTITIONS; n++) begin
+          host[n].add(1, 4'b0001 << l);
+          host[n].add(1);
+          host[n].add(1, 4'b0001 << l);
+        end
+        drain();
+        for (int n = 0; n < PARTITIONS; n++)
+          reg_check(n, REG_CRC_ERRORS + 6'(l));
+      end
+
+      reg_check(0, REG_REWINDS);
+      for (int n = 0; n < PARTITIONS; n++) begin
+        stack[n].fail_plan[stack[n].receptions + 2] = 1;
+        for (int i = 0; i < 4; i++)
+          host[n].add(1);
+      end
+      drain();
+      for (int n = 0; n < PARTITIONS; n++)
+        reg_check(n, REG_REWINDS);
+
+      reg_check(0, REG_IGNORED);
+      for (int n = 0; n < PARTITIONS; n++)
+        for (int i = 0; i < 3; i++)
+          stack[n].inject(cycle + 4 + i, 1'($urandom), model[n].ack_ptr[5:0] + 6'd9);
+      drain();
+      for (int n = 0; n < PARTITIONS; n++)
+        reg_check(n, REG_IGNORED);
+
+      reg_check(0, REG_OVERFLOWS);
+      for (int n = 0; n < PARTITIONS; n++) begin
+        stack[n].fail_percent = 100;
+        host[n].start(HOST_IGNORE, 70, 100);
+      end
+      wait_hosts();
+      wait_cycles(16);
+      for (int n = 0; n < PARTITIONS; n++)
+        reg_check(n, REG_OVERFLOWS);
+      for (int n = 0; n < PARTITIONS; n++)
+        stack[n].fail_percent = 0;
+      drain();
+
+      for (int n = 0; n < PARTITIONS; n++)
+        reg_write(n, REG_CTRL, 16'h0000);
+      reg_check(0, REG_WR_DROPS);
+      for (int n = 0; n < PARTITIONS; n++)
+        host[n].start(HOST_IGNORE, 3, 100);
+      drain();
+      for (int n = 0; n < PARTITIONS; n++)
+        reg_check(n, REG_WR_DROPS);
+
+      // Read drops counted past 0x2000 and read back all along, so that
+      // every bit up to 13 of every read path is seen both ways
+      for (int n = 0; n < PARTITIONS; n++)
+        stack[n].start_reads(100000);
+      counting = 1;
+      while (counting) begin
+        counting = 0;
+        for (int n = 0; n < PARTITIONS; n++) begin
+          reg_read(n, REG_RD_DROPS, value);
+          if (model[n].rd_drops < DROP_TARGET)
+            counting = 1;
+        end
+      end
+      for (int n = 0; n < PARTITIONS; n++)
+        stack[n].reading = 0;
+      finish_run();
+    endtask
+
     task run_test();
       case (test_name)
         "workload":    test_workload();
@@ -1804,6 +2144,7 @@ module hci_tile_tb;
         "reset_apb":   test_apb_reset();
         "lane_phase":  test_lane_phase();
         "map_change":  test_map_change();
+        "test_mode":   test_test_mode();
         default: begin
           bench_error($sformatf("unknown test %s", test_name));
           $display("BENCH FAIL");
@@ -1823,7 +2164,7 @@ module hci_tile_tb;
   initial begin : core_loop
     cycle = 0;
     forever begin
-      @(posedge clk_core);
+      @(posedge bench_clock);
       cycle++;
       #(DRIVE_DELAY);
       bench.drive_inputs();
@@ -1844,14 +2185,14 @@ module hci_tile_tb;
   // APB reset monitor
   // --------------------------------------------------------------------
 
-  always @(posedge pclk) begin
+  always @(posedge apb_clock) begin
     if (presetn === 1'b0)
       presetn_low_edges <= presetn_low_edges + 1;
     else
       presetn_low_edges <= 0;
   end
 
-  always @(negedge pclk) begin
+  always @(negedge apb_clock) begin
     if (presetn === 1'b0 && presetn_low_edges >= 3 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       bench_error($sformatf("apb_pready %0b, apb_pslverr %0b while presetn is low", apb_pready, apb_pslverr));
   end
@@ -1864,7 +2205,12 @@ module hci_tile_tb;
     realtime limit;
     limit = 60000.0;
     void'($value$plusargs("watchdog_ns=%f", limit));
-    #(limit);
+
+    // The test mode run's cycles are 5.6 times longer
+    wait (clocks_on);
+    if (test_clocked)
+      limit = 6.0 * limit;
+    #(limit - $realtime);
     bench_error($sformatf("watchdog expired after %0.0f ns in test %s", limit, test_name));
     $display("BENCH FAIL");
     $finish;
@@ -1877,10 +2223,13 @@ module hci_tile_tb;
       period = 0.8889;
     if (!$value$plusargs("trace_pc=%d", trace_partition))
       trace_partition = -1;
+    test_clocked = (test_name == "test_mode");
+    if (test_clocked)
+      period = TEST_PERIOD;
 
     rst_n = 0;
     presetn = 0;
-    test_mode = 0;
+    test_mode = test_clocked;
     scan_en = 0;
     scan_in = 0;
     last_fall = 0;
@@ -1893,6 +2242,7 @@ module hci_tile_tb;
       model[n] = new(n);
       host[n] = new(n);
       stack[n] = new(n);
+      stuck_until[n] = NEVER;
       model_cycle[n] = 0;
       lambda[n] = -1;
       open_edge[n] = NEVER;
@@ -1911,6 +2261,7 @@ module hci_tile_tb;
         phase[n][l] = 0.30 * period;
         tsv_rd_next[n][l] = 0;
         loose_map[n][l] = 0;
+        valid_stuck[n][l] = 0;
       end
       for (int i = 0; i < HISTORY; i++) begin
         dut_hist[n][i] = '0;

@@ -210,6 +210,7 @@ package ref_model;
     bit           error;
     bit           applied;
     bit           pinned;
+    bit           pin_by_hold;
     longint       landed;
     int           calibrated_latency;
     longint       access_edge;
@@ -228,6 +229,7 @@ package ref_model;
       error = 0;
       applied = 0;
       pinned = 0;
+      pin_by_hold = 0;
       landed = 0;
       calibrated_latency = -1;
       access_edge = NEVER;
@@ -403,6 +405,7 @@ package ref_model;
       bit          bad;
       bit          act;
       bit          hold;
+      bit          drained;
       request_t    item;
 
       cycle++;
@@ -481,8 +484,11 @@ package ref_model;
       if (act && !status_fail)
         next_ack = ack_ptr + 1;
 
-      // Squash, load and request
+      // Squash, load and request. A pending write map loads at the first
+      // edge that finds no request waiting for the TSV output register,
+      // and requests resume at the edge after it.
       if (exact_send) begin
+        drained = (inflight.size() == 0);
         if (act && status_fail)
           inflight.delete();
         if (inflight.size() > 0 && inflight[0].load_edge == cycle) begin
@@ -495,7 +501,7 @@ package ref_model;
         end else begin
           out.tsv_valid = 0;
         end
-        if (hold && inflight.size() == 0)
+        if (hold && drained)
           load_write_maps();
         if (act && status_fail) begin
           next_send = ack_ptr;

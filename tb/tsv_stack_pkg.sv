@@ -26,6 +26,8 @@ package tsv_stack_pkg;
     int unsigned  fail_percent;
     bit           stale_random;
     logic [15:0]  decode_map [LANES];
+    logic [15:0]  next_decode_map [LANES];
+    bit           next_decode_armed;
     int           broken [LANES];
     entry_t       accepted [$];
     int unsigned  accepted_count;
@@ -59,8 +61,10 @@ package tsv_stack_pkg;
       read_budget = 0;
       reads_sent = 0;
       last_fail_driven = -1;
+      next_decode_armed = 0;
       for (int l = 0; l < LANES; l++) begin
         decode_map[l] = 0;
+        next_decode_map[l] = 0;
         broken[l] = -1;
         read_map[l] = 0;
         next_read_map[l] = 0;
@@ -121,13 +125,29 @@ package tsv_stack_pkg;
       return gap_pending || (reading && read_budget > 0);
     endfunction
 
-    // Burst in the TSV output register during the given cycle.
+    function bit decode(input logic [3:0][72:0] lanes, input logic [15:0] map [LANES],
+                        output logic [255:0] data);
+      logic [71:0] d;
+      bit          crc_good;
+      crc_good = 1;
+      for (int l = 0; l < LANES; l++) begin
+        d = unsteer_write(lanes[l], map[l]);
+        data[64*l +: 64] = d[63:0];
+        if (crc8(d[63:0]) != d[71:64])
+          crc_good = 0;
+      end
+      return crc_good;
+    endfunction
+
+    // Burst in the TSV output register during the given cycle. With a
+    // next map armed, a burst that fails under the current map but passes
+    // under the next one switches the receiver to the next map.
     function void receive(input longint cycle, input logic [5:0] seq, input logic [3:0][72:0] lanes);
-      logic [72:0]  tsv;
-      logic [71:0]  d;
-      logic [255:0] data;
-      bit           crc_good;
-      bit           fail;
+      logic [3:0][72:0] tsv;
+      logic [255:0]     data;
+      logic [255:0]     next_data;
+      bit               crc_good;
+      bit               fail;
 
       if (discarding && seq != failed_seq) begin
         discards++;
@@ -139,15 +159,16 @@ package tsv_stack_pkg;
         bench_error($sformatf("stack %0d: burst %0d received out of order, %0d expected",
                               index, seq, expect_seq));
 
-      crc_good = 1;
-      for (int l = 0; l < LANES; l++) begin
-        tsv = lanes[l];
+      tsv = lanes;
+      for (int l = 0; l < LANES; l++)
         if (broken[l] >= 0)
-          tsv[broken[l]] = 1'($urandom);
-        d = unsteer_write(tsv, decode_map[l]);
-        data[64*l +: 64] = d[63:0];
-        if (crc8(d[63:0]) != d[71:64])
-          crc_good = 0;
+          tsv[l][broken[l]] = 1'($urandom);
+      crc_good = decode(tsv, decode_map, data);
+      if (!crc_good && next_decode_armed && decode(tsv, next_decode_map, next_data)) begin
+        crc_good = 1;
+        data = next_data;
+        decode_map = next_decode_map;
+        next_decode_armed = 0;
       end
       receptions++;
 

@@ -58,11 +58,12 @@ if {$channel > 12.0} {
   error "partition channel of $channel um is above 12 um"
 }
 
-# The core stays one row inside the die, so the outer rails and their
-# vias lie wholly inside it
+# The core stays two rows inside the die, so that the outer rails keep
+# their vias clear of the pins on the north and south edges
+set core_inset [expr {2 * $row_height}]
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
+  -core_area [list 0 $core_inset $die_width [expr {$die_height - $core_inset}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
 # Signals and clocks route on M1 to M7 only, M8 and M9 are the supply's
@@ -87,13 +88,12 @@ for {set index 0} {$index < 8} {incr index} {
 # Notch: no rows, no cells and no wires
 # ----------------------------------------------------------------------
 
-set notch_box [list [expr {round(0)}] [expr {round($notch_y * $dbu)}] \
+set notch_box [list 0 [expr {round($notch_y * $dbu)}] \
                     [expr {round($notch_x * $dbu)}] [expr {round($die_height * $dbu)}]]
 lassign $notch_box notch_x0 notch_y0 notch_x1 notch_y1
 
-# Rows also keep one row height clear of the notch, so that no rail
-# runs along its edge
-set row_limit [expr {$notch_y0 - round($row_height * $dbu)}]
+# Rows keep the same two rows clear of the notch and its pins
+set row_limit [expr {$notch_y0 - round($core_inset * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $row_limit} {

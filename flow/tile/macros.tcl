@@ -95,25 +95,23 @@ set register_gap   13.0
 set back_gap       2.5
 set row_gap        2.0
 set keepout        1.0
-set notch_channel  24.0
 
 set pair_width [expr {2 * $macro_width + $register_gap}]
 set log_width  [expr {2 * $pair_width + $back_gap}]
 
-set pchan0 [[$block findInst u_pchan0] getBBox]
-set band_y [microns [$pchan0 yMax]]
-set row1_y [snap [expr {$band_y + $notch_channel}] $macro_y_grid up]
-set row2_y [snap [expr {$row1_y + $macro_height + $row_gap}] $macro_y_grid up]
-if {$row2_y + $macro_height + $keepout > [microns [[$block getDieArea] yMax]]} {
-  error "the second macro row does not fit below the north edge"
-}
-
-# Notch corner from its blockage
+# The first macro row starts at the notch's south edge, above the
+# channel that carries PC0's log buses. PC0's log takes a second row.
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box xMin] == 0 && [$box yMax] == [[$block getDieArea] yMax]} {
     set notch_x [microns [$box xMax]]
+    set notch_y [microns [$box yMin]]
   }
+}
+set row1_y [snap $notch_y $macro_y_grid up]
+set row2_y [snap [expr {$row1_y + $macro_height + $row_gap}] $macro_y_grid up]
+if {$row2_y + $macro_height + $keepout > [microns [[$block getDieArea] yMax]]} {
+  error "the second macro row does not fit below the north edge"
 }
 
 # ----------------------------------------------------------------------
@@ -134,6 +132,7 @@ set orients {MY R0 MY R0}
 
 set report [open $report_dir/macros.txt w]
 puts $report [format "%-28s %4s %4s %6s %9s %9s" instance pc lane orient x y]
+
 # PC1's log moves east of the notch when its partition ends short of it
 set row_extents [dict create $row1_y {} $row2_y {}]
 for {set index 0} {$index < 8} {incr index} {

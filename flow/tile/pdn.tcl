@@ -28,7 +28,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # to the clock trunk and the feed-throughs. An offset gives the centre
 # of a pair's first (VSS) strap. One M8 strap of each net crosses the
 # 6 um strip below the partitions, which leaves room for 1 um straps
-# only. M5 runs to the die edge so that the outer rails keep their vias.
+# only. M5 runs past the outer rails to the die edge, so that their vias
+# keep their enclosure. The M9 straps are the tile's supply pins.
 define_pdn_grid -name tile -voltage_domains CORE -pins M9
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -57,8 +58,7 @@ add_pdn_connect -grid log -layers {M4 M5}
 pdngen
 
 # The grid's connectivity is checked at placement, once with every cell
-# in place (check_power_grid takes minutes at this size)
-
+# in place, because check_power_grid takes minutes at this size
 
 # ----------------------------------------------------------------------
 # Bump feed points

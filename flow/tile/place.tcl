@@ -16,6 +16,55 @@ read_liberty $log_ram_lib
 read_liberty [pchan_lib SS]
 read_db $build_dir/scan.odb
 
+# ----------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for each constant. Each instance or port
+# that a constant reaches gets a tie of its own, so that the 64 write-mask
+# pins of a log macro share one tie beside that macro. This is done before
+# the timer first sees the design, which then reads every tie output as
+# a constant.
+set block [ord::get_db_block]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+set tie_count 0
+foreach inst $ties {
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getMTerm]
+      set net    [$iterm getNet]
+    }
+  }
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend loads [[$iterm getInst] getName] $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    dict lappend loads [$bterm getName] $bterm
+  }
+  dict for {load terms} $loads {
+    set tie      [odb::dbInst_create $block $master tie_$tie_count]
+    set tie_net  [odb::dbNet_create $block tie_net_$tie_count]
+    [$tie getITerm $output] connect $tie_net
+    foreach term $terms {
+      $term disconnect
+      $term connect $tie_net
+    }
+    incr tie_count
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "Tie cells: $tie_count"
+
 utl::teeStringBegin
 read_sdc $sdc
 set sdc_log [utl::teeStringEnd]
@@ -30,8 +79,6 @@ set_routing_layers -signal $min_signal_layer-M7 -clock $min_clock_layer-M7
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------
@@ -45,7 +92,7 @@ set inserted 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net  [$bterm getNet]
-  if {[regexp {^pc\d_wdqs\d$} $name] || $net eq "NULL"} {
+  if {[regexp {^pc\d_wdqs\d$} $name] || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set iterms [$net getITerms]
@@ -63,15 +110,15 @@ puts "Port buffers inserted by name: $inserted"
 
 # The top's cells are few for its area, so the density target keeps
 # them in clusters near their macros and pins instead of spreading them.
+# Routability mode spreads the cells where the log buses crowd. The
+# global route below still takes about ten extra passes to clear its
+# overflow.
 set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
-
-repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 
 estimate_parasitics -placement
 repair_design
@@ -104,8 +151,8 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $timing_report
 
 # Each endpoint's worst path, gathered by start and end register with
-# bit and pseudo-channel numbers removed, and by the tile interface that
-# it belongs to. Pins of partitions and macros keep their names.
+# bit and pseudo-channel numbers removed. Pins of partitions and macros
+# keep their names.
 proc register_group {pin} {
   set name [get_full_name $pin]
   if {[string first / $name] >= 0 && ![regexp {^u_pchan\d+/|u_macro/} $name]} {
@@ -117,52 +164,123 @@ proc register_group {pin} {
   return $name
 }
 
-proc interface {start end} {
+proc interface {names} {
   foreach {pattern label} {
     {^u_log|/log_}         "log bus"
     {^u_reg_bus|/reg_}     "register bus"
     {^u_apb|^apb_}         "APB"
+    {/rst_n$|_rst_n}       "reset"
     {^pc\*_tsv_|/tsv_}     "TSV ports"
-    {^pc\*_|/(wr|rd)_}     "PHY ports"
+    {^pc\*_|/(wr|rd)_|/alert|/throttle} "PHY ports"
   } {
-    if {[regexp $pattern $start] || [regexp $pattern $end]} {
-      return $label
+    foreach name $names {
+      if {[regexp $pattern $name]} {
+        return $label
+      }
     }
   }
   return "other"
 }
 
+proc add_slack {table_name key slack} {
+  upvar $table_name table
+  if {![dict exists $table $key]} {
+    dict set table $key [list 0 1e30 0.0]
+  }
+  lassign [dict get $table $key] count worst total
+  dict set table $key [list [incr count] [expr {min($worst, $slack)}] \
+                            [expr {$total + min($slack, 0.0)}]]
+}
+
+proc add_worst {table_name key slack path_end} {
+  upvar $table_name table
+  if {![dict exists $table $key] || $slack < [lindex [dict get $table $key] 0]} {
+    dict set table $key [list $slack [get_full_name [get_property $path_end startpoint]] \
+                                     [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+
+proc write_slacks {handle title table} {
+  puts $handle $title
+  puts $handle [format "%-16s %10s %12s %12s" Interface Endpoints WNS TNS]
+  dict for {label value} $table {
+    lassign $value count worst total
+    puts $handle [format "%-16s %10d %12.1f %12.1f" $label $count $worst $total]
+  }
+  puts $handle ""
+}
+
+# Paths wholly inside the tile, between its own registers, macros and ports
 set groups {}
-set interfaces {}
+set own_paths {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
                     -endpoint_path_count 1 -slack_max 1e30] {
   set start [register_group [get_property $path_end startpoint]]
   set end   [register_group [get_property $path_end endpoint]]
   set slack [get_property $path_end slack]
-  set label [interface $start $end]
-  set key   [list $label $start $end]
+  set label [interface [list $start $end]]
+  if {![regexp {^u_pchan} $start] && ![regexp {^u_pchan} $end]} {
+    add_slack own_paths $label $slack
+  }
+  set key [list $label $start $end]
   if {[dict exists $groups $key]} {
     lassign [dict get $groups $key] count worst
     dict set groups $key [list [incr count] [expr {min($worst, $slack)}]]
   } else {
     dict set groups $key [list 1 $slack]
   }
-  if {![dict exists $interfaces $label]} {
-    dict set interfaces $label [list 0 1e30 0.0]
+}
+
+# Paths to and from partition pins, judged against the partition's own
+# port budgets (ps): the input delay that it leaves the tile, and the
+# output delay that it expects of it. This keeps the figures apart from
+# the clock latency inside the partition's timing model.
+set pchan_budgets {
+  input  {log_rd_data* 600  reg_sel 500  reg_wr 500  reg_addr* 500  reg_wdata* 500
+          rst_n 500  tsv_rd_* 500  tsv_status_* 500  wr_lane* 430}
+  output {log_wr_* 600  log_rd_en 600  log_rd_addr* 600  reg_rdata* 500  reg_ack 500
+          tsv_wr_* 460  alert 400  throttle 400}
+}
+set core_period [get_property [get_clocks clk_core] period]
+set setup_margin [expr {0.97 * $core_period}]
+
+set budget_paths {}
+set budget_worst {}
+foreach {pattern budget} [dict get $pchan_budgets input] {
+  foreach path_end [find_timing_paths -path_delay max -to [get_pins u_pchan*/$pattern] \
+                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+    set arrival [get_property [lindex [get_property $path_end points] end] arrival]
+    add_slack budget_paths [interface [list /$pattern]] [expr {$budget - $arrival}]
+    add_worst budget_worst [interface [list /$pattern]] [expr {$budget - $arrival}] $path_end
   }
-  lassign [dict get $interfaces $label] count worst total
-  dict set interfaces $label [list [incr count] [expr {min($worst, $slack)}] \
-                                   [expr {$total + min($slack, 0.0)}]]
+}
+foreach {pattern budget} [dict get $pchan_budgets output] {
+  foreach path_end [find_timing_paths -path_delay max -through [get_pins u_pchan*/$pattern] \
+                      -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30] {
+    foreach point [get_property $path_end points] {
+      if {[regexp {^u_pchan\d+/} [get_full_name [get_property $point pin]]]} {
+        set arrival [get_property $point arrival]
+      }
+    }
+    set slack [expr {[get_property $path_end slack] + $arrival - ($setup_margin - $budget)}]
+    add_slack budget_paths [interface [list /$pattern]] $slack
+    add_worst budget_worst [interface [list /$pattern]] $slack $path_end
+  }
 }
 
 set handle [open $report_dir/place_interfaces.txt w]
-puts $handle "Placed setup timing at SS by interface of the tile (ps)"
-puts $handle [format "%-16s %10s %12s %12s" Interface Endpoints WNS TNS]
-dict for {label value} $interfaces {
-  lassign $value count worst total
-  puts $handle [format "%-16s %10d %12.1f %12.1f" $label $count $worst $total]
+write_slacks $handle "Tile paths at SS, placed, between the tile's own registers, macros and ports (ps)" $own_paths
+write_slacks $handle "Tile paths at SS, placed, to and from partition pins against the partition's port budgets (ps)" $budget_paths
+puts $handle "Worst of each against the budgets"
+dict for {label worst} $budget_worst {
+  lassign $worst slack start end
+  puts $handle [format "%-16s %8.1f  %s -> %s" $label $slack $start $end]
 }
+puts $handle ""
+puts $handle "Whole paths, through the partitions' SS views (ps)"
 close $handle
+report_wns -digits 1 >> $report_dir/place_interfaces.txt
+report_tns -digits 1 >> $report_dir/place_interfaces.txt
 
 set rows {}
 dict for {key value} $groups {
@@ -178,19 +296,39 @@ close $handle
 
 report_design_area
 
-# Cells by threshold flavour and kind, against the SLVT limit
-set counts {L 0 R 0 SL 0}
+# Cells by threshold flavour and kind, against the SLVT limit. Taps
+# and endcaps are counted apart from the tile's own cells.
+set flavours {L 0 R 0 SL 0}
+set kinds {}
 set own 0
-set port_buffers 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
-    dict incr counts $flavour
-    incr own
+  if {![regexp {^(\w+?)x?[\dp]*(f|DC)?_ASAP7_75t_(L|R|SL)$} $master -> family - flavour]} {
+    continue
+  }
+  if {$family eq "TAPCELL"} {
+    dict incr kinds "Taps and endcaps"
+    continue
+  }
+  dict incr flavours $flavour
+  incr own
+  switch -regexp -- $master {
+    {^SDF}    { dict incr kinds "Scan flops" }
+    {^ICG}    { dict incr kinds "Clock gates" }
+    {^TIE}    { dict incr kinds "Ties" }
+    {^(BUF|HB)} { dict incr kinds "Buffers" }
+    {^INV}    { dict incr kinds "Inverters" }
+    default   { dict incr kinds "Logic" }
   }
 }
+set ports 0
+set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr ports
   if {$net ne "NULL" && [llength [$net getITerms]] == 1 &&
       [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
     incr port_buffers
@@ -199,12 +337,15 @@ foreach bterm [$block getBTerms] {
 set handle [open $report_dir/place_cells.txt w]
 puts $handle [format "%-22s %8s %8s" Group Cells Share]
 foreach {label flavour} {LVT L RVT R SLVT SL} {
-  set count [dict get $counts $flavour]
+  set count [dict get $flavours $flavour]
   puts $handle [format "%-22s %8d %7.1f%%" $label $count [expr {100.0 * $count / $own}]]
+}
+dict for {kind count} $kinds {
+  puts $handle [format "%-22s %8d" $kind $count]
 }
 puts $handle [format "%-22s %8d" "Own cells" $own]
 puts $handle [format "%-22s %8d" "Ports with a buffer" $port_buffers]
-puts $handle [format "%-22s %8d" "Ports" [llength [$block getBTerms]]]
+puts $handle [format "%-22s %8d" "Signal ports" $ports]
 close $handle
 
 # ----------------------------------------------------------------------
@@ -226,7 +367,9 @@ close $handle
 # Layout picture
 # ----------------------------------------------------------------------
 
-save_image -width 2400 $report_dir/place.png
+# Supply straps would hide the cells, so the picture leaves them out
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $report_dir/place.png
 
 # ----------------------------------------------------------------------
 # Gate
