@@ -48,3 +48,8 @@ clean:
 runs/hci_pchan_place.png: build/hci_pchan/place.odb scripts/layout_picture.py
 	echo "read_db $<; write_def build/hci_pchan/place.def" | openroad -no_splash -exit > /dev/null
 	$(PYTHON_EXE) scripts/layout_picture.py build/hci_pchan/place.def $@ 1600 600
+
+runs/hci_tile_place.png: build/hci_tile/place.odb scripts/layout_picture.py
+	echo "read_db $<; write_def build/hci_tile/place.def" | openroad -no_splash -exit > /dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py build/hci_tile/place.def $@ 2000 400 \
+	  build/hci_pchan/views/hci_pchan.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef

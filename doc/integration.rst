@@ -24,14 +24,15 @@ limits.
 2 Outline and pins
 ==================
 
-The tile is an L. It is delivered as a rectangular die of 1,120 x 140 um
-whose northwest notch, x 0 to 210 um and y 74 to 140 um, holds no cells
+The tile is an L. It is delivered as a rectangular die of 1,033.992 x
+137.430 um (run tile-place-1) whose northwest notch, x 0 to 210 um and
+y 71.28 to 137.43 um, holds no cells
 or wiring of the tile. The LEF marks the notch with an overlap shape, and
 the stack's test-port and thermal-sensor block stands in it.
 
 The ports are placed on three edges, as listed below.
 
-.. table:: Pin placement (planned)
+.. table:: Pin placement (run tile-place-1)
 
    ============================  ========================================================  ======
    Edge                          Ports                                                     Count
@@ -39,9 +40,9 @@ The ports are placed on three edges, as listed below.
    South                         PHY ports of each pseudo-channel below its partition,     4,704
                                  PC0 west, lane 0 west within each
    North, above the partitions   TSV ports of each pseudo-channel above its partition's    4,544
-                                 TSV pins, on the notch's south edge (y = 74 um) for PC0
-                                 and most of PC1
-   North, at x = 560 um          ``clk_core``, ``test_clk``, ``rst_n``, ``test_mode``,     53
+                                 TSV pins, on the notch's south edge (y = 71.28 um)
+                                 for PC0 and most of PC1
+   North, at x = 517 um          ``clk_core``, ``test_clk``, ``rst_n``, ``test_mode``,     53
                                  ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
    East                          APB ports, ``pclk``, ``presetn``                          90
    Total                                                                                   9,391

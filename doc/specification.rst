@@ -136,7 +136,8 @@ request is high, and by the synchronized core reset state.
 4.2 Core clock
 --------------
 
-``clk_core`` enters on the tile's north edge at x = 560 um and passes the
+``clk_core`` enters at the middle of the tile's north edge (x = 517 um,
+over the channel between PC3 and PC4) and passes the
 top's ``clock_mux``. A balanced trunk on M6 and M7, with double width and
 double spacing and routed before signals, reaches the eight partition
 clock pins and the eight log clusters with equal length. The top's
@@ -379,28 +380,31 @@ no rows and carries a full placement and routing blockage. Its LEF marks
 the notch with an overlap shape. The regions are listed below, with
 coordinates from the southwest corner.
 
-.. table:: Tile regions (first estimate)
+.. table:: Tile regions (as built in run tile-place-1)
 
-   ========================  ====================================  ============================================
-   Region                    Extent (um)                           Contents
-   ========================  ====================================  ============================================
-   Die                       1,120 x 140                           Bounding box of the L
-   South strip               x 0 to 1,120, y 0 to 6                Port buffers of the PHY ports
-   Partition row             x 5 to 1,115, y 6 to 50               PC0 (west) to PC7, all R0, 10 um channels
-   Channel under the notch   x 0 to 210, y 50 to 74                PC0's log buses, repeaters, TSV wiring
-   North band                x 210 to 1,120, y 50 to 140           Log registers, log macros, register bus,
-                                                                   APB slave at the east end
-   Notch                     x 0 to 210, y 74 to 140               Stack's test-port and thermal block
-   ========================  ====================================  ============================================
+   ========================  ==========================================  ============================================
+   Region                    Extent (um)                                 Contents
+   ========================  ==========================================  ============================================
+   Die                       1,033.992 x 137.430                         Bounding box of the L
+   South strip               x 0 to 1,034, y 0 to 6                      Port buffers of the PHY ports
+   Partition row             x 5.184 to 1,028.8, y 6 to 47.31            PC0 (west) to PC7, all R0, 9.72 um channels
+   Channel under the notch   x 0 to 210, y 47.31 to 71.28                PC0's log buses, repeaters, TSV wiring
+   North band                x 210 to 1,034, y 47.31 to 137.43           Log registers, log macros, register bus,
+                                                                         APB slave at the east end
+   Notch                     x 0 to 210, y 71.28 to 137.43               Stack's test-port and thermal block
+   ========================  ==========================================  ============================================
 
 The die width and height follow from the partition outline W x H
-(section 11.1):
+(section 11.1). The first estimate of 130 x 44 um gave a tile of
+1,120 x 140 um, and the outline as built gives the figures below.
 
-* Width = 8 W + 7 x 10 um + 2 x 5 um = 1,120 um for W = 130 um.
+* Width = 8 W + 7 x 9.72 um + 2 x 5.184 um = 1,034 um for W = 119.448 um,
+  with partition origins on the 0.432 um track grid.
 * Height = 6 um (south strip) + H + 24 um (log register band) + 2 x 28 um
-  (two macro rows) + 10 um (TSV port buffers) = 140 um for H = 44 um.
+  (two macro rows) + about 10 um (TSV port buffers) = 137.4 um for
+  H = 41.31 um. The notch's height of 66 um sets the top of the die.
 
-The plain channels between partitions are 10 um, within the 12 um
+The plain channels between partitions are 9.72 um, within the 12 um
 allowed.
 
 9.2 Partition row and pins
@@ -473,16 +477,17 @@ the macros on M5 and M7.
 Each partition's PHY ports stand on the tile's south edge below that
 partition in the partition's pin order. The TSV ports stand on the
 tile's north boundary above their partition's TSV pins, which is the
-notch's south edge for PC0 and most of PC1. ``clk_core`` is on the north
-edge at x = 560 um with the test and reset ports beside it. The APB
+notch's south edge for PC0 and most of PC1. ``clk_core`` is at the
+middle of the north edge (x = 517 um) with the test and reset ports
+beside it. The APB
 ports, ``pclk`` and ``presetn`` are on the east edge. Every tile port
 has a buffer in the top except the ``wdqs`` clock ports, which go
 straight to their partition pins.
 
 The partitions route signals on M1 to M6 and the top on M1 to M7. M8 and
 M9 carry only power. The register bus runs about 1,000 um from the APB
-slave at the east end to PC0, and carries pipeline registers near x =
-560 um and at the notch's east edge. Its latency is free because the APB
+slave at the east end to PC0, and carries pipeline registers near the
+middle of the tile and at the notch's east edge. Its latency is free because the APB
 crossing waits for ``reg_ack``.
 
 10 Power grid
@@ -534,13 +539,18 @@ The table gives the first estimate and the first synthesis.
    Source                              Cells       A (um2)       Core (um2)  W x H (um)
    ==================================  ==========  ============  ==========  ==============
    First estimate                      22,000      3,318         5,720       130 x 44
-   First synthesis (run synth-1)       pending     pending       pending     pending
+   First synthesis, depth 4 (synth-1)  12,727      2,305         3,974       not built
+   Depth 6 (run synth-2), as built     14,369      2,662         4,592       117.3 x 39.2
    ==================================  ==========  ============  ==========  ==============
 
-The first estimate implies an average cell of 0.151 um2. The row of the
-first synthesis is entered from that run, and the tile's width and
-height then follow from section 9.1 and the notch condition of section
-9.2. The outline joins the locked limits at RTL freeze.
+The first estimate implies an average cell of 0.151 um2. The partition
+is mostly wide pipeline registers, so the first synthesis gave 42% fewer
+cells than planned. The capture FIFO depth, the one size left free, was
+set to 6 (section 11.5), and the outline was built from that synthesis.
+W x H is the core, with a 1.08 um margin on each side the die is
+119.448 x 41.310 um, an aspect of 2.9:1. The tile then measures
+1,033.992 x 137.430 um (run tile-place-1). The outline joins the locked
+limits at RTL freeze.
 
 11.2 Port budget reference
 --------------------------
@@ -730,12 +740,18 @@ The estimated cell counts and those of the first synthesis are given below.
    Level                          Estimate      First synthesis     Placed
                                                 (run synth-1)
    =============================  ============  ==================  ========================
-   Partition (each)               22,000        pending             pending
-   Top                            14,000        pending             18,000 to 20,000
-                                                                    (estimate)
-   Tile (8 partitions and top)    190,000       pending             194,000 to 196,000
-                                                                    (estimate)
+   Partition (each)               22,000        12,727 (depth 4)    17,040 (run place-5)
+                                                14,369 (depth 6)
+   Top                            14,000        9,131               23,543 (run tile-place-1)
+   Tile (8 partitions and top)    190,000       124,083             159,863
    =============================  ============  ==================  ========================
+
+Placed counts leave out taps and end caps. The corrected planned size of
+the partition is the synthesized 14,369 cells at depth 6, and the tile
+comes to about 160,000 placed cells against the 190,000 estimated,
+because no function was added to reach a size. The top's placed count
+is above the 18,000 to 20,000 estimated below, since timing repair of
+the long port nets added about 5,000 buffers.
 
 The top's estimate is nearly taken by two groups. The 9,391 tile ports
 less the 32 ``wdqs`` ports need about 9,360 port buffers, and the eight

@@ -72,10 +72,12 @@ pchan-place: pchan-scan
 
 PCHAN_CORNERS := SS TT FF
 
-pchan-views: pchan-place
+# The views come from the stitched database, so that scan_out has its
+# arcs at the top
+pchan-views: pchan-stitch
 	@for corner in $(PCHAN_CORNERS); do \
 	  $(PCHAN_STAGE) views_$$corner $(PCHAN_BUILD) \
-	    "$(PCHAN_COMMON) flow/pchan/views.tcl $(PCHAN_BUILD)/place.odb \
+	    "$(PCHAN_COMMON) flow/pchan/views.tcl $(PCHAN_BUILD)/stitch.odb \
 	     $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
 	    "$(PCHAN_BUILD)/views/hci_pchan_$$corner.lib" \
 	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner \

@@ -18,7 +18,7 @@ suppress_message STA 1212
 foreach lib [corner_libs $corner $vt_list] {
   read_liberty $lib
 }
-read_db $out_dir/place.odb
+read_db $out_dir/stitch.odb
 
 # write_timing_model counts a port's driving cell into every arc, which
 # the top would then count again. The SDC is read with set_driving_cell

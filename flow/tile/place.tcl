@@ -236,10 +236,10 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
 # output delay that it expects of it. This keeps the figures apart from
 # the clock latency inside the partition's timing model.
 set pchan_budgets {
-  input  {log_rd_data* 600  reg_sel 500  reg_wr 500  reg_addr* 500  reg_wdata* 500
-          rst_n 500  tsv_rd_* 500  tsv_status_* 500  wr_lane* 430}
-  output {log_wr_* 600  log_rd_en 600  log_rd_addr* 600  reg_rdata* 500  reg_ack 500
-          tsv_wr_* 460  alert 400  throttle 400}
+  input  {log_rd_data* 600  reg_sel 650  reg_wr 650  reg_addr* 650  reg_wdata* 650
+          rst_n 650  tsv_rd_* 590  tsv_status_* 590  wr_lane* 430}
+  output {log_wr_* 600  log_rd_en 600  log_rd_addr* 600  reg_rdata* 650  reg_ack 650
+          tsv_wr_* 550  alert 400  throttle 400}
 }
 set core_period [get_property [get_clocks clk_core] period]
 set setup_margin [expr {0.97 * $core_period}]

@@ -10,16 +10,17 @@ when the stack reports a failure. Read bursts from the TSVs are steered, given
 a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
 holds the steering maps, thresholds and error counters.
 
-![Placed partition hci_pchan, run place-5](runs/hci_pchan_place.png)
+![Placed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-place-1)](runs/hci_tile_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size. Clock trees, routing, GDS and the full `signoff run` are the next
-stage of work.
+The design is **not signed off**. Both levels are synthesized, placed and
+scan-stitched at full size. Clock trees, routing, GDS and the full
+`signoff run` are the next stage of work.
 
 ## Targets and results
 
-Figures come from commit of this README's landing, from the runs named.
-Timing is at SS (0.63 V, 100 C) with the functional constraints.
+Figures come from the runs named, on the RTL and scripts of this commit.
+Timing is at SS (0.63 V, 100 C) with the functional constraints and ideal
+clocks. The bench figures are those of `signoff run --only bench`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,9 +30,14 @@ Timing is at SS (0.63 V, 100 C) with the functional constraints.
 | Write pass-through | 11 cycles | 8 cycles | bench `test=workload` |
 | Partition placed setup, `clk_core` | within 5% (-45 ps) | +36.2 ps | place-5 |
 | Partition read launch window (`rdqs`) | +-35 ps | not judged before the clock tree (-103 ps ideal) | place-5 |
+| SLVT share, top | 28% of cells | 0.2% | tile-place-1 |
 | SLVT share, partition | 28% of cells | 5.6% | place-5 |
 | Partition starting utilization | 58% | 58.0% | place-5 |
-| Channels between partitions | 12 um | 9.7 um | tile floorplan |
+| Channels between partitions | 12 um | 9.72 um | tile-place-1 |
+| Tile's own paths (log buses, register bus, APB, reset) | met | +83.1 ps | tile-place-1 |
+| Placed cells, whole tile | about 190,000 | 159,863 (8 x 17,040 + 23,543) | place-5, tile-place-1 |
+| Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | bench trial runs |
+| Coverage, lines and branches | 90% | 100% | bench trial runs |
 | Capture-lane skew and insertion | 25 ps, 150 ps | not measured (no clock tree) | |
 | `clk_core` skew, partition and tile | 80 ps, 100 ps | not measured (no clock tree) | |
 | `clk_core` insertion, partition and tile | 350 ps, 595 ps | not measured (no clock tree) | |
@@ -87,3 +93,10 @@ reruns when the content of its inputs changes.
 Open items stand in `tb/pending`. The clock trees, routing, GDS, hand-off
 views at the routed stage and the full sign-off run are not built yet, so
 skew, insertion, IR drop, DRC, LVS and the lane report have no figures.
+The partition's timing views are written at placement, where the clock
+net is still unbuffered, so paths through the partitions are not judged
+at the tile yet (run tile-place-1). The tile's place stage fails its own
+gate on `check_setup` for the `pc*_rdqs` ports and the unstitched views'
+`scan_out`. The tile is about 16% below the 190,000 placed cells
+estimated, because the partition came out smaller than planned and no
+function was added to reach a size. RTL freeze has not been declared.
