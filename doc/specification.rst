@@ -541,6 +541,7 @@ The table gives the first estimate and the first synthesis.
    First estimate                      22,000      3,318         5,720       130 x 44
    First synthesis, depth 4 (synth-1)  12,727      2,305         3,974       not built
    Depth 6 (run synth-2), as built     14,369      2,662         4,592       117.3 x 39.2
+   Depth 6 (run synth-3)               14,526      2,674         4,592       117.3 x 39.2
    ==================================  ==========  ============  ==========  ==============
 
 The first estimate implies an average cell of 0.151 um2. The partition
@@ -740,15 +741,15 @@ The estimated cell counts and those of the first synthesis are given below.
    Level                          Estimate      First synthesis     Placed
                                                 (run synth-1)
    =============================  ============  ==================  ========================
-   Partition (each)               22,000        12,727 (depth 4)    17,040 (run place-5)
-                                                14,369 (depth 6)
+   Partition (each)               22,000        12,727 (depth 4)    17,050 (run place-6)
+                                                14,526 (depth 6)
    Top                            14,000        9,131               23,543 (run tile-place-1)
-   Tile (8 partitions and top)    190,000       124,083             159,863
+   Tile (8 partitions and top)    190,000       125,339             159,943
    =============================  ============  ==================  ========================
 
 Placed counts leave out taps and end caps. The corrected planned size of
-the partition is the synthesized 14,369 cells at depth 6, and the tile
-comes to about 160,000 placed cells against the 190,000 estimated,
+the partition is the synthesized 14,526 cells at depth 6 (run synth-3),
+and the tile comes to about 160,000 placed cells against the 190,000 estimated,
 because no function was added to reach a size. The top's placed count
 is above the 18,000 to 20,000 estimated below, since timing repair of
 the long port nets added about 5,000 buffers.

@@ -5,7 +5,9 @@
 
 PCHAN_BUILD     ?= build/hci_pchan
 PCHAN_SDC       ?= constraints/hci_pchan_func.sdc
-PCHAN_CORE_SIZE ?=
+# Core held at the outline that the tile is built around (from synthesis
+# run synth-2 at 58%), so that a later synthesis does not move the tile
+PCHAN_CORE_SIZE ?= 117.288 39.150
 
 PCHAN_STAGE     := sh flow/common/stage.sh
 PCHAN_OPENROAD  := openroad -exit -no_splash -threads 4

@@ -23,6 +23,8 @@ a stage that the run did not reach.
    place-3       partition  placement  +37.4     0         +12.6      -         -    2,662
    place-4       partition  placement  +4.1      0         +13.8      -         -    2,662
    place-5       partition  placement  +36.2     0         +14.3      -         -    2,662
+   synth-3       partition  synthesis  -         -         -          -         -    2,347
+   place-6       partition  placement  +38.0     0         +14.3      -         -    2,674
    tile-place-1  tile       placement  +83.1     0         -          0         -    -
    ============  =========  =========  ========  ========  =========  ========  ===  ===============
 

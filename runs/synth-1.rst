@@ -34,9 +34,14 @@ was corrected to this figure.
    ========  =======  ======  ============  ===========  ======
    synth-1   4        12,727  3,848         2,024        15.5%
    synth-2   6        14,369  4,482         2,336        4.3%
+   synth-3   6        14,526  4,482         2,347        5.4%
    ========  =======  ======  ============  ===========  ======
 
 In synth-1 the CRC functions were written as 64-step loops, which Yosys
 elaborated into XOR chains about 20 gates deep. They were rewritten as
 one parity reduction per CRC bit, which maps to balanced trees, so
-synth-2 has fewer SLVT cells for the same paths.
+synth-2 has fewer SLVT cells for the same paths. Run synth-3 gave ABC
+the kit's buffer as the driving cell of its delay model, where synth-2
+had named a cell that does not exist. Run place-6 placed it in the
+outline held from synth-2 (58.2% starting utilization), with ``clk_core``
+at +38.0 ps of setup and +14.3 ps of hold and 17,050 cells.

@@ -74,7 +74,7 @@ done
 
 passed=$(cat "$log_dir"/*_branch.txt | grep -c '^PASS' || true)
 failed=$(cat "$log_dir"/*_branch.txt | grep -c '^FAIL' || true)
-expected=13
+expected=12
 missing=$(( expected - passed - failed ))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps did not run because an earlier step of their branch failed"

@@ -46,44 +46,8 @@ read_slang -j $thread_count --top $top --ignore-assertions {*}$tile_files
 setattr -unset init
 hierarchy -check -top $top
 
-# ----------------------------------------------------------------------
-# Generic synthesis
-# ----------------------------------------------------------------------
-
-synth -flatten -top $top -noabc
-chformal -remove
-opt_clean -purge
-
-# Name every flop after the register bit it holds
-splitnets
-yosys rename -wire -suffix _reg {t:$_*DFF*}
-opt -purge
-
-# ----------------------------------------------------------------------
-# Flops and logic
-# ----------------------------------------------------------------------
-
-dfflibmap -liberty $flop_lib {*}$dont_use
-opt
-
-setundef -zero
-
-# Map for delay, with the partition flow's target and port model
-set abc_target_ps 600
-set constraint_file $build_dir/abc.constr
-set handle [open $constraint_file w]
-puts $handle "set_driving_cell $buffer_cell"
-puts $handle "set_load 3.9"
-close $handle
-abc -D $abc_target_ps -constr $constraint_file {*}$map_libs {*}$dont_use
-
-splitnets
-opt_clean -purge
-
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-insbuf -buf $buffer_cell A Y
-
-check -assert -mapped
+set map_dir $build_dir
+source flow/common/synth_map.tcl
 
 # ----------------------------------------------------------------------
 # Netlist and cell report

@@ -28,16 +28,16 @@ clocks. The bench figures are those of `signoff run --only bench`.
 | Read throughput per partition (lowest) | 288 Gb/s | 288 Gb/s | bench `test=workload` |
 | Tile write and read throughput | 2,304 Gb/s | 2,304 Gb/s | bench `test=workload` |
 | Write pass-through | 11 cycles | 8 cycles | bench `test=workload` |
-| Partition placed setup, `clk_core` | within 5% (-45 ps) | +36.2 ps | place-5 |
-| Partition read launch window (`rdqs`) | +-35 ps | not judged before the clock tree (-103 ps ideal) | place-5 |
+| Partition placed setup, `clk_core` | within 5% (-45 ps) | +38.0 ps (hold +14.3 ps) | place-6 |
+| Partition read launch window (`rdqs`) | +-35 ps | not judged before the clock tree (-103 ps ideal) | place-6 |
 | SLVT share, top | 28% of cells | 0.2% | tile-place-1 |
-| SLVT share, partition | 28% of cells | 5.6% | place-5 |
-| Partition starting utilization | 58% | 58.0% | place-5 |
+| SLVT share, partition | 28% of cells | 5.7% | place-6 |
+| Partition starting utilization | 58% | 58.2% (outline held from synth-2) | place-6 |
 | Channels between partitions | 12 um | 9.72 um | tile-place-1 |
 | Tile's own paths (log buses, register bus, APB, reset) | met | +83.1 ps | tile-place-1 |
-| Placed cells, whole tile | about 190,000 | 159,863 (8 x 17,040 + 23,543) | place-5, tile-place-1 |
-| Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | bench trial runs |
-| Coverage, lines and branches | 90% | 100% | bench trial runs |
+| Placed cells, whole tile | about 190,000 | 159,943 (8 x 17,050 + 23,543) | place-6, tile-place-1 |
+| Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
+| Coverage, lines and branches | 90% | 100% (not yet in CI) | `signoff run --only coverage` |
 | Capture-lane skew and insertion | 25 ps, 150 ps | not measured (no clock tree) | |
 | `clk_core` skew, partition and tile | 80 ps, 100 ps | not measured (no clock tree) | |
 | `clk_core` insertion, partition and tile | 350 ps, 595 ps | not measured (no clock tree) | |
