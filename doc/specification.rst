@@ -602,8 +602,10 @@ The derivations are these:
   keeps 10 ps of the 45 ps window for their mismatch.
 * The TSV ports reach the tile's north boundary through a buffer and
   90 um of wire across the north band, for which the top keeps 150 ps.
-  The first tile placement (run tile-place-1) needed 115 ps of the 60 ps
-  first given, while the partition used less than half of its share.
+  The first tile placement (run tile-place-1) needed about 95 ps of the
+  60 ps first given, while the partition used less than half of its
+  share. At 150 ps the worst TSV port has 56 ps to spare (run
+  tile-place-2).
 * ``alert`` and ``throttle`` cross only the 6 um south strip and a
   buffer, for which the top keeps 50 ps.
 * The log buses have one cycle, 888.9 - 26.7 = 862 ps. The top takes
@@ -613,7 +615,9 @@ The derivations are these:
 * The register bus and ``rst_n`` come from the top's pipeline registers
   in 650 ps, since a stage serves up to four partitions. The partition
   registers them at its pins and keeps 212 ps for that. The first tile
-  placement (run tile-place-1) needed 600 ps of the 500 ps first given.
+  placement (run tile-place-1) missed the 500 ps first given by 19 ps on
+  ``rst_n``, and earlier trial placements by up to 100 ps on the register
+  bus. At 650 ps the worst has 139 ps to spare (run tile-place-2).
 
 Sign-off does not check that the budgets of the two levels match, so the
 project's flat timing script checks the linked netlists across the
@@ -743,8 +747,8 @@ The estimated cell counts and those of the first synthesis are given below.
    =============================  ============  ==================  ========================
    Partition (each)               22,000        12,727 (depth 4)    17,050 (run place-6)
                                                 14,526 (depth 6)
-   Top                            14,000        9,131               23,543 (run tile-place-1)
-   Tile (8 partitions and top)    190,000       125,339             159,943
+   Top                            14,000        9,131               23,283 (run tile-place-2)
+   Tile (8 partitions and top)    190,000       125,339             159,683
    =============================  ============  ==================  ========================
 
 Placed counts leave out taps and end caps. The corrected planned size of

@@ -26,6 +26,7 @@ a stage that the run did not reach.
    synth-3       partition  synthesis  -         -         -          -         -    2,347
    place-6       partition  placement  +38.0     0         +14.3      -         -    2,674
    tile-place-1  tile       placement  +83.1     0         -          0         -    -
+   tile-place-2  tile       placement  +118.5    0         -          -         -    -
    ============  =========  =========  ========  ========  =========  ========  ===  ===============
 
 WNS and TNS are those of ``clk_core``, and for the tile those of its own

@@ -10,7 +10,7 @@ when the stack reports a failure. Read bursts from the TSVs are steered, given
 a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
 holds the steering maps, thresholds and error counters.
 
-![Placed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-place-1)](runs/hci_tile_place.png)
+![Placed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-place-2)](runs/hci_tile_place.png)
 
 The design is **not signed off**. Both levels are synthesized, placed and
 scan-stitched at full size. Clock trees, routing, GDS and the full
@@ -30,12 +30,13 @@ clocks. The bench figures are those of `signoff run --only bench`.
 | Write pass-through | 11 cycles | 8 cycles | bench `test=workload` |
 | Partition placed setup, `clk_core` | within 5% (-45 ps) | +38.0 ps (hold +14.3 ps) | place-6 |
 | Partition read launch window (`rdqs`) | +-35 ps | not judged before the clock tree (-103 ps ideal) | place-6 |
-| SLVT share, top | 28% of cells | 0.2% | tile-place-1 |
+| SLVT share, top | 28% of cells | 0.2% | tile-place-2 |
 | SLVT share, partition | 28% of cells | 5.7% | place-6 |
 | Partition starting utilization | 58% | 58.2% (outline held from synth-2) | place-6 |
 | Channels between partitions | 12 um | 9.72 um | tile-place-1 |
-| Tile's own paths (log buses, register bus, APB, reset) | met | +83.1 ps | tile-place-1 |
-| Placed cells, whole tile | about 190,000 | 159,943 (8 x 17,050 + 23,543) | place-6, tile-place-1 |
+| Tile's own paths (log buses, register bus, APB, reset) | met | +118.5 ps | tile-place-2 |
+| Top's share of the partition budgets | met | +6.4 ps (PHY), +56.0 ps (TSV) | tile-place-2 |
+| Placed cells, whole tile | about 190,000 | 159,683 (8 x 17,050 + 23,283) | place-6, tile-place-2 |
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
 | Coverage, lines and branches | 90% | 100% (not yet in CI) | `signoff run --only coverage` |
 | Capture-lane skew and insertion | 25 ps, 150 ps | not measured (no clock tree) | |
@@ -95,8 +96,6 @@ views at the routed stage and the full sign-off run are not built yet, so
 skew, insertion, IR drop, DRC, LVS and the lane report have no figures.
 The partition's timing views are written at placement, where the clock
 net is still unbuffered, so paths through the partitions are not judged
-at the tile yet (run tile-place-1). The tile's place stage fails its own
-gate on `check_setup` for the `pc*_rdqs` ports and the unstitched views'
-`scan_out`. The tile is about 16% below the 190,000 placed cells
+at the tile yet (run tile-place-2). The tile is about 16% below the 190,000 placed cells
 estimated, because the partition came out smaller than planned and no
 function was added to reach a size. RTL freeze has not been declared.
