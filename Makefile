@@ -13,7 +13,7 @@ all: pchan-place tile-place
 
 include flow/pchan.mk
 include flow/tile.mk
--include flow/pchan_layout.mk
+include flow/pchan_layout.mk
 include flow/scan.mk
 include model/model.mk
 

@@ -13,24 +13,27 @@ a stage that the run did not reach.
 
 .. table:: Runs
 
-   ============  =========  =========  ========  ========  =========  ========  ===  ===============
-   Run           Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cell area (um2)
-   ============  =========  =========  ========  ========  =========  ========  ===  ===============
-   synth-1       partition  synthesis  -         -         -          -         -    2,024
-   place-1       partition  placement  -74.2     -4,778    +14.0      -         -    2,305
-   synth-2       partition  synthesis  -         -         -          -         -    2,336
-   place-2       partition  placement  +31.3     0         +13.6      -         -    2,662
-   place-3       partition  placement  +37.4     0         +12.6      -         -    2,662
-   place-4       partition  placement  +4.1      0         +13.8      -         -    2,662
-   place-5       partition  placement  +36.2     0         +14.3      -         -    2,662
-   synth-3       partition  synthesis  -         -         -          -         -    2,347
-   place-6       partition  placement  +38.0     0         +14.3      -         -    2,674
-   tile-place-1  tile       placement  +83.1     0         -          0         -    -
-   tile-place-2  tile       placement  +118.5    0         -          -         -    -
-   ============  =========  =========  ========  ========  =========  ========  ===  ===============
+   ============  =========  =========  ========  ========  =========  ========  ======  ===============
+   Run           Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Cell area (um2)
+   ============  =========  =========  ========  ========  =========  ========  ======  ===============
+   synth-1       partition  synthesis  -         -         -          -         -       2,024
+   place-1       partition  placement  -74.2     -4,778    +14.0      -         -       2,305
+   synth-2       partition  synthesis  -         -         -          -         -       2,336
+   place-2       partition  placement  +31.3     0         +13.6      -         -       2,662
+   place-3       partition  placement  +37.4     0         +12.6      -         -       2,662
+   place-4       partition  placement  +4.1      0         +13.8      -         -       2,662
+   place-5       partition  placement  +36.2     0         +14.3      -         -       2,662
+   synth-3       partition  synthesis  -         -         -          -         -       2,347
+   place-6       partition  placement  +38.0     0         +14.3      -         -       2,674
+   tile-place-1  tile       placement  +83.1     0         -          0         -       -
+   tile-place-2  tile       placement  +118.5    0         -          -         -       -
+   route-1       partition  routing    -57.3     -5,155    -32.1      0         15,356  3,336
+   ============  =========  =========  ========  ========  =========  ========  ======  ===============
 
-WNS and TNS are those of ``clk_core``, and for the tile those of its own
-paths (run tile-place-1, whose overflow is that of global routing). The read launch group (``rdqs``)
+WNS and TNS are those of ``clk_core``, for the tile those of its own
+paths (run tile-place-1, whose overflow is that of global routing), and
+for route-1 the worst of sign-off's timing run at SS, read window
+included, with DRC the router's count. The read launch group (``rdqs``)
 reads between -102 and -104 ps in place-2 to place-5 with ideal clocks
 and is judged after the clock tree (place-2). Area is the cell area from synthesis, with scan
 flip-flops counted at placement.

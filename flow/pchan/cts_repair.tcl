@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# cts_repair.tcl
+# Timing repair after the tree at SS and FF
+# ----------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/common/vt.tcl
+set_thread_count 4
+
+set out_dir $::env(PCHAN_BUILD)
+set sdc     $::env(PCHAN_SDC)
+
+# Both corners are loaded for repair. Figures are judged one corner a
+# session by cts_report.tcl.
+suppress_message STA 1212
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [corner_libs $corner $vt_list] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out_dir/cts_balanced.odb
+
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-M6 -clock $min_clock_layer-M6
+
+# The read window is matched by hand in the tree stage at one corner.
+# With two corners loaded, rdqs gets a latency mixed from both, so repair
+# would move the launch outputs against a strobe that does not exist.
+# The exception lives in this session alone, and the window is judged
+# per corner afterwards.
+set_false_path -to [get_ports rd_*]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Hold margin for the flat timing of the tile, where hold inside a block
+# reads a few picoseconds worse than alone
+repair_timing -hold -hold_margin 6 -allow_setup_violations
+
+# Hold buffers on the register bus inputs can take the setup margin of
+# the slow corner, so setup is repaired once more
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+write_db $out_dir/cts.odb

@@ -13,8 +13,9 @@ holds the steering maps, thresholds and error counters.
 ![Placed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-place-2)](runs/hci_tile_place.png)
 
 The design is **not signed off**. Both levels are synthesized, placed and
-scan-stitched at full size. Clock trees, routing, GDS and the full
-`signoff run` are the next stage of work.
+scan-stitched at full size. A first clock tree, routing and GDS of the
+partition ran (run route-1) and is not clean yet; the tile's trees and
+routing and the full `signoff run` are the next stage of work.
 
 ## Targets and results
 
@@ -39,9 +40,9 @@ clocks. The bench figures are those of `signoff run --only bench`.
 | Placed cells, whole tile | about 190,000 | 159,683 (8 x 17,050 + 23,283) | place-6, tile-place-2 |
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
 | Coverage, lines and branches | 90% | 100% (not yet in CI) | `signoff run --only coverage` |
-| Capture-lane skew and insertion | 25 ps, 150 ps | not measured (no clock tree) | |
-| `clk_core` skew, partition and tile | 80 ps, 100 ps | not measured (no clock tree) | |
-| `clk_core` insertion, partition and tile | 350 ps, 595 ps | not measured (no clock tree) | |
+| Capture-lane skew and insertion | 25 ps, 150 ps | 11 ps, 136 ps at SS (first pass, not clean) | route-1 |
+| `clk_core` skew, partition and tile | 80 ps, 100 ps | 58 ps in the partition at SS (first pass); tile not built | route-1 |
+| `clk_core` insertion, partition and tile | 350 ps, 595 ps | 266 ps in the partition at SS (first pass); tile not built | route-1 |
 | Static IR drop | 3% per rail | not measured | |
 | Lane report, 32 lanes at SS and FF | in budget | not measured | |
 | SIGNOFF PASS, both levels and modes | PASS | not run | |
