@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: all ci model lint signoff-function signoff-early views clean
+.PHONY: all ci model lint signoff signoff-function signoff-early views clean
 
 all: pchan-place tile-place
 
@@ -16,6 +16,8 @@ include flow/tile.mk
 include flow/pchan_layout.mk
 include flow/scan.mk
 include model/model.mk
+include flow/measure.mk
+include flow/tile_layout.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -29,14 +31,33 @@ ci:
 # ----------------------------------------------------------------------
 
 signoff-function:
-	signoff run signoff/hci_pchan.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function_hci_pchan
-	signoff run signoff/hci_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function_hci_tile
+	signoff run signoff/hci_pchan.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function_hci_pchan
+	signoff run signoff/hci_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function_hci_tile
 
 signoff-early: pchan-place tile-synth
 	signoff run signoff/hci_pchan.toml --early build/hci_pchan/place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_hci_pchan
 	signoff run signoff/hci_tile.toml --early build/hci_tile/synth.v -j $(SIGNOFF_CORES) --out build/signoff/early_hci_tile
 
 views: pchan-views
+
+# ----------------------------------------------------------------------
+# Release build and sign-off
+# ----------------------------------------------------------------------
+
+# Both levels to GDS from the committed sources, the tile on the views of
+# the routed partition, then the full sign-off of each level and the
+# project's own measurements. Every step runs, and the target fails if
+# any of them failed. It takes hours and runs outside CI.
+signoff:
+	$(MAKE) pchan-final
+	$(MAKE) pchan-views PCHAN_VIEWS_INPUT=$(PCHAN_BUILD)/final.odb
+	$(MAKE) tile-final
+	@status=0; \
+	signoff run signoff/hci_pchan.toml -j $(SIGNOFF_CORES) --out build/signoff/hci_pchan || status=1; \
+	signoff run signoff/hci_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/hci_tile || status=1; \
+	$(MAKE) measure || status=1; \
+	$(MAKE) scan-sim SCAN_SIM_STAGE=final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/hci_pchan build/hci_tile build/signoff build/ci build/model
@@ -52,4 +73,11 @@ runs/hci_pchan_place.png: build/hci_pchan/place.odb scripts/layout_picture.py
 runs/hci_tile_place.png: build/hci_tile/place.odb scripts/layout_picture.py
 	echo "read_db $<; write_def build/hci_tile/place.def" | openroad -no_splash -exit > /dev/null
 	$(PYTHON_EXE) scripts/layout_picture.py build/hci_tile/place.def $@ 2000 400 \
+	  build/hci_pchan/views/hci_pchan.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+runs/hci_pchan_final.png: build/hci_pchan/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py build/hci_pchan/final.def $@ 1600 600
+
+runs/hci_tile_final.png: build/hci_tile/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py build/hci_tile/final.def $@ 2400 400 \
 	  build/hci_pchan/views/hci_pchan.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef

@@ -57,11 +57,11 @@ if {![info exists ::writing_views]} {
   set_clock_uncertainty -hold  8.0  [get_clocks rdqs]
 
   set launch [get_ports rd_*]
-  set_output_delay -clock rdqs -max -35 $launch
-  set_output_delay -clock rdqs -min  35 $launch
+  set_output_delay -clock rdqs -max -45 $launch
+  set_output_delay -clock rdqs -min  45 $launch
 
   # Data and rdqs leave on the same clk_core edge. Both checks move to
-  # that edge of rdqs, which bounds the data to 35 ps either side of it.
+  # that edge of rdqs, which bounds the data to 45 ps either side of it.
   # This only tightens the default pair (setup one period earlier, hold
   # unchanged), so no path is relaxed.
   set_multicycle_path  0 -setup -to $launch

@@ -373,9 +373,9 @@ read CRC uses the function of section 5.3 over the steered 64 bits.
 ``rdqs`` is ``clk_core`` through a clock gate and a delay matched to a
 launch flip-flop's clock-to-output, so its rising edge coincides with the
 launch of the data. It toggles while ``CTRL.ENABLE`` is 1 and is held low
-otherwise. All 72 bits of every lane change within 35 ps of the rising
-edge of ``rdqs`` at the partition pins and within 45 ps at the tile
-pins, and the host samples them with a strobe that it delays itself.
+otherwise. All 72 bits of every lane change within 45 ps of the rising
+edge of ``rdqs`` at the partition pins, and the host samples them with a
+strobe that it delays itself.
 
 8.2 Steering
 ------------

@@ -581,7 +581,7 @@ the ``rdqs`` edge at the pins. All others count from the mean
    Ports                                           Tile budget     Top's share                 Partition budget
    ==============================================  ==============  ==========================  ==================
    ``wr_lane<L>_*``                                60 / 380 ps     0 to 50 ps, data buffer     60 / 430 ps
-   ``rd_lane<L>_*``, ``rd_valid``                  +-45 ps         +-10 ps, matched buffers    +-35 ps
+   ``rd_lane<L>_*``, ``rd_valid``                  +-45 ps         matched buffers             +-45 ps
    ``tsv_wr_*``                                    Out 400 ps      150 ps                      Out 550 ps
    ``tsv_rd_*``, ``tsv_status_*``                  In 440 ps       150 ps                      In 590 ps
    ``alert``, ``throttle``                         Out 350 ps      50 ps                       Out 400 ps
@@ -598,8 +598,10 @@ The derivations are these:
   while the data passes a port buffer. The data can only arrive later,
   by up to 50 ps, so the maximum grows to 430 ps and the minimum stays
   60 ps.
-* The top carries the read data and ``rdqs`` through matched buffers and
-  keeps 10 ps of the 45 ps window for their mismatch.
+* The read window of +-45 ps is specified at the partition pins, so the
+  partition takes all of it. The top carries the read data and ``rdqs``
+  through matched buffers, and the tile's own check of the same window at
+  its pins shows their mismatch.
 * The TSV ports reach the tile's north boundary through a buffer and
   90 um of wire across the north band, for which the top keeps 150 ps.
   The first tile placement (run tile-place-1) needed about 95 ps of the
@@ -623,23 +625,28 @@ Sign-off does not check that the budgets of the two levels match, so the
 project's flat timing script checks the linked netlists across the
 boundary.
 
-The 45 ps read window at the tile pins is split as below. The skew group
-is built and reported by the clock tree stage, and the tile's sign-off
-timing checks the window at the pins.
+The read window is checked on one ``clk_core`` edge, with the setup
+uncertainty (26.7 ps) and the hold uncertainty (8 ps) taken from its
+90 ps. The 5% derates act on the paths after the read launch node, about
+150 ps on each side of a check, and take about 15 ps from each check.
+The rest is split as below.
 
 .. table:: Read launch window
 
    ==========================================  ==========
    Share                                       Budget
    ==========================================  ==========
-   ``rdqs`` skew group                         15 ps
-   Launch clock-to-output spread               10 ps
-   ``rdqs`` delay match error                  5 ps
-   Wiring from launch registers to the pins    5 ps
-   Partition window                            +-35 ps
-   Top's matched buffers                       10 ps
-   Tile window                                 +-45 ps
+   Setup and hold uncertainty                  34.7 ps
+   Derates on the unshared paths               30 ps
+   ``rdqs`` skew group                         10 ps
+   Rising and falling clock-to-output spread   10 ps
+   ``rdqs`` delay match and wiring             5 ps
+   Window at the partition pins                +-45 ps
    ==========================================  ==========
+
+The first routed pass split the window as +-35 ps at the partition and
+10 ps for the top, which left no room for the uncertainty and derates
+(run route-1).
 
 11.4 Clock skew and insertion
 -----------------------------

@@ -74,15 +74,19 @@ pchan-place: pchan-scan
 
 PCHAN_CORNERS := SS TT FF
 
-# The views come from the stitched database, so that scan_out has its
-# arcs at the top
-pchan-views: pchan-stitch
+# Early views come from the stitched database, so that scan_out has its
+# arcs at the top. The release views come from the routed partition
+# (PCHAN_VIEWS_INPUT=build/hci_pchan/final.odb, after pchan-final).
+PCHAN_VIEWS_INPUT ?= $(PCHAN_BUILD)/stitch.odb
+
+pchan-views: $(if $(findstring final.odb,$(PCHAN_VIEWS_INPUT)),,pchan-stitch)
 	@for corner in $(PCHAN_CORNERS); do \
 	  $(PCHAN_STAGE) views_$$corner $(PCHAN_BUILD) \
-	    "$(PCHAN_COMMON) flow/pchan/views.tcl $(PCHAN_BUILD)/stitch.odb \
+	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/views.tcl $(PCHAN_VIEWS_INPUT) \
 	     $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
 	    "$(PCHAN_BUILD)/views/hci_pchan_$$corner.lib" \
 	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner \
+	    PCHAN_VIEWS_INPUT=$(PCHAN_VIEWS_INPUT) \
 	    $(PCHAN_OPENROAD) flow/pchan/views.tcl || exit 1; \
 	done
 

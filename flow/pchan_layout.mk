@@ -25,7 +25,7 @@ PCHAN_KIT            := $(FLOW_HOME)/platforms/asap7
 define pchan_stage_report
 	@for corner in $(PCHAN_LAYOUT_CORNERS); do \
 	  $(PCHAN_STAGE) $(1)_report_$$corner $(PCHAN_BUILD) \
-	    "$(PCHAN_COMMON) flow/common/cts_report.tcl $(PCHAN_BUILD)/$(1).odb $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/common/cts_report.tcl $(PCHAN_BUILD)/$(1).odb $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
 	    "$(PCHAN_BUILD)/reports/$(1)_$${corner}_clocks.txt" \
 	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner PCHAN_REPORT_STAGE=$(1) \
 	    PCHAN_PARASITICS=$(2) $(PCHAN_OPENROAD) flow/common/cts_report.tcl || exit 1; \
@@ -49,8 +49,12 @@ pchan-cts: $(PCHAN_CTS_AFTER)
 	  $(PCHAN_ENV) PCHAN_SHIFT_SDC=$(PCHAN_SHIFT_SDC) $(PCHAN_OPENROAD) flow/pchan/cts_test_clock.tcl
 	@$(PCHAN_STAGE) cts_repair $(PCHAN_BUILD) \
 	  "$(PCHAN_COMMON) flow/pchan/cts_repair.tcl $(PCHAN_BUILD)/cts_balanced.odb $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
-	  "$(PCHAN_BUILD)/cts.odb" \
+	  "$(PCHAN_BUILD)/cts_func.odb" \
 	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(PCHAN_OPENROAD) flow/pchan/cts_repair.tcl
+	@$(PCHAN_STAGE) cts_repair_shift $(PCHAN_BUILD) \
+	  "$(PCHAN_COMMON) flow/pchan/cts_repair_shift.tcl $(PCHAN_BUILD)/cts_func.odb $(PCHAN_SHIFT_SDC) $(wildcard constraints/*.sdc)" \
+	  "$(PCHAN_BUILD)/cts.odb" \
+	  $(PCHAN_ENV) PCHAN_SHIFT_SDC=$(PCHAN_SHIFT_SDC) $(PCHAN_OPENROAD) flow/pchan/cts_repair_shift.tcl
 	$(call pchan_stage_report,cts,placement)
 
 # ----------------------------------------------------------------------

@@ -30,18 +30,22 @@ tile-stitch: tile-place
 # Scan shift simulation
 # ----------------------------------------------------------------------
 
+# SCAN_SIM_STAGE=final runs the same chains through the routed netlists,
+# with their clock trees and hold buffers
+SCAN_SIM_STAGE ?= stitch
+
 scan-sim: scan-sim-pchan scan-sim-tile
 
 scan-sim-pchan: pchan-stitch
-	$(SCAN_SIM) --top hci_pchan --netlist $(PCHAN_BUILD)/stitch.v \
-	  --chains $(PCHAN_BUILD)/scan_chains.txt --work $(PCHAN_BUILD)/scan_sim
+	$(SCAN_SIM) --top hci_pchan --netlist $(PCHAN_BUILD)/$(SCAN_SIM_STAGE).v \
+	  --chains $(PCHAN_BUILD)/scan_chains.txt --work $(PCHAN_BUILD)/scan_sim_$(SCAN_SIM_STAGE)
 
 # The tile runs with each partition as its stitched netlist
 scan-sim-tile: pchan-stitch tile-stitch
-	$(SCAN_SIM) --top hci_tile --netlist $(TILE_BUILD)/stitch.v \
-	  --netlist $(PCHAN_BUILD)/stitch.v --block hci_pchan=$(PCHAN_BUILD)/scan_chains.txt \
+	$(SCAN_SIM) --top hci_tile --netlist $(TILE_BUILD)/$(SCAN_SIM_STAGE).v \
+	  --netlist $(PCHAN_BUILD)/$(SCAN_SIM_STAGE).v --block hci_pchan=$(PCHAN_BUILD)/scan_chains.txt \
 	  --model rtl/fakeregfile_64x64.sv --chains $(TILE_BUILD)/scan_chains.txt \
-	  --work $(TILE_BUILD)/scan_sim
+	  --work $(TILE_BUILD)/scan_sim_$(SCAN_SIM_STAGE)
 
 # The case's chain 1 is broken at its middle flop. The simulation must
 # exit non-zero, fail chain 1 and pass chain 0.

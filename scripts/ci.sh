@@ -30,8 +30,10 @@ step() {
 # Function of both levels, the partition flow and the tile synthesis run
 # side by side: signoff takes 6 cores, each flow branch 4.
 function_branch() {
-  step function_hci_pchan signoff run signoff/hci_pchan.toml --only lock,design,bench,mutants -j 6 --out build/ci/so_function_hci_pchan || return 1
-  step function_hci_tile signoff run signoff/hci_tile.toml --only lock,design,bench,mutants -j 6 --out build/ci/so_function_hci_tile || return 1
+  step function_hci_pchan signoff run signoff/hci_pchan.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/so_function_hci_pchan || return 1
+  step function_hci_tile signoff run signoff/hci_tile.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/so_function_hci_tile || return 1
+  step measure_selftest make measure-selftest || return 1
+  step route_selftest make pchan-route-selftest || return 1
 }
 
 partition_branch() {
@@ -74,7 +76,7 @@ done
 
 passed=$(cat "$log_dir"/*_branch.txt | grep -c '^PASS' || true)
 failed=$(cat "$log_dir"/*_branch.txt | grep -c '^FAIL' || true)
-expected=12
+expected=14
 missing=$(( expected - passed - failed ))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps did not run because an earlier step of their branch failed"

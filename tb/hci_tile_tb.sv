@@ -234,6 +234,26 @@ module hci_tile_tb;
   longint         rd_trace     [PARTITIONS][$];
 
   // --------------------------------------------------------------------
+  // Read launch edge
+  // --------------------------------------------------------------------
+
+  // The partition constraints time the read window on one clk_core edge
+  // (multicycle 0 for setup and -1 for hold from the launch registers to
+  // rdqs). That holds only if every launch output changes in the time
+  // step where rdqs rises, which this assertion checks after reset.
+  for (genvar n = 0; n < PARTITIONS; n++) begin : g_launch_edge
+    logic [288:0] launch_bits;
+
+    assign launch_bits = {rd_valid[n], rd_crc[n][0], rd_crc[n][1], rd_crc[n][2], rd_crc[n][3],
+                          rd_dq[n][0], rd_dq[n][1], rd_dq[n][2], rd_dq[n][3]};
+
+    always @(launch_bits)
+      if (clocks_on && !test_clocked && rst_n === 1'b1)
+        launch_on_rdqs : assert (rdqs[n] === 1'b1)
+          else $error("pc%0d: a read launch output changed at %0.1f ns while rdqs was low", n, $realtime);
+  end
+
+  // --------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------
 
@@ -2272,6 +2292,19 @@ module hci_tile_tb;
     end
     bench = new();
     bench.set_phases();
+
+    // Assertions inside the design wait until the startup reset has
+    // reached every register. A gate-level run can start from all ones,
+    // and the top's reset synchronizer shows no reset until it is clocked.
+`ifndef __ICARUS__
+    $assertoff(0, dut);
+    fork
+      begin
+        #((STARTUP_RESET / 2) * period);
+        $asserton(0, dut);
+      end
+    join_none
+`endif
     clocks_on = 1;
 
     bench.run_test();

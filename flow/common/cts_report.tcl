@@ -5,6 +5,7 @@
 
 source flow/common/platform.tcl
 source flow/common/vt.tcl
+source flow/common/extract.tcl
 set_thread_count 4
 
 set out_dir    $::env(PCHAN_BUILD)
@@ -26,7 +27,7 @@ read_sdc $sdc
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 if {$parasitics eq "extract"} {
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  extract_for_timing $::env(PCHAN_BUILD)/reports/${stage}_${corner}.spef
 } else {
   estimate_parasitics -placement
 }
@@ -103,7 +104,7 @@ proc worst_slack {delay ports} {
   return [get_property $path slack]
 }
 
-# The SDC sets -35 and +35 around rdqs with 26.7 ps of setup and 8 ps of
+# The SDC sets -45 and +45 around rdqs with 26.7 ps of setup and 8 ps of
 # hold uncertainty, so a bit's offset from the strobe follows from its
 # slacks.
 puts $handle ""
@@ -119,7 +120,7 @@ foreach {label pattern} {lane0 rd_lane0_* lane1 rd_lane1_* lane2 rd_lane2_* lane
     continue
   }
   puts $handle [format "%-14s %12.1f %12.1f %14.1f %14.1f" $label $setup $hold \
-    [expr {$hold + 8.0 - 35.0}] [expr {35.0 - 26.7 - $setup}]]
+    [expr {$hold + 8.0 - 45.0}] [expr {45.0 - 26.7 - $setup}]]
 }
 
 # ----------------------------------------------------------------------

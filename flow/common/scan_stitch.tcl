@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 # The caller sets chain_count, chain_first (index of the first scan port
-# pair), lockup_master, chain_report and chain_list.
+# pair), lockup_master, chain_report and chain_list, and may set
+# largest_root_first.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -183,10 +184,14 @@ proc serpentine {units descending} {
 
 # Each clock root's flops in a strip are one group, walked down the west
 # half and up the east half, so that a chain starts and ends near the
-# north edge. The smaller roots come first.
+# north edge. The smaller roots come first unless largest_root_first is
+# set.
 set domains [lsort -command {apply {{a b} {
   expr {[dict get $::domain_size $a] - [dict get $::domain_size $b]}
 }}} [dict keys $domain_size]]
+if {[info exists largest_root_first] && $largest_root_first} {
+  set domains [lreverse $domains]
+}
 
 set chains {}
 foreach strip $strips {

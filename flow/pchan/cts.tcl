@@ -246,9 +246,10 @@ detailed_placement
 set_propagated_clock [all_clocks]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Clusters of up to 80 sinks give each gate's 72 registers one leaf level
+# Leaf clusters of 30 sinks. With 80, one leaf buffer drove the 128 log
+# write registers across 65 um and the clock slew reached 125 ps at TT.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 80 -sink_clustering_max_diameter 20 \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none
 
 detailed_placement
@@ -300,40 +301,79 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# The pointer, arm and open flops of a lane hang on the root, one gate
-# delay ahead of the storage. A chain of buffers on their clock pins
-# brings them level, and a stage is kept while it narrows the gap.
+# The pointer, arm and open flops of a lane hang on the root side of the
+# tree, one gate delay ahead of the storage. A chain of buffers on the
+# clock pins of each of their leaf nets brings them level, and a stage is
+# kept while it narrows the gap.
 foreach lane {0 1 2 3} {
   set storage {}
-  set direct {}
+  set direct_by_net {}
   foreach pin [all_registers -clock wdqs$lane -clock_pins] {
     if {[string match *entry_word* [get_full_name $pin]]} {
       lappend storage $pin
     } else {
-      lappend direct $pin
+      dict lappend direct_by_net [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
   set target [mean_arrival $storage]
-  set gap [expr {$target - [mean_arrival $direct]}]
-  set loads $direct
-  set stage 0
-  while {$stage < 8} {
-    set lane_delay [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
-      -buffer_name lane${lane}_clock_delay_$stage -net_name lane${lane}_clock_delay_net_$stage]]
-    detailed_placement
-    estimate_parasitics -placement
-    set new_gap [expr {$target - [mean_arrival $direct]}]
-    if {abs($new_gap) >= abs($gap)} {
-      remove_buffers [get_cells $lane_delay]
+  set leaf 0
+  dict for {net direct} $direct_by_net {
+    set gap [expr {$target - [mean_arrival $direct]}]
+    set loads $direct
+    set stage 0
+    while {$stage < 8} {
+      set lane_delay [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+        -buffer_name lane${lane}_clock_delay_${leaf}_$stage -net_name lane${lane}_clock_delay_net_${leaf}_$stage]]
+      detailed_placement
       estimate_parasitics -placement
-      break
+      set new_gap [expr {$target - [mean_arrival $direct]}]
+      if {abs($new_gap) >= abs($gap)} {
+        remove_buffers [get_cells $lane_delay]
+        estimate_parasitics -placement
+        break
+      }
+      set gap $new_gap
+      set loads [get_pins $lane_delay/A]
+      incr stage
     }
-    set gap $new_gap
-    set loads [get_pins $lane_delay/A]
-    incr stage
+    puts [format "Lane %d leaf %s: %d registers, %d delay stages, %.1f ps from the storage mean" \
+      $lane $net [llength $direct] $stage $gap]
+    incr leaf
   }
-  puts [format "Lane %d flops on the root: %d delay stages, %.1f ps from the storage mean" $lane $stage $gap]
 }
+
+# ----------------------------------------------------------------------
+# Read launch drivers
+# ----------------------------------------------------------------------
+
+# Each launch register reaches its pin from QN through an inverter and the
+# port buffer. Mixed inverter sizes spread the bits by 20 ps, so every
+# launch bit and rd_valid get the same pair of cells, the buffer being the
+# one on rdqs.
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set launch_swaps 0
+foreach port [get_ports rd_*] {
+  set buffer [net_driver_inst [[$block findBTerm [get_full_name $port]] getNet]]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "[get_full_name $port] is not driven by a port buffer"
+  }
+  swap_master $buffer BUFx12f_ASAP7_75t_SL
+  set inverter [net_driver_inst [[$buffer findITerm A] getNet]]
+  if {$inverter ne "" && [string match INV* [[$inverter getMaster] getName]]} {
+    swap_master $inverter INVx2_ASAP7_75t_SL
+    incr launch_swaps
+  }
+}
+puts "Read launch drivers: [llength [get_ports rd_*]] port buffers, $launch_swaps inverters"
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Read strobe delay

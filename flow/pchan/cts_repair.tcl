@@ -28,6 +28,10 @@ read_sdc $sdc
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+
+# The kit's hold buffers are freed for repair. With plain buffers alone
+# the write capture inputs took 2,668 of them.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 set_routing_layers -signal $min_signal_layer-M6 -clock $min_clock_layer-M6
 
 # The read window is matched by hand in the tree stage at one corner.
@@ -63,4 +67,4 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-write_db $out_dir/cts.odb
+write_db $out_dir/cts_func.odb

@@ -29,6 +29,20 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------
+
+# scan_en is held by case analysis in the functional constraints, so only
+# a session in shift mode sees its fan-out of every scan flop and buffers
+# it for slew and capacitance. This runs ahead of the delay chain, since
+# it also buffers the test_clk net to the muxes, which moved the core
+# arrival by 68 ps after the chain had been matched to it.
+set_dont_use $dont_use_cells
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Registers by root
 # ----------------------------------------------------------------------
 
@@ -89,7 +103,9 @@ while {$stage < 16} {
     -location [list $lane_x $chain_y] \
     -buffer_name test_clock_delay_$stage -net_name test_clock_delay_net_$stage]]
   estimate_parasitics -placement
-  set new_gap [expr {$core_arrival - [mean_arrival $lane_pins]}]
+  # The chain takes the lane muxes off the test_clk net, which speeds up
+  # the core branch too, so both sides are measured again
+  set new_gap [expr {[mean_arrival $core_pins] - [mean_arrival $lane_pins]}]
   if {abs($new_gap) >= abs($gap)} {
     remove_buffers [get_cells $buffer]
     estimate_parasitics -placement
@@ -99,18 +115,9 @@ while {$stage < 16} {
   set loads [get_pins $buffer/A]
   incr stage
 }
+set core_arrival [mean_arrival $core_pins]
 set gap [expr {$core_arrival - [mean_arrival $lane_pins]}]
 puts [format "Test clock: %d delay stages, lanes %.1f ps behind the core" $stage $gap]
-
-# ----------------------------------------------------------------------
-# Scan enable
-# ----------------------------------------------------------------------
-
-# scan_en is held by case analysis in the functional constraints, so only
-# a session in shift mode sees its fan-out of every scan flop and buffers
-# it for slew and capacitance.
-set_dont_use $dont_use_cells
-repair_design
 
 detailed_placement
 check_placement -verbose

@@ -31,6 +31,10 @@ set_dont_use $dont_use_cells
 
 # The partition's top layer is M6, where its supply pins and straps are
 set_routing_layers -signal $min_signal_layer-M6 -clock $min_clock_layer-M6
+
+# A quarter of each layer is kept back, as the detailed router needs room
+# for pin access that the global router does not see
+set_global_routing_layer_adjustment $min_signal_layer-M6 0.25
 utl::teeStringBegin
 global_route -congestion_report_file $rpt_dir/route_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
@@ -59,6 +63,7 @@ set route_options {}
 if {[info exists ::env(PCHAN_ROUTE_ITERATIONS)]} {
   lappend route_options -droute_end_iter $::env(PCHAN_ROUTE_ITERATIONS)
 }
+set_thread_count 8
 detailed_route {*}$route_options -output_drc $rpt_dir/route_drc.rpt -verbose 1
 
 set handle [open $rpt_dir/route_drc.rpt r]

@@ -29,6 +29,11 @@ set chain_first   0
 set lockup_master DLLx1_ASAP7_75t_R
 set chain_report  $rpt_dir/stitch.txt
 set chain_list    $out_dir/scan_chains.txt
+
+# Chains enter on the core root. A lane flop first in a chain took a
+# hold buffer of 190 ps on its scan input in shift mode, which broke
+# the scan input budget in functional mode.
+set largest_root_first 1
 source flow/common/scan_stitch.tcl
 
 # ----------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 source flow/common/platform.tcl
 source flow/common/vt.tcl
+source flow/common/extract.tcl
 set_thread_count 4
 
 set out_dir   $::env(PCHAN_BUILD)
@@ -18,7 +19,7 @@ suppress_message STA 1212
 foreach lib [corner_libs $corner $vt_list] {
   read_liberty $lib
 }
-read_db $out_dir/stitch.odb
+read_db $::env(PCHAN_VIEWS_INPUT)
 
 # write_timing_model counts a port's driving cell into every arc, which
 # the top would then count again. The SDC is read with set_driving_cell
@@ -32,8 +33,16 @@ proc set_driving_cell {args} {}
 set ::writing_views 1
 read_sdc $::env(PCHAN_SDC)
 
+# A routed partition is extracted and its clocks propagated, so that the
+# arcs carry the built tree's latency
 source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+if {[$clock_net getWire] ne "NULL"} {
+  set_propagated_clock [all_clocks]
+  extract_for_timing $views_dir/hci_pchan_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name hci_pchan_$corner $views_dir/hci_pchan_$corner.lib
 

@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------
+# cts_repair.tcl
+# Tile timing repair after the tree at SS and FF
+# ----------------------------------------------------------------------
+
+source flow/common/tile_platform.tcl
+set_thread_count $thread_count
+
+set mode   $::env(TILE_REPAIR_MODE)
+set sdc    $::env(TILE_SDC)
+set input  $::env(TILE_REPAIR_INPUT)
+set output $::env(TILE_REPAIR_OUTPUT)
+
+# Both corners are loaded for repair. The log macro has a typical view
+# only, which serves both corners under the SDC's derate on it.
+suppress_message STA 1212
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [corner_libs $corner $vt_list] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $log_ram_lib
+  read_liberty -corner $corner [pchan_lib $corner]
+}
+read_db $build_dir/$input.odb
+
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# The read window is a forwarded clock against data through the same
+# partition. With two corners loaded, rdqs gets a latency mixed from
+# both, so repair would move the launch outputs against a strobe that
+# does not exist. The exception lives in this session alone, and the
+# window is judged one corner a session by report.tcl.
+set_false_path -to [get_ports pc*_rd_*]
+
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_signal_layer-M7 -clock $min_clock_layer-M7
+
+# The hold cells are freed for hold repair, where one of them replaces
+# several buffers
+set hold_cells {}
+foreach flavour {L R} {
+  lappend hold_cells HB1xp67_ASAP7_75t_$flavour HB2xp67_ASAP7_75t_$flavour \
+                     HB3xp67_ASAP7_75t_$flavour HB4xp67_ASAP7_75t_$flavour
+}
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+
+estimate_parasitics -placement
+
+proc report_slacks {label} {
+  puts "---- $label"
+  report_wns -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# ----------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  report_slacks "after the tree"
+
+  set_dont_use $hold_cells
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  report_slacks "after setup repair"
+
+  # Hold margin for the flat timing, where hold reads a few picoseconds
+  # worse than through the partition's view
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 6 -allow_setup_violations
+  set_dont_use $hold_cells
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  report_slacks "after hold repair"
+}
+
+# ----------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------
+
+# scan_en is free in this mode, so the shift paths through the scan
+# inputs and the capture paths both get their hold repaired here
+if {$mode eq "shift"} {
+  report_slacks "shift mode after functional repair"
+
+  # scan_en is held by case analysis in the functional constraints, so
+  # only this session sees its fan-out to every scan flop and buffers it
+  # for slew and capacitance
+  set_dont_use $hold_cells
+  repair_design
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 6 -allow_setup_violations
+  report_slacks "shift mode after hold repair"
+}
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_slacks "$mode mode, legalized"
+write_db $build_dir/$output.odb

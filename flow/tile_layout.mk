@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------
+# tile_layout.mk
+# Tile clock trees, routing, final database and GDS
+# ----------------------------------------------------------------------
+
+# make tile-cts TILE_CTS_AFTER= starts from the stitched database as it
+# stands, without checking the stages before it
+TILE_CTS_AFTER     ?= tile-stitch
+TILE_SHIFT_SDC     ?= constraints/hci_tile_shift.sdc
+TILE_ROUTE_OPENROAD := openroad -exit -no_splash -threads 8
+TILE_LAYOUT_CORNERS := SS FF
+TILE_KLAYOUT        := klayout -zz
+TILE_KIT            := $(FLOW_HOME)/platforms/asap7
+TILE_VIEW_INPUTS     = $(TILE_PCHAN)/hci_pchan.lef $(foreach corner,SS FF,$(TILE_PCHAN)/hci_pchan_$(corner).lib)
+
+.PHONY: tile-cts tile-route tile-final tile-gds
+
+# Figures of one stage at each corner, one session a corner
+# Arguments: stage, parasitics (placement or extract)
+define tile_stage_report
+	@for corner in $(TILE_LAYOUT_CORNERS); do \
+	  $(TILE_STAGE) $(1)_report_$$corner $(TILE_BUILD) \
+	    "$(TILE_COMMON) flow/common/extract.tcl flow/tile/report.tcl $(TILE_BUILD)/$(1).odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
+	     $(TILE_VIEW_INPUTS)" \
+	    "$(TILE_BUILD)/reports/$(1)_$${corner}_clocks.txt" \
+	    $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_CORNER=$$corner TILE_REPORT_STAGE=$(1) \
+	    TILE_PARASITICS=$(2) $(TILE_OPENROAD) flow/tile/report.tcl || exit 1; \
+	done
+endef
+
+# ----------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------
+
+tile-cts: $(TILE_CTS_AFTER)
+	@$(TILE_STAGE) cts $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/tile/cts.tcl $(TILE_BUILD)/stitch.odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
+	   $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/cts_tree.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/cts.tcl
+	@$(TILE_STAGE) cts_repair $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/tile/cts_repair.tcl $(TILE_BUILD)/cts_tree.odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
+	   $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/cts_func.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_REPAIR_MODE=func TILE_REPAIR_INPUT=cts_tree \
+	  TILE_REPAIR_OUTPUT=cts_func $(TILE_OPENROAD) flow/tile/cts_repair.tcl
+	@$(TILE_STAGE) cts_repair_shift $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/tile/cts_repair.tcl $(TILE_BUILD)/cts_func.odb $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) \
+	   $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/cts.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SHIFT_SDC) TILE_REPAIR_MODE=shift TILE_REPAIR_INPUT=cts_func \
+	  TILE_REPAIR_OUTPUT=cts $(TILE_OPENROAD) flow/tile/cts_repair.tcl
+	$(call tile_stage_report,cts,placement)
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+# Detailed routing is the one step on eight threads
+tile-route: tile-cts
+	@$(TILE_STAGE) route $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/cts_route_overflow.tcl flow/tile/route.tcl $(TILE_BUILD)/cts.odb \
+	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/route.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_ROUTE_OPENROAD) flow/tile/route.tcl
+
+# ----------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------
+
+tile-final: tile-route
+	@$(TILE_STAGE) final $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/tile/final.tcl $(TILE_BUILD)/route.odb $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v" \
+	  $(TILE_ENV) $(TILE_OPENROAD) flow/tile/final.tcl
+	@$(MAKE) --no-print-directory tile-gds
+	$(call tile_stage_report,final,extract)
+
+# The DEF is streamed with the kit's cell GDS and the partition's GDS.
+# The log macro has no layout in the kit, so its cells are let through
+# empty and keep only their outline from the DEF.
+TILE_CELL_LEFS = $(TILE_KIT)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(TILE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(TILE_KIT)/lef/fakeregfile_64x64.lef $(TILE_PCHAN)/hci_pchan.lef
+TILE_CELL_GDS  = $(foreach vt,L R SL,$(TILE_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                 build/hci_pchan/final.gds
+
+tile-gds:
+	@$(TILE_STAGE) gds $(TILE_BUILD) \
+	  "$(TILE_BUILD)/final.def build/hci_pchan/final.gds" \
+	  "$(TILE_BUILD)/final.gds" \
+	  sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	           --template $(TILE_KIT)/KLayout/asap7.lyt --output $(TILE_BUILD)/klayout.lyt \
+	           --lef-files $(TILE_CELL_LEFS) --reference-dir $(TILE_BUILD) && \
+	         GDS_ALLOW_EMPTY="fakeregfile_.*" \
+	         $(TILE_KLAYOUT) -rd design_name=hci_tile -rd in_def=$(TILE_BUILD)/final.def \
+	           -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= -rd layer_map= \
+	           -rd out_file=$(TILE_BUILD)/final.gds -rd tech_file=$(TILE_BUILD)/klayout.lyt \
+	           -r $(FLOW_HOME)/util/def2stream.py'

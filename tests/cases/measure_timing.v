@@ -1,0 +1,93 @@
+// ----------------------------------------------------------------------
+// measure_timing.v
+// Small partition with slow and unbalanced trees (bad case)
+// ----------------------------------------------------------------------
+
+module hci_pchan (clk_core, wdqs0, wdqs1, wdqs2, wdqs3, rdqs, rd_lane0_dq, data_in);
+  input clk_core;
+  input wdqs0;
+  input wdqs1;
+  input wdqs2;
+  input wdqs3;
+  output rdqs;
+  output [0:0] rd_lane0_dq;
+  input data_in;
+  wire lane_clk1;
+  wire lane_clk2;
+  wire lane_clk3;
+  wire lane_clk4;
+  wire lane_clk5;
+  wire lane_clk6;
+  wire lane_clk7;
+  wire lane_clk8;
+  wire lane_clk9;
+  wire lane_clk10;
+  wire core_clk1;
+  wire core_clk2;
+  wire core_clk3;
+  wire core_clk4;
+  wire core_clk5;
+  wire core_clk6;
+  wire core_clk7;
+  wire core_clk8;
+  wire core_clk9;
+  wire core_clk10;
+  wire core_clk11;
+  wire core_clk12;
+  wire core_clk13;
+  wire core_clk14;
+  wire core_clk15;
+  wire core_clk16;
+  wire core_clk17;
+  wire core_clk18;
+  wire core_clk19;
+  wire core_clk20;
+  wire near_q;
+  wire far_q;
+  wire lane_q0;
+  wire lane_q1;
+  wire lane_q2;
+  wire lane_q3;
+  wire lane_q4;
+
+  BUFx2_ASAP7_75t_R lane_buffer1 (.A(wdqs0), .Y(lane_clk1));
+  BUFx2_ASAP7_75t_R lane_buffer2 (.A(lane_clk1), .Y(lane_clk2));
+  BUFx2_ASAP7_75t_R lane_buffer3 (.A(lane_clk2), .Y(lane_clk3));
+  BUFx2_ASAP7_75t_R lane_buffer4 (.A(lane_clk3), .Y(lane_clk4));
+  BUFx2_ASAP7_75t_R lane_buffer5 (.A(lane_clk4), .Y(lane_clk5));
+  BUFx2_ASAP7_75t_R lane_buffer6 (.A(lane_clk5), .Y(lane_clk6));
+  BUFx2_ASAP7_75t_R lane_buffer7 (.A(lane_clk6), .Y(lane_clk7));
+  BUFx2_ASAP7_75t_R lane_buffer8 (.A(lane_clk7), .Y(lane_clk8));
+  BUFx2_ASAP7_75t_R lane_buffer9 (.A(lane_clk8), .Y(lane_clk9));
+  BUFx2_ASAP7_75t_R lane_buffer10 (.A(lane_clk9), .Y(lane_clk10));
+  DFFHQNx1_ASAP7_75t_R lane0_far_reg (.CLK(lane_clk10), .D(data_in), .QN(lane_q0));
+  DFFHQNx1_ASAP7_75t_R lane0_near_reg (.CLK(wdqs0), .D(data_in), .QN(lane_q1));
+  DFFHQNx1_ASAP7_75t_R lane1_reg (.CLK(wdqs1), .D(data_in), .QN(lane_q2));
+  DFFHQNx1_ASAP7_75t_R lane2_reg (.CLK(wdqs2), .D(data_in), .QN(lane_q3));
+  DFFHQNx1_ASAP7_75t_R lane3_reg (.CLK(wdqs3), .D(data_in), .QN(lane_q4));
+
+  BUFx2_ASAP7_75t_R core_buffer1 (.A(clk_core), .Y(core_clk1));
+  BUFx2_ASAP7_75t_R core_buffer2 (.A(core_clk1), .Y(core_clk2));
+  BUFx2_ASAP7_75t_R core_buffer3 (.A(core_clk2), .Y(core_clk3));
+  BUFx2_ASAP7_75t_R core_buffer4 (.A(core_clk3), .Y(core_clk4));
+  BUFx2_ASAP7_75t_R core_buffer5 (.A(core_clk4), .Y(core_clk5));
+  BUFx2_ASAP7_75t_R core_buffer6 (.A(core_clk5), .Y(core_clk6));
+  BUFx2_ASAP7_75t_R core_buffer7 (.A(core_clk6), .Y(core_clk7));
+  BUFx2_ASAP7_75t_R core_buffer8 (.A(core_clk7), .Y(core_clk8));
+  BUFx2_ASAP7_75t_R core_buffer9 (.A(core_clk8), .Y(core_clk9));
+  BUFx2_ASAP7_75t_R core_buffer10 (.A(core_clk9), .Y(core_clk10));
+  BUFx2_ASAP7_75t_R core_buffer11 (.A(core_clk10), .Y(core_clk11));
+  BUFx2_ASAP7_75t_R core_buffer12 (.A(core_clk11), .Y(core_clk12));
+  BUFx2_ASAP7_75t_R core_buffer13 (.A(core_clk12), .Y(core_clk13));
+  BUFx2_ASAP7_75t_R core_buffer14 (.A(core_clk13), .Y(core_clk14));
+  BUFx2_ASAP7_75t_R core_buffer15 (.A(core_clk14), .Y(core_clk15));
+  BUFx2_ASAP7_75t_R core_buffer16 (.A(core_clk15), .Y(core_clk16));
+  BUFx2_ASAP7_75t_R core_buffer17 (.A(core_clk16), .Y(core_clk17));
+  BUFx2_ASAP7_75t_R core_buffer18 (.A(core_clk17), .Y(core_clk18));
+  BUFx2_ASAP7_75t_R core_buffer19 (.A(core_clk18), .Y(core_clk19));
+  BUFx2_ASAP7_75t_R core_buffer20 (.A(core_clk19), .Y(core_clk20));
+  DFFHQNx1_ASAP7_75t_R near_reg (.CLK(clk_core), .D(data_in), .QN(near_q));
+  DFFHQNx1_ASAP7_75t_R far_reg (.CLK(core_clk20), .D(near_q), .QN(far_q));
+  DFFHQNx1_ASAP7_75t_R launch_reg (.CLK(clk_core), .D(far_q), .QN(rd_lane0_dq[0]));
+  BUFx2_ASAP7_75t_R rdqs_buffer (.A(core_clk20), .Y(rdqs));
+endmodule
