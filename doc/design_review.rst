@@ -35,7 +35,8 @@ interface specification, and the test or run that covers it.
        registers. Port registers sit within 30 ps of it, and the
        partners align their clocks to it (integration condition).
      - Tile sign-off timing func SS/FF (sdc, slack and clocks items of
-       ``pc*_tsv_*``, ``pc*_alert``, ``pc*_throttle``)
+       ``pc*_tsv_*``, ``pc*_alert``, ``pc*_throttle``), runs tile-route-1
+       and review-1
    * - DR-2
      - At a FIFO depth of 3, a lane 100 ps ahead of the others rewrites
        an entry with burst n+3 before a late pop. That lane joins the
@@ -113,7 +114,7 @@ interface specification, and the test or run that covers it.
      - Pipeline registers near x = 560 um and at the notch's east edge.
        The APB crossing waits for ``reg_ack``, so the latency is free.
      - Placed tile timing at SS and tile sign-off timing func SS/FF on
-       the ``reg_*`` paths of ``u_pchan0``
+       the ``reg_*`` paths of ``u_pchan0``, run review-1
    * - DR-10
      - All 210 signal pins of the log macro lie on M4 along one side
        edge, so no orientation faces the registers below. A facing pair
@@ -126,7 +127,7 @@ interface specification, and the test or run that covers it.
        TSV corridor. TSV wiring passes over the macros on M5 and M7. R90
        is not used.
      - Floorplan check in CI (macro orientation, pin sides). Global-route
-       overflow report of the log area
+       overflow report of the log area, run review-1
    * - DR-11
      - Port buffers (about 9,360) and log retiming flip-flops (4,208)
        take about 13,600 of the top's 14,000 cells before hold repair on
@@ -136,7 +137,7 @@ interface specification, and the test or run that covers it.
        re-estimated at 18,000 to 20,000. The hold repair rests on the
        typical-only macro model and is an estimate.
      - Synthesis and placement cell reports of ``hci_tile``. Sign-off
-       size check
+       size check, run review-1
    * - R2-1
      - The host sends B0, a gap, B1, B2, a gap and B3 around a ``rst_n``
        pulse. Lanes that only wait for a gap can start with lane 0 at B1

@@ -830,22 +830,38 @@ results and omissions are recorded with the models.
 --------------------
 
 The checks that sign-off does not make are covered by the project's own
-scripts, planned as below.
+scripts below. Each writes a report under ``build/reports`` and fails on
+a miss or on an input it cannot read, and each has a self-test on a bad
+input in ``tests/cases`` that runs in CI.
 
-.. table:: Planned project scripts
+.. table:: Project scripts
 
-   =========================  ==============================================================
-   Script                     Check
-   =========================  ==============================================================
-   Scan shift simulation      A pattern shifts through each of the 24 chains
-   Four-state reset check     No control output is unknown after reset (Icarus)
-   Flat timing                Both levels linked with their parasitics, across the boundary
-   Lane report                Capture and launch skew and insertion of all 32 lanes, SS, FF
-   Skew report                ``clk_core`` skew and insertion over the flat tile, SS, FF
-   Utilization                Starting utilization of 58% of the partition
-   SLVT share                 At most 28% of cells
-   Pass-through               At most 11 cycles, from the ``workload`` figure
-   =========================  ==============================================================
+   ==========================  ======================================================  ==========================
+   Script                      Check                                                   Target
+   ==========================  ======================================================  ==========================
+   Scan shift simulation       A pattern shifts through every chain of the stitched    ``make scan-sim``
+                               or final netlists in shift mode (Icarus)
+   Four-state reset check      No control output is unknown after reset (Icarus)       ``make measure-four-state``
+   Flat timing                 Both levels linked with their parasitics, every         ``make measure-flat-timing``
+                               partition copy, SS and FF
+   Lane report                 Capture skew and insertion from each ``wdqs`` pin and   ``make measure-lanes``
+                               launch spread against ``rdqs``, 32 lanes, SS and FF
+   Core clock report           ``clk_core`` skew and insertion in the partition and    ``make measure-core-clock``
+                               over the flat tile, SS and FF
+   Utilization and channels    Cell area over free row area, channels between          ``make measure-area``
+                               partitions
+   SLVT share                  At most 28% of cells                                    ``make measure-slvt``
+   Pass-through                At most 11 cycles, from the ``workload`` figure         ``make measure-pass-through``
+   ==========================  ======================================================  ==========================
+
+Insertion and skew are the late rising arrivals at edge-triggered
+register clock pins, without derates, and skew is the largest less the
+least arrival. The capture registers of a lane are those clocked by its
+``wdqs``. A launch bit's offset is its arrival at the pin less that of
+``rdqs`` at its pin, on both data edges. The four-state check leaves out
+the read data and CRC (qualified by ``rd_valid``), the TSV write data and
+sequence (qualified by ``tsv_wr_valid``) and ``apb_prdata`` outside the
+cycle that ends a read.
 
 A floorplan check in CI also holds the placed design and the flow's
 settings to the utilization, keep-outs, pin sides, macro orientation,
@@ -854,8 +870,10 @@ scan flip-flops and routing layers.
 13 Status
 =========
 
-RTL freeze is not declared. The figures from the first synthesis are
-pending, and the outline is not yet among the locked limits. Figures that
-rest on the macro's typical-only model are marked as estimates: the macro
-read time, the hold repair on the macro inputs, the top's placed cell
-count and the macro power.
+RTL freeze is declared on the RTL of commit 63cb6ff, which is unchanged
+by the first full pass of both levels to GDS and sign-off. Later RTL
+changes need a reason from a report, a review or a failing test. The
+outline is not yet among the locked limits. Figures that rest on the
+macro's typical-only model are marked as estimates: the macro read time,
+the hold repair on the macro inputs, the top's placed cell count and the
+macro power.

@@ -7,6 +7,8 @@
 # stands, without checking the stages before it
 TILE_CTS_AFTER     ?= tile-stitch
 TILE_SHIFT_SDC     ?= constraints/hci_tile_shift.sdc
+# The router's own limit, lowered only for a first look at a dirty route
+TILE_ROUTE_ITERATIONS ?= 64
 TILE_ROUTE_OPENROAD := openroad -exit -no_splash -threads 8
 TILE_LAYOUT_CORNERS := SS FF
 TILE_KLAYOUT        := klayout -zz
@@ -62,7 +64,8 @@ tile-route: tile-cts
 	  "$(TILE_COMMON) flow/common/cts_route_overflow.tcl flow/tile/route.tcl $(TILE_BUILD)/cts.odb \
 	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/route.odb" \
-	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_ROUTE_OPENROAD) flow/tile/route.tcl
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) \
+	  $(TILE_ROUTE_OPENROAD) flow/tile/route.tcl
 
 # ----------------------------------------------------------------------
 # Final database and GDS

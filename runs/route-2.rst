@@ -98,5 +98,22 @@ The failing items, and what was done about each:
   startup reset.
 * Record: ``runs/signoff.csv`` is written with ``--record``.
 
-Not run here: the read window ECO, and timing of the partition inside
-the tile (flat timing).
+With these fixes and the open rows in ``signoff/pending``, a second full
+run with ``--record`` (22 minutes) gave:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  gatesim      22 of 22 items passed
+   OPEN  electrical   9 of 13 items passed
+   OPEN  slack        23 of 30 items passed
+   SIGNOFF OPEN hci_pchan (not signed off): 25 passed; open: slack, electrical;
+   not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The scan shift simulation passes on the routed netlist
+(``make scan-sim-pchan SCAN_SIM_STAGE=final``, 16 chains).
+
+Not run here: an ECO for the read window, the launch gate enables and
+the one hold path, because the tile was routed on the views of this
+database in the same pass.

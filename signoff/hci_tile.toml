@@ -3,7 +3,7 @@
 # Tile sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/hci_tile.limits.toml"
+include = ["signoff/hci_tile.limits.toml", "signoff/hci_tile_power.toml"]
 design  = "design.json"
 
 [files]
@@ -34,6 +34,16 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
+
+# ----------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------
+
+# The bump feed points are written by the grid stage and committed, so
+# that the configuration reads without a build
+[[rebuilt]]
+committed = "signoff/hci_tile_power.toml"
+built     = "build/hci_tile/power_sources.toml"
 
 # ----------------------------------------------------------------------
 # Macros

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 
 utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 
 set overflow [route_overflow $route_log]

@@ -10,18 +10,21 @@ when the stack reports a failure. Read bursts from the TSVs are steered, given
 a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
 holds the steering maps, thresholds and error counters.
 
-![Placed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-place-2)](runs/hci_tile_place.png)
+![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-1)](runs/hci_tile_final.png)
 
-The design is **not signed off**. Both levels are synthesized, placed and
-scan-stitched at full size. A first clock tree, routing and GDS of the
-partition ran (run route-1) and is not clean yet; the tile's trees and
-routing and the full `signoff run` are the next stage of work.
+The design is **not signed off**. Both levels have been taken from RTL to
+GDS at full size and through a full `signoff run` in modes `func` and
+`shift` (runs route-2 and tile-route-1). The partition's run ends
+SIGNOFF OPEN: every check passes but slack and electrical, whose misses
+stand in `signoff/pending`. @@TILE_VERDICT@@ RTL freeze is declared on the
+RTL of commit 63cb6ff.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL and scripts of this commit.
-Timing is at SS (0.63 V, 100 C) with the functional constraints and ideal
-clocks. The bench figures are those of `signoff run --only bench`.
+Figures come from the runs named, on the RTL and scripts of this commit,
+at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
+`signoff run`, and the others those of the project's scripts
+(`make measure`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,23 +32,20 @@ clocks. The bench figures are those of `signoff run --only bench`.
 | Read throughput per partition (lowest) | 288 Gb/s | 288 Gb/s | bench `test=workload` |
 | Tile write and read throughput | 2,304 Gb/s | 2,304 Gb/s | bench `test=workload` |
 | Write pass-through | 11 cycles | 8 cycles | bench `test=workload` |
-| Partition placed setup, `clk_core` | within 5% (-45 ps) | +38.0 ps (hold +14.3 ps) | place-6 |
-| Partition read launch window (`rdqs`) | +-35 ps | not judged before the clock tree (-103 ps ideal) | place-6 |
-| SLVT share, top | 28% of cells | 0.2% | tile-place-2 |
-| SLVT share, partition | 28% of cells | 5.7% | place-6 |
-| Partition starting utilization | 58% | 58.2% (outline held from synth-2) | place-6 |
-| Channels between partitions | 12 um | 9.72 um | tile-place-1 |
-| Tile's own paths (log buses, register bus, APB, reset) | met | +118.5 ps | tile-place-2 |
-| Top's share of the partition budgets | met | +6.4 ps (PHY), +56.0 ps (TSV) | tile-place-2 |
-| Placed cells, whole tile | about 190,000 | 159,683 (8 x 17,050 + 23,283) | place-6, tile-place-2 |
+| Partition setup, all paths | 0 | -113.0 ps (register bus inputs), hold -17.7 ps | route-2 |
+| Partition read window at its pins | +-45 ps | setup -51.7 ps, hold -17.7 ps at SS; -22.7 / +13.0 ps at FF | route-2 |
+| Capture lane skew and insertion | 25 ps, 150 ps | 15.6 ps, 162.1 ps at SS; 11.7 ps, 94.6 ps at FF | route-2 |
+| `clk_core` in the partition, skew and insertion | 80 ps, 350 ps | 43.4 ps, 336.7 ps at SS; 33.3 ps, 196.9 ps at FF | route-2 |
+| Clock slew at TT | 60 ps | 58.7 ps | route-2 |
+| Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.36% | route-2 |
+| Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 71.0% routed | route-2 |
+@@TILE_ROWS@@| SLVT share, partition / top | 28% of cells | 5.6% / 0.1% | `make measure-slvt` |
+| Channels between partitions | 12 um | 9.72 um | `make measure-area` |
+| Placed cells, whole tile | about 190,000 | @@TILE_CELLS@@ | route-2, tile-route-1 |
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
-| Coverage, lines and branches | 90% | 100% (not yet in CI) | `signoff run --only coverage` |
-| Capture-lane skew and insertion | 25 ps, 150 ps | 11 ps, 136 ps at SS (first pass, not clean) | route-1 |
-| `clk_core` skew, partition and tile | 80 ps, 100 ps | 58 ps in the partition at SS (first pass); tile not built | route-1 |
-| `clk_core` insertion, partition and tile | 350 ps, 595 ps | 266 ps in the partition at SS (first pass); tile not built | route-1 |
-| Static IR drop | 3% per rail | not measured | |
-| Lane report, 32 lanes at SS and FF | in budget | not measured | |
-| SIGNOFF PASS, both levels and modes | PASS | not run | |
+| Coverage, lines and branches | 90% | 100%, 100% | `make ci` |
+| Four-state outputs after reset | none unknown | none unknown | `make measure-four-state` |
+| SIGNOFF PASS, both levels and modes | PASS | partition OPEN, tile @@TILE_SHORT@@ | route-2, tile-route-1 |
 
 ## Repository
 
@@ -59,7 +59,7 @@ clocks. The bench figures are those of `signoff run --only bench`.
 | `signoff/` | Sign-off configurations and the specification's locked limits |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table and records |
-| `scripts/` | CI driver, floorplan check, layout picture |
+| `scripts/` | CI driver, floorplan check, scan shift simulation, layout picture, measurement scripts (`scripts/measure`) |
 
 ## Tools
 
@@ -74,16 +74,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-partition flow through placement with its gate (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies),
-`signoff run --early` on the placed partition and on the synthesized tile,
-and the floorplan check with its self-test. Other targets:
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the partition flow through placement with its gate (unconstrained
+endpoints, constraints that match nothing, illegal macros, unconnected
+supplies), `signoff run --early` on the placed partition and on the
+synthesized tile, the floorplan check, the partition's scan stitching and
+shift simulation, and the self-tests of the project's own scripts. Other
+targets:
 
 | Target | Result |
 |---|---|
-| `make pchan-place`, `make pchan-views` | Partition to placement, and its LEF and Liberty at SS, TT and FF |
-| `make tile-place` | Tile to placement |
+| `make signoff` | Both levels from the committed sources to GDS, the partition's views from its routed database, the full `signoff run` of each level, `make measure` and the shift simulation of the final netlists. It takes hours and runs outside CI |
+| `make pchan-final`, `make tile-final` | Partition and tile to the routed database and GDS |
+| `make pchan-views PCHAN_VIEWS_INPUT=build/hci_pchan/final.odb` | The partition's LEF and Liberty at SS, TT and FF, one session a corner |
+| `make measure`, `make measure-selftest` | The project's own checks (lanes, core clock, flat timing, area, SLVT share, pass-through, four-state) and their self-tests |
+| `make scan-sim SCAN_SIM_STAGE=final` | Scan shift simulation of every chain of the final netlists |
 | `make model` | Replay protocol model checks (outside CI) |
 | `make signoff-function`, `make signoff-early` | The sign-off groups that run before layout |
 
@@ -92,11 +97,18 @@ reruns when the content of its inputs changes.
 
 ## Open items
 
-Open items stand in `tb/pending`. The clock trees, routing, GDS, hand-off
-views at the routed stage and the full sign-off run are not built yet, so
-skew, insertion, IR drop, DRC, LVS and the lane report have no figures.
-The partition's timing views are written at placement, where the clock
-net is still unbuffered, so paths through the partitions are not judged
-at the tile yet (run tile-place-2). The tile is about 16% below the 190,000 placed cells
-estimated, because the partition came out smaller than planned and no
-function was added to reach a size. RTL freeze has not been declared.
+Open items stand in `signoff/pending`, each with its figure and run. The
+main ones are these:
+
+* The read window misses at both levels. Uncertainty (34.7 ps) and the
+  5% derates on the unshared paths take about 65 ps of the 90 ps window,
+  and the strobe delay matched at placement came out 15 ps early after
+  routing.
+* The register bus inputs of the partition miss setup at SS by 113 ps,
+  because hold repair against a minimum input delay of 0 ps put 230 ps
+  of hold buffers on them.
+* The capture lane trees reach 162 ps of insertion at SS against 150 ps.
+@@TILE_OPEN@@
+* The tile is about 10% below the 190,000 placed cells estimated,
+  because the partition came out smaller than planned and no function
+  was added to reach a size.
