@@ -88,4 +88,44 @@ reaches the hold of the paths between the top and the partitions.
 Sign-off
 ========
 
-@@SIGNOFF@@
+The whole run was started as two invocations side by side, every check
+but DRC in one (``--record``, 6 cores) and DRC alone in the other, since
+DRC takes most of a top's run. When the pass landed, 60 minutes later,
+these groups had finished:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, equiv, rtl, bench (48 of 48),
+         coverage, placement, gatesim (22 of 22), mutants, power (37 of 37)
+   FAIL  structure    5 of 7 items passed
+         fail constant_output: 16 constant outputs (apb_prdata[31:16])
+         fail unread_input: 23 unread inputs (apb_paddr[1:0], apb_pwdata[31:16], apb_pstrb[3:2], apb_pprot)
+   FAIL  crossings    9 of 10 items passed
+         fail unlisted/func: 128 crossings with no [[crossing]] entry:
+         u_pchan0.scan_out[15] (pc0_wdqs3) to u_pchan1.scan_in[15] (clk_core) ...
+
+The grid, routing, LVS, parasitics, timing (slack, clocks, electrical,
+sdc, constrained, exceptions, corners), IR and DRC groups had not
+finished, and their figures are not known. The structure and crossings
+failures are configuration: the unused APB bits of the 16-bit registers
+are now listed under ``[[allow]]``, and the scan links, which carry data
+only in shift mode, as a crossing of scheme "other". Neither change has
+been run since.
+
+The project's own scripts ran on the routed tile (``make measure``):
+
+.. code-block:: text
+
+   measure-lanes tile_SS: RESULT FAIL (32 failed)     capture insertion 157 to 165 ps
+   measure-lanes tile_FF: RESULT PASS
+   measure-core_clock tile_SS: RESULT FAIL (2 failed) FAIL skew 178.1 over 100.0, FAIL insertion 779.9 over 595.0
+   measure-core_clock tile_FF: RESULT FAIL (1 failed)
+   measure-flat_timing tile_SS: RESULT FAIL (2 failed) setup -446.0, hold -521.2
+
+The read window at the tile pins is within +-45 ps on nominal arrivals
+(-7.0 to +25.1 ps at FF), so its sign-off miss is that of the partition.
+Across the partition boundary, flat timing shows the scan inputs into
+PC0's scan flip-flops in functional mode (-220 ps), the core reset into
+PC7 (-191 ps) and hold on the TSV read inputs (-22.6 ps). The shift
+simulation of all 24 chains passes on the final netlists of both levels
+(``make scan-sim-tile SCAN_SIM_STAGE=final``).

@@ -73,6 +73,15 @@ reason = "the top's scan flops are swapped in and stitched after synthesis, and 
 # Crossings
 # ----------------------------------------------------------------------
 
+# The partitions' chains end in their lanes, so each scan link leaves a
+# lane register of one partition for the next partition or a scan_out.
+# It carries data only in shift mode, where every root runs on test_clk.
+[[crossing]]
+scheme = "other"
+from   = ["u_pchan*.scan_out*"]
+to     = ["scan_out*", "u_pchan*.scan_in*"]
+reason = "scan links between partitions, read only in shift mode on test_clk"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -125,3 +134,21 @@ max    = 11
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock root to another"
+
+# APB accesses are 16-bit word accesses without protection levels
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+          "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[2]", "apb_pstrb[3]",
+          "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "the registers are 16 bits wide at word addresses, so byte address bits 1:0, pwdata[31:16] and pstrb[3:2] are not used, and pprot has no meaning for them"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]",
+          "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]",
+          "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]",
+          "apb_prdata[31]"]
+reason = "the registers are 16 bits wide, so prdata[31:16] reads as zero"

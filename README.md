@@ -13,11 +13,13 @@ holds the steering maps, thresholds and error counters.
 ![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-1)](runs/hci_tile_final.png)
 
 The design is **not signed off**. Both levels have been taken from RTL to
-GDS at full size and through a full `signoff run` in modes `func` and
-`shift` (runs route-2 and tile-route-1). The partition's run ends
-SIGNOFF OPEN: every check passes but slack and electrical, whose misses
-stand in `signoff/pending`. @@TILE_VERDICT@@ RTL freeze is declared on the
-RTL of commit 63cb6ff.
+GDS at full size. The partition has been through a full `signoff run` in
+modes `func` and `shift`, which ends SIGNOFF OPEN: every check passes but
+slack and electrical, whose misses stand in `signoff/pending` (run
+route-2). The tile is routed with 455 router violations left, and its
+sign-off run had not finished its layout, timing and DRC groups when
+this pass landed (run tile-route-1). RTL freeze is declared on the RTL of
+commit 63cb6ff.
 
 ## Targets and results
 
@@ -39,13 +41,19 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Clock slew at TT | 60 ps | 58.7 ps | route-2 |
 | Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.36% | route-2 |
 | Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 71.0% routed | route-2 |
-@@TILE_ROWS@@| SLVT share, partition / top | 28% of cells | 5.6% / 0.1% | `make measure-slvt` |
+| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 178.1 ps, 779.9 ps at SS | tile-route-1, `make measure-core-clock` |
+| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.6 ps, insertion 157 to 165 ps at SS, within limits at FF | tile-route-1, `make measure-lanes` |
+| Tile read window, 32 lanes, nominal | +-45 ps | -7.0 to +25.1 ps at FF, within at SS; with uncertainty and derates the partition misses | tile-route-1, `make measure-lanes` |
+| Flat timing across the hierarchy | 0 | setup -446 ps, hold -521 ps at SS | tile-route-1, `make measure-flat-timing` |
+| Tile routing | no violations | 455 after three router iterations | tile-route-1 |
+| Scan shift through every chain, final netlists | pass | 16 chains (partition), 24 chains (tile) pass | `make scan-sim SCAN_SIM_STAGE=final` |
+| SLVT share, partition / top | 28% of cells | 5.6% / 0.1% | `make measure-slvt` |
 | Channels between partitions | 12 um | 9.72 um | `make measure-area` |
-| Placed cells, whole tile | about 190,000 | @@TILE_CELLS@@ | route-2, tile-route-1 |
+| Placed cells, whole tile | about 190,000 | about 173,000 (8 x 18,714 + the top) | route-2, tile-route-1 |
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
 | Coverage, lines and branches | 90% | 100%, 100% | `make ci` |
 | Four-state outputs after reset | none unknown | none unknown | `make measure-four-state` |
-| SIGNOFF PASS, both levels and modes | PASS | partition OPEN, tile @@TILE_SHORT@@ | route-2, tile-route-1 |
+| SIGNOFF PASS, both levels and modes | PASS | partition OPEN, tile not finished (bench, equivalence, gate-level runs, mutants, coverage and power pass; crossings fail) | route-2, tile-route-1 |
 
 ## Repository
 
@@ -108,7 +116,12 @@ main ones are these:
   because hold repair against a minimum input delay of 0 ps put 230 ps
   of hold buffers on them.
 * The capture lane trees reach 162 ps of insertion at SS against 150 ps.
-@@TILE_OPEN@@
+* The tile's clock trunk takes 312 to 379 ps to the partition pins, so
+  insertion over the flat tile is 780 ps at SS against 595 ps and skew
+  178 ps against 100 ps.
+* The tile's detailed routing was stopped after three iterations with
+  455 violations, and its sign-off run had not finished its layout,
+  timing and DRC groups when this pass landed.
 * The tile is about 10% below the 190,000 placed cells estimated,
   because the partition came out smaller than planned and no function
   was added to reach a size.
