@@ -16,6 +16,13 @@ foreach pc {0 1 2 3 4 5 6 7} {
   create_generated_clock -name pc${pc}_rdqs -source [get_ports test_clk] -divide_by 1 [get_ports pc${pc}_rdqs]
 }
 
+# The partition's timing view gives rdqs a falling_edge arc from its
+# clock pin as well as the rising_edge one. The rdqs gate is an AND of
+# the clock with a latched enable, so rdqs rises only on a rising clock
+# edge; without this the strobe's latency is taken from the falling-edge
+# arc (-422 ps at SS) and the read window is judged one half period off.
+set_sense -type clock -positive [get_pins u_pchan*/rdqs]
+
 set_clock_uncertainty -setup 150.0 [all_clocks]
 set_clock_uncertainty -hold  8.0   [all_clocks]
 

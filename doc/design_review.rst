@@ -35,7 +35,7 @@ interface specification, and the test or run that covers it.
        registers. Port registers sit within 30 ps of it, and the
        partners align their clocks to it (integration condition).
      - Tile sign-off timing func SS/FF (sdc, slack and clocks items of
-       ``pc*_tsv_*``, ``pc*_alert``, ``pc*_throttle``), runs tile-route-1
+       ``pc*_tsv_*``, ``pc*_alert``, ``pc*_throttle``), runs tile-route-2
        and review-1
    * - DR-2
      - At a FIFO depth of 3, a lane 100 ps ahead of the others rewrites
@@ -106,6 +106,7 @@ interface specification, and the test or run that covers it.
        Top trees balanced to the partitions' extracted latency at each
        corner.
      - Skew report over the flat tile at SS and FF
+       (``make measure-core-clock``), run tile-route-3
    * - DR-9
      - The register bus runs about 1,036 um from the APB slave to PC0.
        Buffered M4 at SS takes about 660 ps, more than the cycle leaves

@@ -143,8 +143,12 @@ double spacing and routed before signals, reaches the eight partition
 clock pins and the eight log clusters with equal length. The top's
 trees (log registers, register bus, APB core side, reset fan-out) are
 balanced at each corner to the partitions' extracted pin-to-register
-latency. The log macros' clock pins are taken off the macro tree and
-driven from the register tree beside them.
+latency. Each log cluster is balanced at SS to its partition pin's
+arrival plus the late latency of the partition's view. Aiming at the
+middle of the early and late latencies gave a smaller tile skew at the
+tree stage (66.8 against 84.0 ps) but 262 more hold buffers, so the late
+latency is used (run tile-route-3). The log macros' clock pins are taken
+off the macro tree and driven from the register tree beside them.
 
 Inside a partition, ``clk_core`` passes a second ``clock_mux`` and
 drives one tree to all core registers. The insertion and skew targets of

@@ -31,6 +31,8 @@ a stage that the run did not reach.
    route-2       partition  sign-off   -113.0    -3,338    -17.7      0         0       3,243
    tile-place-3  tile       placement  +55.4     0         -          0         -       -
    tile-route-1  tile       routing    -25.6     -36       -7.6       127       455     -
+   tile-route-2  tile       sign-off   -27.7     -40       -9.4       127       0       -
+   tile-route-3  tile       routing    -24.3     -24       -27.6      90        0       -
    ============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -38,8 +40,8 @@ paths (run tile-place-1, whose overflow is that of global routing), and
 for route-1 and route-2 the worst of sign-off's timing at SS, read
 window included, with DRC the router's count (route-2: sign-off's DRC
 found no marker outside the rules that stock blocks break). The tile
-rows give the tile's own paths at SS, for tile-route-1 from extracted
-parasitics with the router's violation count, and the tile-place-3
+rows give the tile's own paths at SS, from tile-route-1 on from
+extracted parasitics with the router's violation count, and the tile-place-3
 overflow is that of the placed tile's global route. The read launch group (``rdqs``)
 reads between -102 and -104 ps in place-2 to place-5 with ideal clocks
 and is judged after the clock tree (place-2). Area is the cell area from synthesis, with scan

@@ -128,12 +128,40 @@ proc register_clock_pins {net} {
 }
 
 # ----------------------------------------------------------------------
-# Clock roots beside the clk_core pin
+# Spine along the partition row
 # ----------------------------------------------------------------------
 
-# Placement left the core clock mux near the APB block. The port buffer,
-# the mux and its test clock gate move next to the pin, where the trunk
-# starts.
+# The trunk is an H-tree on a spine 12 um above the partitions' clock
+# pins. Its nodes stand at the midpoints of the pins, pair by pair, so
+# that every pin sees the same wire.
+set pchan_top 0
+set pin_x_of  [dict create]
+for {set index 0} {$index < 8} {incr index} {
+  set box [[[$block findInst u_pchan$index] findITerm clk_core] getBBox]
+  dict set pin_x_of $index [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pchan_top [expr {max($pchan_top, [$box yMax])}]
+}
+set spine_y [expr {$pchan_top + round(12.0 * $dbu)}]
+
+set level2_x {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  lappend level2_x [expr {([dict get $pin_x_of [expr {2 * $pair}]] + [dict get $pin_x_of [expr {2 * $pair + 1}]]) / 2}]
+}
+set level1_x {}
+for {set half 0} {$half < 2} {incr half} {
+  lappend level1_x [expr {([lindex $level2_x [expr {2 * $half}]] + [lindex $level2_x [expr {2 * $half + 1}]]) / 2}]
+}
+set center_x [expr {([lindex $level1_x 0] + [lindex $level1_x 1]) / 2}]
+
+# ----------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------
+
+# The port buffer stays beside the clk_core pin and is made strong
+# enough to drive the 80 um down to the spine. The mux and its test
+# clock gate move to the spine's centre, beside the trunk's first
+# buffer, so that the weak mux drives no long wire. The trunk's cells
+# are SLVT, which took 46 ps off the 355 ps to the partition pins at SS.
 set core_root_net [$block findNet clk_core_root]
 set core_mux      [net_driver $core_root_net]
 set core_buffer   [port_buffer clk_core]
@@ -153,13 +181,16 @@ if {$test_gate eq "NULL"} {
   error "the clk_core mux has no test clock gate on the test_clk net"
 }
 
+set cell_strong BUFx16f_ASAP7_75t_SL
+set cell_repeat BUFx12f_ASAP7_75t_SL
 set pin_box  [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y    [$pin_box yMin]
 move_inst $core_buffer [expr {$pin_x - 2 * $row}] [expr {$pin_y - 4 * $row}]
-move_inst $core_mux    [expr {$pin_x - 2 * $row}] [expr {$pin_y - 6 * $row}]
-move_inst $test_gate   [expr {$pin_x + 2 * $row}] [expr {$pin_y - 6 * $row}]
-$core_mux swapMaster [$db findMaster AO21x2_ASAP7_75t_L]
+move_inst $core_mux    $center_x                  [expr {$spine_y + 3 * $row}]
+move_inst $test_gate   [expr {$center_x + 8 * $row}] [expr {$spine_y + 3 * $row}]
+$core_buffer swapMaster [$db findMaster $cell_strong]
+$core_mux swapMaster [$db findMaster AO21x2_ASAP7_75t_SL]
 puts "Core clock root: [$core_buffer getName], mux [$core_mux getName], test gate [$test_gate getName]"
 
 # ----------------------------------------------------------------------
@@ -264,10 +295,12 @@ foreach iterm $other_direct {
 }
 
 # Each cluster's ungated registers hang on a direct buffer, whose delay
-# chain later brings them level with the gated registers
-set cell_strong BUFx12f_ASAP7_75t_L
+# chain later brings them level with the gated registers. The direct
+# buffer is a cell that the tree builder does not use itself, because it
+# takes a net driven by one of its own buffers as built and leaves it.
+set cell_macro  BUFx12f_ASAP7_75t_L
 set cell_tap    BUFx8_ASAP7_75t_L
-set cell_delay  BUFx2_ASAP7_75t_L
+set cell_direct BUFx10_ASAP7_75t_L
 set direct_buffer [dict create]
 set macro_buffers  [dict create]
 set log_tap       [dict create]
@@ -277,7 +310,7 @@ for {set index 0} {$index < 8} {incr index} {
   foreach iterm [dict get $cluster_direct $index] {
     lappend direct_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
-  dict set direct_buffer $index [add_buffer $cell_tap $direct_pins $x $y log${index}_direct]
+  dict set direct_buffer $index [add_buffer $cell_direct $direct_pins $x $y log${index}_direct]
   set loads [list [get_pins [dict get $direct_buffer $index]/A]]
 
   # Each macro's two clock pins take a strong buffer beside them in the
@@ -300,7 +333,7 @@ for {set index 0} {$index < 8} {incr index} {
       incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
       lappend pins [get_pins $macro/[[$iterm getMTerm] getName]]
     }
-    set buffer [add_buffer $cell_strong $pins [expr {$sum_x / [llength $iterms]}] \
+    set buffer [add_buffer $cell_macro $pins [expr {$sum_x / [llength $iterms]}] \
       [expr {$sum_y / [llength $iterms]}] log${index}_macro_clock]
     dict lappend macro_buffers $index $buffer
     lappend loads [get_pins $buffer/A]
@@ -317,50 +350,48 @@ for {set index 0} {$index < 8} {incr index} {
 # Trunk
 # ----------------------------------------------------------------------
 
-# An H-tree along the strip between the partition row and the log
-# macros. Its nodes stand at the midpoints of the partition clock pins,
-# pair by pair, so that the eight pins see the same wire. The log taps
-# hang on the same third-level nodes as their partitions.
-set pchan_top 0
-set pin_x_of  [dict create]
+# Each log tap is fed by a buffer at its partition pair's third-level
+# node, so that the four loads of a node stand alike and the pins see
+# the same wire. The wire on to the tap and the cluster's delay chain
+# come after that feed.
+set log_feed [dict create]
 for {set index 0} {$index < 8} {incr index} {
-  set box [[[$block findInst u_pchan$index] findITerm clk_core] getBBox]
-  dict set pin_x_of $index [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pchan_top [expr {max($pchan_top, [$box yMax])}]
-}
-set spine_y [expr {$pchan_top + round(12.0 * $dbu)}]
-
-# The third-level nodes drive the partition pins directly
-set tap_inputs {}
-for {set index 0} {$index < 8} {incr index} {
-  lappend tap_inputs [get_pins [list u_pchan$index/clk_core [dict get $log_tap $index]/A]]
+  set x [expr {[lindex $level2_x [expr {$index / 2}]] + ($index % 2 ? 2 : -2) * $row}]
+  dict set log_feed $index [add_buffer $cell_tap [get_pins [dict get $log_tap $index]/A] \
+    $x [expr {$spine_y + 2 * $row}] log${index}_feed]
 }
 
 set level2 {}
-set level2_x {}
 for {set pair 0} {$pair < 4} {incr pair} {
-  set x [expr {([dict get $pin_x_of [expr {2 * $pair}]] + [dict get $pin_x_of [expr {2 * $pair + 1}]]) / 2}]
-  lappend level2_x $x
-  set loads [concat {*}[lrange $tap_inputs [expr {2 * $pair}] [expr {2 * $pair + 1}]]]
-  lappend level2 [add_buffer $cell_strong $loads $x $spine_y trunk_l2_$pair]
+  set loads {}
+  foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    lappend loads [get_pins u_pchan$index/clk_core] [get_pins [dict get $log_feed $index]/A]
+  }
+  lappend level2 [add_buffer $cell_strong $loads [lindex $level2_x $pair] $spine_y trunk_l2_$pair]
 }
 set level1 {}
-set level1_x {}
 for {set half 0} {$half < 2} {incr half} {
-  set x [expr {([lindex $level2_x [expr {2 * $half}]] + [lindex $level2_x [expr {2 * $half + 1}]]) / 2}]
-  lappend level1_x $x
   set loads [get_pins [list [lindex $level2 [expr {2 * $half}]]/A [lindex $level2 [expr {2 * $half + 1}]]/A]]
-  lappend level1 [add_buffer $cell_strong $loads $x $spine_y trunk_l1_$half]
+  lappend level1 [add_buffer $cell_strong $loads [lindex $level1_x $half] $spine_y trunk_l1_$half]
 }
-set center_x [expr {([lindex $level1_x 0] + [lindex $level1_x 1]) / 2}]
-set center [add_buffer $cell_strong [get_pins [list [lindex $level1 0]/A [lindex $level1 1]/A]] \
+
+# The 258 um from the centre to each first-level node takes a repeater
+# halfway. Unrepeated, that span alone cost 100 ps of wire at SS and
+# left a 320 ps slew at the first-level nodes.
+set repeaters {}
+for {set half 0} {$half < 2} {incr half} {
+  set x [expr {($center_x + [lindex $level1_x $half]) / 2}]
+  lappend repeaters [add_buffer $cell_repeat [get_pins [lindex $level1 $half]/A] \
+    $x [expr {$spine_y - 2 * $row}] trunk_repeater_$half]
+}
+set center [add_buffer $cell_strong [get_pins [list [lindex $repeaters 0]/A [lindex $repeaters 1]/A]] \
   $center_x $spine_y trunk_center]
 
-# Double width and spacing on the trunk's own nets, from the mux down
-# to the third-level nodes
+# Double width and spacing on the trunk's own nets, from the port buffer
+# down to the third-level nodes
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-set trunk_nets [list clk_core_root]
-foreach buffer [concat $center $level1 $level2] {
+set trunk_nets [list [[output_net $core_buffer] getName] clk_core_root]
+foreach buffer [concat $center $repeaters $level1 $level2] {
   lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
 }
 foreach net $trunk_nets {
@@ -404,10 +435,11 @@ foreach iterm [$gate_net getITerms] {
 }
 if {$pclk_test_pin ne ""} {
   lassign [inst_center $pclk_mux] mux_x mux_y
+  lassign [inst_center $test_gate] gate_x gate_y
   set stages 3
   set loads $pclk_test_pin
   for {set stage $stages} {$stage > 0} {incr stage -1} {
-    set x [expr {$pin_x + ($mux_x - $pin_x) * $stage / ($stages + 1)}]
+    set x [expr {$gate_x + ($mux_x - $gate_x) * $stage / ($stages + 1)}]
     set repeater [add_buffer $cell_tap $loads $x $mux_y pclk_test_repeater_$stage]
     set loads [get_pins $repeater/A]
   }
@@ -428,7 +460,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $cell_strong -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
   -apply_ndr none
 
@@ -447,7 +479,7 @@ estimate_parasitics -placement
 report_worst_slack -max > /dev/null
 
 # ----------------------------------------------------------------------
-# Direct registers level with the gated ones
+# Delay chains
 # ----------------------------------------------------------------------
 
 proc gated_pins {index} {
@@ -463,12 +495,36 @@ proc direct_pins {index} {
   return [register_clock_pins [sta::sta_to_db_net $net]]
 }
 
-# Delay chains for all eight clusters at once, since every estimate of
-# the parasitics takes seconds. Arguments are dicts by cluster index:
-# the pins ahead of which the chain grows, the registers to move and the
-# arrival they must reach. The second stage of each chain measures the
-# delay of one, the chain is grown to the count that the gap asks for,
-# and a last pass adds or removes one stage where that narrows the gap.
+proc cluster_pins {index} {
+  return [concat [gated_pins $index] [direct_pins $index]]
+}
+
+# A chain is made of hold cells, which give 25 to 60 ps each at SS in
+# steps of about 11 ps, so that a cluster takes two or three cells where
+# plain buffers took up to ten. They scale from SS to FF as the
+# partition's own tree does (0.59 against 0.60).
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set delay_base  14.0
+set delay_step  11.5
+
+# Sizes (1 to 4) of a chain of at least count cells that gives about
+# delay ps, where scale is the measured delay over the model's
+proc chain_sizes {delay scale count} {
+  global delay_base delay_step
+  set largest [expr {$scale * ($delay_base + 4 * $delay_step)}]
+  if {$count == 0 && $delay < $scale * ($delay_base + $delay_step) / 2} {
+    return {}
+  }
+  set count [expr {max($count, int(ceil($delay / $largest)))}]
+  set units [expr {int(round(($delay / $scale - $count * $delay_base) / $delay_step))}]
+  set units [expr {min(4 * $count, max($count, $units))}]
+  set sizes {}
+  for {set cell 0} {$cell < $count} {incr cell} {
+    lappend sizes [expr {$units / $count + ($cell < $units % $count ? 1 : 0)}]
+  }
+  return $sizes
+}
+
 proc chain_gaps {targets references} {
   estimate_parasitics -placement
   set gaps {}
@@ -478,116 +534,127 @@ proc chain_gaps {targets references} {
   return $gaps
 }
 
-# The first stage can drive several buffers apart, so it takes the
-# stronger cell
-proc chain_grow {name index count} {
-  global chain_front chain_stages
-  for {set step 0} {$step < $count} {incr step} {
-    set stage [llength [dict get $chain_stages $index]]
-    set cell [expr {$stage == 0 ? $::cell_tap : $::cell_delay}]
-    set buffer [get_full_name [insert_buffer -buffer_cell $cell -load_pins [dict get $chain_front $index] \
-      -buffer_name ${name}${index}_delay_$stage -net_name ${name}${index}_delay_net_$stage]]
-    dict set chain_front $index [get_pins $buffer/A]
-    dict lappend chain_stages $index $buffer
+# A chain only grows and is resized, never shortened, because removing
+# buffers here left the parasitics estimate unusable (EST-0104). Its
+# cells stand together at one point, so that the weak hold cells drive
+# no long wire and the delay stays with the cells.
+proc chain_build {name index sizes} {
+  global chains chain_cells delay_cells db
+  lassign [dict get $chains $index] loads point
+  set cells [dict get $chain_cells $index]
+  set front [expr {[llength $cells] ? [get_pins [lindex $cells 0]/A] : $loads}]
+  set count [expr {[llength $sizes] - [llength $cells]}]
+  for {set cell 0} {$cell < $count} {incr cell} {
+    set buffer [add_buffer [lindex $delay_cells 0] $front {*}$point ${name}${index}_delay]
+    set front [get_pins $buffer/A]
+    set cells [linsert $cells 0 $buffer]
   }
+  foreach cell $cells size $sizes {
+    [[ord::get_db_block] findInst $cell] swapMaster [$db findMaster [lindex $delay_cells [expr {$size - 1}]]]
+  }
+  dict set chain_cells $index $cells
 }
 
-proc chain_shrink {index} {
-  global chain_front chain_stages chain_loads
-  set stages [dict get $chain_stages $index]
-  remove_buffers [get_cells [lindex $stages end]]
-  set stages [lrange $stages 0 end-1]
-  dict set chain_stages $index $stages
-  if {[llength $stages]} {
-    dict set chain_front $index [get_pins [lindex $stages end]/A]
-  } else {
-    dict set chain_front $index [dict get $chain_loads $index]
-  }
+proc chain_sizes_of {index} {
+  global chain_cells delay_cells
+  return [lmap cell [dict get $chain_cells $index] {
+    expr {[lsearch $delay_cells [[[[ord::get_db_block] findInst $cell] getMaster] getName]] + 1}
+  }]
 }
 
-proc balance_chains {name loads targets references} {
-  global chain_front chain_stages chain_loads
-  set chain_loads  $loads
-  set chain_front  $loads
-  set chain_stages {}
-  dict for {index pins} $loads {
-    dict set chain_stages $index {}
+# Every chain is sized from its measured gap, then measured again and
+# resized, since each estimate of the parasitics takes seconds. The
+# model's unit is corrected by what the chain gave.
+proc level_chains {name targets references} {
+  global chains chain_cells delay_base delay_step
+  set chain_cells {}
+  set scale {}
+  dict for {index chain} $chains {
+    dict set chain_cells $index {}
+    dict set scale $index 1.0
   }
-  set gaps [chain_gaps $targets $references]
-  set start $gaps
-
-  # First and second stage
-  set active {}
-  dict for {index gap} $gaps {
-    if {$gap > 0} {
-      chain_grow $name $index 1
-      lappend active $index
+  set start [chain_gaps $targets $references]
+  set gaps  $start
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    dict for {index chain} $chains {
+      set old   [chain_sizes_of $index]
+      set sizes [chain_sizes [dict get $start $index] [dict get $scale $index] [llength $old]]
+      if {$sizes ne $old} {
+        chain_build $name $index $sizes
+        incr changed
+      }
     }
-  }
-  set first [chain_gaps $targets $references]
-  foreach index $active {
-    chain_grow $name $index 1
-  }
-  set second [chain_gaps $targets $references]
-
-  # Grown to the count
-  set steps {}
-  foreach index $active {
-    set step [expr {[dict get $first $index] - [dict get $second $index]}]
-    dict set steps $index $step
-    if {$step <= 0} {
-      continue
+    if {!$changed} {
+      break
     }
-    set count [expr {int(round([dict get $second $index] / $step))}]
-    if {$count > 0} {
-      chain_grow $name $index [expr {min($count, 30)}]
-    }
-    for {} {$count < 0 && [llength [dict get $chain_stages $index]] > 0} {incr count} {
-      chain_shrink $index
-    }
-  }
-  set gaps [chain_gaps $targets $references]
-
-  # One stage more or less
-  set changed 0
-  foreach index $active {
-    set step [dict get $steps $index]
-    set gap  [dict get $gaps $index]
-    if {$step > 0 && $gap > $step / 2} {
-      chain_grow $name $index 1
-      incr changed
-    } elseif {$step > 0 && $gap < -$step / 2 && [llength [dict get $chain_stages $index]] > 0} {
-      chain_shrink $index
-      incr changed
-    }
-  }
-  if {$changed} {
     set gaps [chain_gaps $targets $references]
+    dict for {index gap} $gaps {
+      set sizes [chain_sizes_of $index]
+      set model [expr {[llength $sizes] * $delay_base + [::tcl::mathop::+ 0 {*}$sizes] * $delay_step}]
+      if {[llength $sizes]} {
+        dict set scale $index [expr {max(0.3, ([dict get $start $index] - $gap) / $model)}]
+      }
+    }
   }
-
   set result {}
   dict for {index gap} $gaps {
-    dict set result $index [list [llength [dict get $chain_stages $index]] [dict get $start $index] $gap]
+    dict set result $index [list [llength [dict get $chain_cells $index]] [dict get $start $index] $gap]
   }
   return $result
 }
 
-set loads      {}
+# ----------------------------------------------------------------------
+# Direct registers level with the gated ones
+# ----------------------------------------------------------------------
+
+# The direct buffer and the macro clock buffers each take a chain of
+# their own, brought to the gated registers' mean. The macro buffers
+# stand apart around the cluster, so that their chain ends in a plain
+# buffer at their centre, since a hold cell there gave over 100 ps.
+proc macro_pins {index} {
+  set pins {}
+  foreach iterm [dict get $::macro_clock_pins $index] {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+
+set chains     {}
 set targets    {}
 set references {}
 for {set index 0} {$index < 8} {incr index} {
-  set pins [get_pins [dict get $direct_buffer $index]/A]
+  set point [inst_center [$block findInst [dict get $direct_buffer $index]]]
+  dict set chains  direct$index [list [get_pins [dict get $direct_buffer $index]/A] $point]
+  dict set targets direct$index [direct_pins $index]
+
+  set loads {}
+  set sum_x 0
+  set sum_y 0
   foreach buffer [dict get $macro_buffers $index] {
-    lappend pins [get_pins $buffer/A]
+    lappend loads [get_pins $buffer/A]
+    lassign [inst_center [$block findInst $buffer]] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  dict set loads      $index $pins
-  dict set targets    $index [direct_pins $index]
-  dict set references $index [mean_arrival [gated_pins $index]]
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set driver [add_buffer $cell_tap $loads $x $y log${index}_macro_feed]
+  dict set chains  macro$index [list [get_pins $driver/A] [list $x $y]]
+  dict set targets macro$index [macro_pins $index]
 }
-dict for {index result} [balance_chains log_direct $loads $targets $references] {
-  lassign $result stages before after
-  puts [format "Log cluster %d direct registers: %d delay stages, %.1f ps from the gated mean, %.1f before" \
-    $index $stages $after $before]
+estimate_parasitics -placement
+for {set index 0} {$index < 8} {incr index} {
+  set gated [mean_arrival [gated_pins $index]]
+  dict set references direct$index $gated
+  dict set references macro$index  $gated
+}
+set results      [level_chains log_ $targets $references]
+set local_chains $chain_cells
+dict for {key result} $results {
+  lassign $result cells before after
+  puts [format "Log cluster %s: %d delay cells, %.1f ps from the gated mean, %.1f before" \
+    $key $cells $after $before]
 }
 detailed_placement
 
@@ -596,8 +663,11 @@ detailed_placement
 # ----------------------------------------------------------------------
 
 # The partition view gives the latency from its clk_core pin to its
-# registers as clock tree path arcs. The late rising one is the target.
-proc view_latency {lib_file} {
+# registers as clock tree path arcs, early and late. Each cluster is
+# brought to the late one after its own partition's pin. The midpoint
+# of the two gave a smaller tile skew (67 against 84 ps at SS), but 262
+# more hold buffers in functional repair and 13 more in shift mode.
+proc view_latency {lib_file kind} {
   set handle [open $lib_file r]
   set text [read $handle]
   close $handle
@@ -606,40 +676,36 @@ proc view_latency {lib_file} {
     error "$lib_file has no clk_core pin"
   }
   set text [string range $text $start end]
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} \
-          $text -> latency]} {
-    error "$lib_file gives no max_clock_tree_path on clk_core"
+  set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)}]
+  if {![regexp $pattern $text -> latency]} {
+    error "$lib_file gives no ${kind}_clock_tree_path on clk_core"
   }
   return $latency
 }
-set pchan_latency [view_latency [pchan_lib $corner]]
-puts [format "Partition clk_core latency from the %s view: %.1f ps" $corner $pchan_latency]
+set pchan_early   [view_latency [pchan_lib $corner] min]
+set pchan_late    [view_latency [pchan_lib $corner] max]
+set pchan_latency $pchan_late
+puts [format "Partition clk_core latency from the %s view: %.1f to %.1f ps, target %.1f ps" \
+  $corner $pchan_early $pchan_late $pchan_latency]
 
-proc cluster_pins {index} {
-  return [concat [gated_pins $index] [direct_pins $index]]
-}
-
-# Trunk taps ahead of the cluster delay
+# The feed drives the wire to the cluster, and the chain stands beside
+# the tap
 estimate_parasitics -placement
-set tap_arrivals {}
-for {set index 0} {$index < 8} {incr index} {
-  foreach pin [list u_pchan$index/clk_core [dict get $log_tap $index]/A] {
-    lappend tap_arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
-  }
-}
-
-set loads      {}
+set chains     {}
 set targets    {}
 set references {}
 for {set index 0} {$index < 8} {incr index} {
-  dict set loads      $index [get_pins [dict get $log_tap $index]/A]
+  set point [inst_center [$block findInst [dict get $log_tap $index]]]
+  dict set chains     $index [list [get_pins [dict get $log_tap $index]/A] $point]
   dict set targets    $index [cluster_pins $index]
   dict set references $index [expr {[get_property [get_pins u_pchan$index/clk_core] arrival_max_rise] + $pchan_latency}]
 }
-dict for {index result} [balance_chains log_cluster $loads $targets $references] {
-  lassign $result stages before after
-  puts [format "Log cluster %d: %d delay stages, %.1f ps from the partition's registers, %.1f before" \
-    $index $stages $after $before]
+set cluster_results [level_chains log_cluster $targets $references]
+set cluster_chains  $chain_cells
+dict for {index result} $cluster_results {
+  lassign $result cells before after
+  puts [format "Log cluster %d: %d delay cells, %.1f ps from the partition's registers, %.1f before" \
+    $index $cells $after $before]
 }
 detailed_placement
 check_placement -verbose
@@ -652,23 +718,30 @@ estimate_parasitics -placement
 set handle [open $report_dir/cts_trunk.txt w]
 puts $handle "clk_core trunk at $corner, placement parasitics, no derate (ps)"
 puts $handle ""
-puts $handle [format "%-24s %10s" "Trunk tap" Arrival]
-set taps {}
-foreach {pin arrival} $tap_arrivals {
-  lappend taps $arrival
-  puts $handle [format "%-24s %10.1f" $pin $arrival]
+puts $handle [format "%-24s %10s %10s" "Trunk tap" Arrival Slew]
+set taps [dict create pins {} feeds {}]
+for {set index 0} {$index < 8} {incr index} {
+  foreach pin [list u_pchan$index/clk_core [dict get $log_feed $index]/A] kind {pins feeds} {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    dict lappend taps $kind $arrival
+    puts $handle [format "%-24s %10.1f %10.1f" $pin $arrival [get_property [get_pins $pin] slew_max_rise]]
+  }
 }
-puts $handle [format "%-24s %10.1f" "Tap skew" [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
+foreach kind {pins feeds} label {"Partition pin spread" "Log feed spread"} {
+  set values [dict get $taps $kind]
+  puts $handle [format "%-24s %10.1f" $label [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
 puts $handle ""
-puts $handle [format "%-10s %8s %10s %10s %10s %10s" Cluster Pins Least Mean Largest Target]
+puts $handle [format "%-10s %8s %10s %10s %10s %10s %8s %8s" Cluster Pins Least Mean Largest Target Delay Direct]
 for {set index 0} {$index < 8} {incr index} {
   set values {}
   foreach pin [cluster_pins $index] {
     lappend values [get_property $pin arrival_max_rise]
   }
   set target [expr {[get_property [get_pins u_pchan$index/clk_core] arrival_max_rise] + $pchan_latency}]
-  puts $handle [format "%-10s %8d %10.1f %10.1f %10.1f %10.1f" log$index [llength $values] \
-    [tcl::mathfunc::min {*}$values] [mean_arrival [cluster_pins $index]] [tcl::mathfunc::max {*}$values] $target]
+  puts $handle [format "%-10s %8d %10.1f %10.1f %10.1f %10.1f %8d %8d" log$index [llength $values] \
+    [tcl::mathfunc::min {*}$values] [mean_arrival [cluster_pins $index]] [tcl::mathfunc::max {*}$values] $target \
+    [llength [dict get $cluster_chains $index]] [llength [dict get $local_chains direct$index]]]
 }
 close $handle
 puts [exec cat $report_dir/cts_trunk.txt]

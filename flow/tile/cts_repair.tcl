@@ -66,8 +66,13 @@ proc report_slacks {label} {
 if {$mode eq "func"} {
   report_slacks "after the tree"
 
+  # test_mode and test_clk are constants in this mode, so repair would
+  # not see their nets, which cross the tile to both clock muxes and the
+  # partitions' test clock pins. They are released for repair_design.
   set_dont_use $hold_cells
+  unset_case_analysis [get_ports {test_mode test_clk}]
   repair_design
+  set_case_analysis 0 [get_ports {test_mode test_clk}]
   repair_timing -setup -setup_margin 5 -repair_tns 100
   report_slacks "after setup repair"
 
@@ -92,8 +97,13 @@ if {$mode eq "shift"} {
   # scan_en is held by case analysis in the functional constraints, so
   # only this session sees its fan-out to every scan flop and buffers it
   # for slew and capacitance
+  # Routing added about 300 ps to the scan enable's buffer chain in
+  # tile-route-2, so shift paths are repaired with that much margin. Only
+  # the scan enable's paths run that close to the shift period.
   set_dont_use $hold_cells
   repair_design
+  repair_timing -setup -setup_margin 400 -repair_tns 100
+  report_slacks "shift mode after setup repair"
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 6 -allow_setup_violations
   report_slacks "shift mode after hold repair"

@@ -121,6 +121,8 @@ set flat_least [expr {min([lindex $top 0], [lindex [arrivals $pchan_pins $view_m
 set flat_largest [expr {max([lindex $top 2], [lindex [arrivals $pchan_pins $view_max] 2])}]
 puts $report [format "clk_core skew over the top's registers: %.1f ps" [expr {[lindex $top 2] - [lindex $top 0]}]]
 puts $report [format "clk_core insertion to the top's registers: %.1f ps largest" [lindex $top 2]]
+puts $report [format "clk_core insertion over the tile, partition registers by their late view: %.1f ps largest" \
+  $flat_largest]
 puts $report [format "clk_core skew over the tile, partition registers by their view: %.1f ps" \
   [expr {$flat_largest - $flat_least}]]
 

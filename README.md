@@ -10,15 +10,18 @@ when the stack reports a failure. Read bursts from the TSVs are steered, given
 a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
 holds the steering maps, thresholds and error counters.
 
-![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-1)](runs/hci_tile_final.png)
+![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-3)](runs/hci_tile_final.png)
 
 The design is **not signed off**. Both levels have been taken from RTL to
-GDS at full size. The partition has been through a full `signoff run` in
-modes `func` and `shift`, which ends SIGNOFF OPEN: every check passes but
-slack and electrical, whose misses stand in `signoff/pending` (run
-route-2). The tile is routed with 455 router violations left, and its
-sign-off run had not finished its layout, timing and DRC groups when
-this pass landed (run tile-route-1). RTL freeze is declared on the RTL of
+GDS at full size, and both route with no router violation. The partition
+has been through a full `signoff run` in modes `func` and `shift`, which
+ends SIGNOFF OPEN: every check passes but slack and electrical (run
+route-2). The tile has been through every sign-off check on run
+tile-route-2. Function, equivalence, crossings, LVS, grid and power pass,
+while slack, clocks, electrical, sdc, IR and DRC fail by the classes listed
+in `signoff/pending`. The tile flow of this commit, with a repeated trunk
+and the top's registers levelled again, is run tile-route-3, whose
+timing alone was judged by sign-off. RTL freeze is declared on the RTL of
 commit 63cb6ff.
 
 ## Targets and results
@@ -41,19 +44,20 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Clock slew at TT | 60 ps | 58.7 ps | route-2 |
 | Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.36% | route-2 |
 | Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 71.0% routed | route-2 |
-| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 178.1 ps, 779.9 ps at SS | tile-route-1, `make measure-core-clock` |
-| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.6 ps, insertion 157 to 165 ps at SS, within limits at FF | tile-route-1, `make measure-lanes` |
-| Tile read window, 32 lanes, nominal | +-45 ps | -7.0 to +25.1 ps at FF, within at SS; with uncertainty and derates the partition misses | tile-route-1, `make measure-lanes` |
-| Flat timing across the hierarchy | 0 | setup -446 ps, hold -521 ps at SS | tile-route-1, `make measure-flat-timing` |
-| Tile routing | no violations | 455 after three router iterations | tile-route-1 |
+| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 125.9 ps, 659.4 ps at SS; 79.4 ps, 429.4 ps at FF | tile-route-3, `make measure-core-clock` |
+| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.6 ps, insertion 156 to 165 ps at SS, within limits at FF | tile-route-3, `make measure-lanes` |
+| Tile read window, 32 lanes, nominal | +-45 ps | -21.0 to +42.6 ps at SS, -7.3 to +24.6 ps at FF; with uncertainty and derates it misses | tile-route-3, `make measure-lanes` |
+| Flat timing across the hierarchy | 0 | setup -380.1 ps, hold -413.1 ps at SS | tile-route-3, `make measure-flat-timing` |
+| Tile DRC, LVS, IR drop | clean, 2.5% | 1,414 markers in four width rules on 292 of 1,456 windows, clean, 12.15% on VDD | tile-route-2 |
+| Tile routing | no violations | none after ten (tile-route-2) and eight (tile-route-3) router iterations | tile-route-2, tile-route-3 |
 | Scan shift through every chain, final netlists | pass | 16 chains (partition), 24 chains (tile) pass | `make scan-sim SCAN_SIM_STAGE=final` |
 | SLVT share, partition / top | 28% of cells | 5.6% / 0.1% | `make measure-slvt` |
 | Channels between partitions | 12 um | 9.72 um | `make measure-area` |
-| Placed cells, whole tile | about 190,000 | about 173,000 (8 x 18,714 + the top) | route-2, tile-route-1 |
+| Placed cells, whole tile | about 190,000 | about 173,000 (8 x 18,714 + the top) | route-2, tile-route-2 |
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
 | Coverage, lines and branches | 90% | 100%, 100% | `make ci` |
 | Four-state outputs after reset | none unknown | none unknown | `make measure-four-state` |
-| SIGNOFF PASS, both levels and modes | PASS | partition OPEN, tile not finished (bench, equivalence, gate-level runs, mutants, coverage and power pass; crossings fail) | route-2, tile-route-1 |
+| SIGNOFF PASS, both levels and modes | PASS | partition OPEN; tile fails slack, clocks, electrical, sdc, IR and DRC, each listed in `signoff/pending` | route-2, tile-route-2 |
 
 ## Repository
 
@@ -116,12 +120,21 @@ main ones are these:
   because hold repair against a minimum input delay of 0 ps put 230 ps
   of hold buffers on them.
 * The capture lane trees reach 162 ps of insertion at SS against 150 ps.
-* The tile's clock trunk takes 312 to 379 ps to the partition pins, so
-  insertion over the flat tile is 780 ps at SS against 595 ps and skew
-  178 ps against 100 ps.
-* The tile's detailed routing was stopped after three iterations with
-  455 violations, and its sign-off run had not finished its layout,
-  timing and DRC groups when this pass landed.
+* The tile's clock tree of run tile-route-3 reaches the partition pins
+  in 250 to 284 ps at SS, against about 245 ps, because the router took
+  the double-spacing rule off the trunk's last level. Over the flat tile
+  skew is 125.9 ps and insertion 659.4 ps at SS, against 100 and 595 ps,
+  and both are met at FF.
+* Tile slack misses, by class: the scan inputs in functional mode into
+  the chain heads far from the scan pins, the read window, hold from
+  PC0's log write outputs into log cluster 0 at FF, and the scan enable
+  in shift mode, whose fan-out repair built as a chain of 24 buffers.
+* The tile's supply stacks from M5 to M8 and from M6 to M9 leave M6 and
+  M7 landings wider than the deck's 0.64 um maximum, and a few M4 and M5
+  wires have an even multiple of the minimum width (DRC). The tile's grid
+  drops 12.15% against 2.5%, most south of the notch.
+* The locked port patterns `pc*_wr_*` and `pc*_rd_*`, judged against the
+  pin, also match the TSV ports, so sign-off's `sdc` check fails on them.
 * The tile is about 10% below the 190,000 placed cells estimated,
   because the partition came out smaller than planned and no function
   was added to reach a size.
