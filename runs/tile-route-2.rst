@@ -70,8 +70,11 @@ each mode.
    PASS  lock, rebuilt, size, structure, design, equiv, rtl, bench (48 of 48),
          coverage, gatesim (22 of 22), placement, mutants, lvs, power (37 of 37),
          crossings (11 of 11), grid, parasitics, corners, exceptions,
-         constrained, macros
-   N/A   frozen, antenna
+         constrained, macros, goals
+   N/A   frozen, antenna, faults, record (figures written)
+   OPEN  levels       the partition's own run is OPEN (run route-2)
+   FAIL  routing      6 of 7 items passed
+         fail pending/*: nothing fails under the pending row hci_tile:routing: remove the row
    FAIL  electrical   7 of 13 items passed
          fail slew/func/SS: 55 pins over; worst _9427_/A 2.526 ns (at most 0.32)
    FAIL  slack        21 of 36 items passed
@@ -93,6 +96,18 @@ each mode.
          fail drop/VSS: 10.245 % (at most 2.5), 71.7 mV at u_log0.u_lane0.u_macro (215.428, 115.44)
    FAIL  drc          3 of 7 items passed (292 of 1456 windows drawn)
          fail rule/M4.W.3: 8, fail rule/M5.W.3: 2, fail rule/M6.W.2: 1057, fail rule/M7.W.2: 347
+
+The routing check found no open, short or rule break, and failed only
+on the stale pending row of tile-route-1, which is removed. The verdict
+of the second invocation, and the run's main figures:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hci_tile (not signed off): 22 passed; failed: routing, ir, slack,
+   clocks, electrical, sdc; open: levels; not applicable: frozen, antenna, faults,
+   record; not run: drc
+   figures: die_area_um2=1.421e+05 cell_area_um2=3414.5 wire_length_um=8.1125e+05
+   power_mw=361.35 setup_slack_ns=-0.48084 hold_slack_ns=-0.029904
 
 The exceptions check names the read-launch multicycle pair of the
 functional SDC as a path inside one clock. Its proof is the bench's

@@ -17,9 +17,9 @@ GDS at full size, and both route with no router violation. The partition
 has been through a full `signoff run` in modes `func` and `shift`, which
 ends SIGNOFF OPEN: every check passes but slack and electrical (run
 route-2). The tile has been through every sign-off check on run
-tile-route-2. Function, equivalence, crossings, LVS, grid and power pass,
-while slack, clocks, electrical, sdc, IR and DRC fail by the classes listed
-in `signoff/pending`. The tile flow of this commit, with a repeated trunk
+tile-route-2. Function, equivalence, crossings, routing, LVS, grid and
+power pass, while slack, clocks, electrical, sdc, IR and DRC fail by the
+classes listed in `signoff/pending`. The tile flow of this commit, with a repeated trunk
 and the top's registers levelled again, is run tile-route-3, whose
 timing alone was judged by sign-off. RTL freeze is declared on the RTL of
 commit 63cb6ff.
