@@ -29,16 +29,16 @@ placement parasitics, without derates (``reports/cts_*_clocks.txt``).
 
 .. table:: Tile clock tree after the tree stage
 
-   ==========================================  ==========  ==========
-   Item (limit)                                SS          FF
-   ==========================================  ==========  ==========
-   Trunk taps, spread                          35.5        not read
-   Partition ``clk_core`` pins                 425 to 445  292 to 313
-   Top registers, least / mean / largest       754 / 777 / 842  472 / 490 / 547
-   Skew over the top's registers               88.0        75.9
-   Skew over the tile, partitions by view (100)  165.2     108.7
-   Insertion, largest (595)                    842         547
-   ==========================================  ==========  ==========
+   ============================================  ===============  ===============
+   Item (limit)                                  SS               FF
+   ============================================  ===============  ===============
+   Trunk taps, spread                            35.5             not read
+   Partition ``clk_core`` pins                   425 to 445       292 to 313
+   Top registers, least / mean / largest         754 / 777 / 842  472 / 490 / 547
+   Skew over the top's registers                 88.0             75.9
+   Skew over the tile, partitions by view (100)  165.2            108.7
+   Insertion, largest (595)                      842              547
+   ============================================  ===============  ===============
 
 The trunk alone takes 430 ps to the partition pins at SS, against the
 245 ps that the specification leaves it, so insertion from the tile pin
@@ -69,17 +69,17 @@ After routing, from extracted parasitics (``reports/final_*_clocks.txt``):
 
 .. table:: Tile clock tree after routing
 
-   ==========================================  ==========  ==========
-   Item (limit)                                SS          FF
-   ==========================================  ==========  ==========
-   Partition ``clk_core`` pins                 312 to 379  214 to 276
-   Skew over the top's registers               141.5       139.9
-   Skew over the tile, partitions by view (100)  215.6     171.3
-   Insertion, largest (595)                    780         532
-   Own paths, setup WNS                        -25.6       +151.1
-   Own paths, hold WNS                         -7.6        -25.6
-   All paths, setup / hold WNS                 -183.3 / -8.6  +41.7 / -29.7
-   ==========================================  ==========  ==========
+   ============================================  =============  =============
+   Item (limit)                                  SS             FF
+   ============================================  =============  =============
+   Partition ``clk_core`` pins                   312 to 379     214 to 276
+   Skew over the top's registers                 141.5          139.9
+   Skew over the tile, partitions by view (100)  215.6          171.3
+   Insertion, largest (595)                      780            532
+   Own paths, setup WNS                          -25.6          +151.1
+   Own paths, hold WNS                           -7.6           -25.6
+   All paths, setup / hold WNS                   -183.3 / -8.6  +41.7 / -29.7
+   ============================================  =============  =============
 
 The trunk's spread at the partition pins grew from 20 to 67 ps in
 routing, where the rule came off some of its nets, and that spread

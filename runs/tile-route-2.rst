@@ -33,15 +33,15 @@ Clock figures after extraction, without derates
 
 .. table:: Tile clock tree after routing
 
-   ==========================================  =============  =============
-   Item (limit)                                SS             FF
-   ==========================================  =============  =============
-   Partition ``clk_core`` pins                 315 to 383     217 to 281
-   Skew over the top's registers               142.7          141.2
-   Skew over the tile, partitions by view (100)  216.0        172.3
-   Insertion to the top's registers (595)      784            536
-   Own paths, setup / hold WNS                 -27.7 / -9.4   +150.9 / -26.8
-   ==========================================  =============  =============
+   ============================================  =============  ==============
+   Item (limit)                                  SS             FF
+   ============================================  =============  ==============
+   Partition ``clk_core`` pins                   315 to 383     217 to 281
+   Skew over the top's registers                 142.7          141.2
+   Skew over the tile, partitions by view (100)  216.0          172.3
+   Insertion to the top's registers (595)        784            536
+   Own paths, setup / hold WNS                   -27.7 / -9.4   +150.9 / -26.8
+   ============================================  =============  ==============
 
 Read-launch constraint at the tile
 ==================================

@@ -3,9 +3,9 @@
 .. Tile with a repeated trunk, routed clean
 .. ----------------------------------------------------------------------
 
-==================================================
+===================================================
 Run tile-route-3: repeated trunk, tile routed clean
-==================================================
+===================================================
 
 The tile of run tile-route-2 missed its clock targets because the trunk
 took 315 to 383 ps to the partition pins and the top's registers were
