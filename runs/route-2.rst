@@ -48,14 +48,14 @@ routing (``build/hci_pchan/reports/final_*_clocks.txt``).
 
 .. table:: Clock trees
 
-   ====================================  =============  ==========  ==========
-   Item (limit)                          After tree SS  Final SS    Final FF
-   ====================================  =============  ==========  ==========
+   ======================================  =============  ==========  ==========
+   Item (limit)                            After tree SS  Final SS    Final FF
+   ======================================  =============  ==========  ==========
    ``clk_core`` skew / insertion (55/350)  43.8 / 325     43.4 / 337  33.3 / 197
-   Lane tree skew, worst (25)            11.8           15.6        11.7
-   Lane tree insertion, worst (150)      155.3          162.1       94.6
-   ``rdqs`` group skew (15)              9.1            12.9        9.5
-   ====================================  =============  ==========  ==========
+   Lane tree skew, worst (25)              11.8           15.6        11.7
+   Lane tree insertion, worst (150)        155.3          162.1       94.6
+   ``rdqs`` group skew (15)                9.1            12.9        9.5
+   ======================================  =============  ==========  ==========
 
 Sign-off's summary line:
 
