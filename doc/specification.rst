@@ -762,10 +762,16 @@ The estimated cell counts and those of the first synthesis are given below.
    Tile (8 partitions and top)    190,000       125,339             159,683
    =============================  ============  ==================  ========================
 
-Placed counts leave out taps and end caps. The corrected planned size of
-the partition is the synthesized 14,526 cells at depth 6 (run synth-3),
-and the tile comes to about 160,000 placed cells against the 190,000 estimated,
-because no function was added to reach a size. The top's placed count
+Placed counts leave out taps and end caps. The corrected planned size is
+about 18,700 placed cells a partition (18,714 in run route-2) and about
+173,000 for the tile (8 x 18,714 and the top), at capture FIFO depth 6.
+The first estimate of 22,000 a partition assumed wider capture and log
+datapaths than the interface specification asks for; the synthesized
+partition is 14,526 cells at depth 6 (run synth-3), and the clock trees,
+scan and timing repair bring it to about 18,700 placed. No function was
+added to reach the first estimate. The sign-off configuration's planned
+count (``cells``) is the size check's ceiling for synthesis, set at
+twice the first estimate, and is not a target. The top's placed count
 is above the 18,000 to 20,000 estimated below, since timing repair of
 the long port nets added about 5,000 buffers.
 

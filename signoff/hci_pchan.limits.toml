@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 44000
+cells = 44000    # twice the 22,000 estimated: the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 0.5
@@ -48,3 +48,12 @@ min    = 288.0
 [[goal]]
 figure = "bench_pc_read_gbps"
 min    = 288.0
+
+# ----------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ----------------------------------------------------------------------
+
+# 119.448 x 41.310 um at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 4934.4

@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 28000
+cells = 28000    # twice the 14,000 estimated for the top: the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 2.5
@@ -44,6 +44,15 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# TSV side, from the mean clk_core arrival. Ahead of the PHY entries,
+# whose patterns also match these names.
+[[timing.port]]
+name      = ["pc*_tsv_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.440]
+output_ns = [0.0, 0.400]
+against   = "mean"
+
 # Write capture, after the lane's wdqs edge at the pin
 [[timing.port]]
 name     = ["pc*_wr_*"]
@@ -57,13 +66,6 @@ name      = ["pc*_rd_*"]
 modes     = ["func"]
 output_ns = [0.045, -0.045]
 against   = "pin"
-
-# TSV side
-[[timing.port]]
-name      = ["pc*_tsv_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.440]
-output_ns = [0.0, 0.400]
 
 # Alert and throttle
 [[timing.port]]
@@ -107,3 +109,12 @@ min    = 2304.0
 [[goal]]
 figure = "bench_tile_read_gbps"
 min    = 2304.0
+
+# ----------------------------------------------------------------------
+# Outline, frozen with the RTL
+# ----------------------------------------------------------------------
+
+# Bounding box 1,033.992 x 137.430 um, notch included
+[[goal]]
+figure = "die_area_um2"
+max    = 142102.0
