@@ -93,19 +93,27 @@ set host_out [get_ports {alert throttle}]
 set_output_delay {*}$core -max 400 $host_out
 set_output_delay {*}$core -min 0   $host_out
 
-# Log buses, one register-to-register cycle across the top
+# Log buses, one register-to-register cycle across the top. The read
+# data come from the tile's log registers, at least 11.7 ps after the
+# mean arrival at FF (run tile-route-3), so 10 ps is stated and the
+# tile's flat timing checks it.
 set log_in  [get_ports log_rd_data*]
 set log_out [get_ports {log_wr_* log_rd_en log_rd_addr*}]
 set_input_delay  {*}$core -max 600 $log_in
-set_input_delay  {*}$core -min 0   $log_in
+set_input_delay  {*}$core -min 10  $log_in
 set_output_delay {*}$core -max 600 $log_out
 set_output_delay {*}$core -min 0   $log_out
 
-# Register bus and the synchronized core reset
-set bus_in  [get_ports {reg_sel reg_wr reg_addr* reg_wdata* rst_n}]
+# Register bus and the synchronized core reset. The bus inputs come from
+# the tile's pipeline registers, at least 28.4 ps after the mean arrival
+# at FF (run tile-route-3), so 25 ps is stated and the tile's flat timing
+# checks it. With 0 ps the hold buffers took the SS setup budget.
+set bus_in  [get_ports {reg_sel reg_wr reg_addr* reg_wdata*}]
 set bus_out [get_ports {reg_rdata* reg_ack}]
 set_input_delay  {*}$core -max 650 $bus_in
-set_input_delay  {*}$core -min 0   $bus_in
+set_input_delay  {*}$core -min 25  $bus_in
+set_input_delay  {*}$core -max 650 [get_ports rst_n]
+set_input_delay  {*}$core -min 0   [get_ports rst_n]
 set_output_delay {*}$core -max 650 $bus_out
 set_output_delay {*}$core -min 0   $bus_out
 

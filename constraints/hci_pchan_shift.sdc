@@ -39,10 +39,27 @@ source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 set test [at_mean_arrival test_clk]
 
-set inputs [get_ports {rst_n scan_en scan_in* wr_lane* tsv_rd_* tsv_status_* log_rd_data* reg_sel reg_wr reg_addr* reg_wdata*}]
+set inputs [get_ports {rst_n scan_en scan_in* wr_lane* tsv_rd_* tsv_status_*}]
 set_input_delay {*}$test -max 2000 $inputs
 set_input_delay {*}$test -min 0    $inputs
 
-set outputs [get_ports {scan_out* rd_* alert throttle tsv_wr_* log_wr_* log_rd_en log_rd_addr* reg_rdata* reg_ack}]
+# The register bus and the log read data come from the tile's registers,
+# as in the functional mode, with the same minimum delays
+set bus_in [get_ports {reg_sel reg_wr reg_addr* reg_wdata*}]
+set_input_delay {*}$test -max 2000 $bus_in
+set_input_delay {*}$test -min 25   $bus_in
+set log_in [get_ports log_rd_data*]
+set_input_delay {*}$test -max 2000 $log_in
+set_input_delay {*}$test -min 10   $log_in
+
+set outputs [get_ports {scan_out* alert throttle tsv_wr_* log_wr_* log_rd_en log_rd_addr* reg_rdata* reg_ack}]
 set_output_delay {*}$test -max 2000 $outputs
 set_output_delay {*}$test -min 0    $outputs
+
+# The read launch registers run on their own branch, 50 to 90 ps ahead
+# of the mean arrival, and the PHY reads nothing in shift mode. Their
+# hold budget allows for that lead, so that shift repair puts no buffer
+# on the functional launch path.
+set launch [get_ports rd_*]
+set_output_delay {*}$test -max 2000 $launch
+set_output_delay {*}$test -min 50   $launch

@@ -157,12 +157,34 @@ each level are derived in section 11.4.
 4.3 Read strobe
 ---------------
 
-``rdqs`` is ``clk_core`` through a clock gate and a delay matched to a
-launch flip-flop's clock-to-output. The 288 launch flip-flops of the four
-lanes, ``rd_valid`` and the ``rdqs`` gate form one skew group, fed from a
-single node at the middle of the south edge. The group skew is 15 ps or
-less at SS and FF. One strobe serves four lanes, so the group replaces the
-partition tree's skew in the read window (section 11.3).
+``rdqs`` is ``clk_core`` through a clock gate and a chain of delay cells
+matched to a launch bit's clock-to-pin delay. The launch registers of the
+four lanes (288 data and CRC bits) and ``rd_valid``, the four launch
+gates, the ``rdqs`` gate and its enable register hang on a branch of
+their own. One buffer (``read_launch_node``) takes the branch from the
+partition's clock mux ahead of the core tree and drives the five gates,
+so the launch registers are clocked about 80 ps before the core tree's
+registers at SS. They are listed in the sign-off configuration as
+registers clocked apart for pin timing, and the core tree's skew and
+insertion figures leave them out.
+
+The tile times a partition by its timing model, in which the arcs from
+``clk_core`` to ``rd_*`` and to ``rdqs`` are derated whole, with no
+credit for the path they share. The branch keeps both arcs short and
+alike (section 11.3). Each launch bit's register, inverter and port
+buffer stand in a fixed column of three cells over its pin, clear of the
+tap cells, and every launch register drives the same load, since its scan
+link and any other load hang behind a buffer of their own. The strobe
+leaves through the data ports' buffer cell. Each lane's gate takes the
+drive strength that brings its registers level with the latest lane.
+
+The delay chain is built at the tree stage on placement parasitics and
+trimmed on the routed partition by a scripted stage. It measures, one
+corner a session on extracted parasitics, how each threshold flavour of
+each delay cell and gate moves each lane's window, and keeps the flavours
+that give the largest worst slack over both checks at SS and FF. The
+flavours of a cell share its footprint and pins, so the wires stay as
+routed.
 
 4.4 Lane trees
 --------------
@@ -577,7 +599,8 @@ Each partition budget is the tile budget, or for internal buses the
 cycle, less the share that the top keeps for its buffers and wires. The
 write budgets count from the ``wdqs<L>`` edge and the read window from
 the ``rdqs`` edge at the pins. All others count from the mean
-``clk_core`` arrival and have a minimum of 0.
+``clk_core`` arrival and have a minimum of 0, except the register bus
+inputs (25 ps) and the log read data (10 ps).
 
 .. table:: Partition port budgets
 
@@ -590,8 +613,8 @@ the ``rdqs`` edge at the pins. All others count from the mean
    ``tsv_rd_*``, ``tsv_status_*``                  In 440 ps       150 ps                      In 590 ps
    ``alert``, ``throttle``                         Out 350 ps      50 ps                       Out 400 ps
    ``log_wr_*``, ``log_rd_en``, ``log_rd_addr``    862 ps cycle    600 ps                      Out 600 ps
-   ``log_rd_data``                                 862 ps cycle    600 ps                      In 600 ps
-   ``reg_*``                                       862 ps cycle    650 ps                      In and out 650 ps
+   ``log_rd_data``                                 862 ps cycle    600 ps                      In 10 / 600 ps
+   ``reg_*``                                       862 ps cycle    650 ps                      In 25/650, out 650
    ``rst_n``                                       862 ps cycle    650 ps                      In 650 ps
    ``scan_in``, ``scan_out`` (shift)               2.0 ns          none                        2.0 ns
    ==============================================  ==============  ==========================  ==================
@@ -624,6 +647,13 @@ The derivations are these:
   placement (run tile-place-1) missed the 500 ps first given by 19 ps on
   ``rst_n``, and earlier trial placements by up to 100 ps on the register
   bus. At 650 ps the worst has 139 ps to spare (run tile-place-2).
+* With a minimum of 0 on the register bus and log read inputs, hold
+  repair at FF put up to 230 ps of hold buffers on them and took the SS
+  setup budget (run route-2). The tile's registers deliver the register
+  bus at least 28.4 ps and the log read data at least 11.7 ps after the
+  mean arrival at FF (run tile-route-3, at the first cell inside each
+  partition pin), so the minimums are 25 ps and 10 ps. The flat timing
+  script checks both in every partition copy.
 
 Sign-off does not check that the budgets of the two levels match, so the
 project's flat timing script checks the linked netlists across the

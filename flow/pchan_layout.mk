@@ -18,7 +18,7 @@ PCHAN_LAYOUT_CORNERS := SS FF
 PCHAN_KLAYOUT        := klayout -zz
 PCHAN_KIT            := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: pchan-cts pchan-route pchan-final pchan-gds pchan-route-selftest
+.PHONY: pchan-cts pchan-route pchan-trim pchan-eco pchan-final pchan-gds pchan-route-selftest
 
 # Figures of one stage at each corner, one session a corner
 # Arguments: stage, parasitics (placement or extract)
@@ -82,9 +82,35 @@ pchan-route-selftest:
 # Final database and GDS
 # ----------------------------------------------------------------------
 
-pchan-final: pchan-route
+# The read strobe's delay cells take the flavours that centre the window
+# at SS and FF on extracted parasitics, one corner a session
+pchan-trim: pchan-route
+	@for corner in $(PCHAN_LAYOUT_CORNERS); do \
+	  $(PCHAN_STAGE) trim_measure_$$corner $(PCHAN_BUILD) \
+	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/strobe_trim.tcl $(PCHAN_BUILD)/route.odb \
+	     $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	    "$(PCHAN_BUILD)/reports/strobe_trim_$$corner.txt" \
+	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner PCHAN_TRIM_STEP=measure \
+	    $(PCHAN_OPENROAD) flow/pchan/strobe_trim.tcl || exit 1; \
+	done
+	@$(PCHAN_STAGE) trim $(PCHAN_BUILD) \
+	  "$(PCHAN_COMMON) flow/pchan/strobe_trim.tcl $(PCHAN_BUILD)/route.odb \
+	   $(foreach corner,$(PCHAN_LAYOUT_CORNERS),$(PCHAN_BUILD)/reports/strobe_trim_$(corner).txt)" \
+	  "$(PCHAN_BUILD)/trim.odb" \
+	  $(PCHAN_ENV) PCHAN_TRIM_STEP=apply $(PCHAN_OPENROAD) flow/pchan/strobe_trim.tcl
+
+# The last setup and hold misses outside the read window take faster or
+# slower flavours of their own cells, with no change to the wires
+pchan-eco: pchan-trim
+	@$(PCHAN_STAGE) eco $(PCHAN_BUILD) \
+	  "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/eco_swap.tcl $(PCHAN_BUILD)/trim.odb \
+	   $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	  "$(PCHAN_BUILD)/eco.odb" \
+	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(PCHAN_OPENROAD) flow/pchan/eco_swap.tcl
+
+pchan-final: pchan-eco
 	@$(PCHAN_STAGE) final $(PCHAN_BUILD) \
-	  "$(PCHAN_COMMON) flow/pchan/final.tcl $(PCHAN_BUILD)/route.odb" \
+	  "$(PCHAN_COMMON) flow/pchan/final.tcl $(PCHAN_BUILD)/eco.odb" \
 	  "$(PCHAN_BUILD)/final.odb $(PCHAN_BUILD)/final.def $(PCHAN_BUILD)/final.v" \
 	  $(PCHAN_ENV) $(PCHAN_OPENROAD) flow/pchan/final.tcl
 	@$(MAKE) --no-print-directory pchan-gds

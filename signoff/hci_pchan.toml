@@ -61,7 +61,19 @@ name      = ["alert", "throttle"]
 modes     = ["func"]
 output_ns = [0.0, 0.400]
 
-# Log buses, of which the top takes 600 ps of one cycle
+# Log buses, of which the top takes 600 ps of one cycle. The read data
+# come from the tile's log registers, at least 11.7 ps after the mean
+# arrival at FF (run tile-route-3), so 10 ps of minimum delay is stated.
+[[timing.port]]
+name      = ["log_rd_data*"]
+modes     = ["func"]
+input_ns  = [0.010, 0.600]
+
+[[timing.port]]
+name      = ["log_rd_data*"]
+modes     = ["shift"]
+input_ns  = [0.010, 2.0]
+
 [[timing.port]]
 name      = ["log_*"]
 modes     = ["func"]
@@ -69,7 +81,20 @@ input_ns  = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 
 # Register bus and the top's synchronized core reset, registered at the
-# partition pins, so the top takes 650 ps of the cycle for its long runs
+# partition pins, so the top takes 650 ps of the cycle for its long runs.
+# The bus inputs come from the tile's pipeline registers, at least
+# 28.4 ps after the mean arrival at FF (run tile-route-3), so 25 ps of
+# minimum delay is stated for them in both modes.
+[[timing.port]]
+name      = ["reg_sel", "reg_wr", "reg_addr*", "reg_wdata*"]
+modes     = ["func"]
+input_ns  = [0.025, 0.650]
+
+[[timing.port]]
+name      = ["reg_sel", "reg_wr", "reg_addr*", "reg_wdata*"]
+modes     = ["shift"]
+input_ns  = [0.025, 2.0]
+
 [[timing.port]]
 name      = ["reg_*", "rst_n"]
 modes     = ["func"]
@@ -83,12 +108,28 @@ modes     = ["func"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
+# In shift mode the PHY reads nothing, and the read launch registers run
+# 50 to 90 ps ahead of the mean arrival on their own branch, so their
+# pins allow 50 ps of outside hold delay
+[[timing.port]]
+name      = ["rd_*"]
+modes     = ["shift"]
+output_ns = [0.050, 2.0]
+
 # Scan shift
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The read launch registers hang on a short branch of their own from the
+# clock mux, about 150 ps ahead of the core tree, so that the partition's
+# arcs from clk_core to rd_* and rdqs are short and alike at the tile.
+# They are timed against rdqs at the pins.
+[[timing.offset]]
+name   = ["rd_lane*_reg", "rd_valid_reg"]
+reason = "read launch registers clocked from their own branch off the clock mux, ahead of the core tree, for the read window at the pins"
 
 # ----------------------------------------------------------------------
 # Scan
@@ -99,6 +140,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties scan_out low until then"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The committed abstract and timing models equal those that make handoff
+# writes from the routed partition
+[[rebuilt]]
+committed = "handoff/hci_pchan.lef"
+built     = "build/handoff/hci_pchan/hci_pchan.lef"
+
+[[rebuilt]]
+committed = "handoff/hci_pchan_*.lib"
+built     = "build/handoff/hci_pchan/hci_pchan_*.lib"
 
 # ----------------------------------------------------------------------
 # Macros

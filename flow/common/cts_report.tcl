@@ -74,7 +74,16 @@ proc add_row {label pins} {
     $least $mean $largest [expr {$largest - $least}]]
 }
 
-add_row clk_core [all_registers -clock clk_core -clock_pins]
+# The core tree's figures leave out the read launch branch, whose
+# registers are clocked ahead of it on purpose and reported below
+set launch_branch [get_pins -quiet {rd_lane*/CLK rd_valid_reg/CLK u_read_path.rdqs_enable_reg/CLK}]
+set core_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[lsearch -exact $launch_branch $pin] < 0} {
+    lappend core_pins $pin
+  }
+}
+add_row "clk_core core tree" $core_pins
 foreach lane {0 1 2 3} {
   add_row "wdqs$lane lane tree" [all_registers -clock wdqs$lane -clock_pins]
 }

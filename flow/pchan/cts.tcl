@@ -153,54 +153,7 @@ detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------
-# Read launch node
-# ----------------------------------------------------------------------
-
-# The launch gates, the rd_valid register and the rdqs enable hang on one
-# buffer in the middle of the south edge, between the lane clusters, so
-# that the read skew group has one common node.
-set launch_flops [get_cells {rd_lane* rd_valid_reg}]
-set launch_gates [get_cells {u_read_path.g_lane*.u_launch_gate.u_icg}]
-puts "Read launch group: [llength $launch_flops] registers, [llength $launch_gates] launch gates"
-
-set node_loads [get_pins -of_objects $launch_gates -filter "name==CLK"]
-set node_loads [concat $node_loads [get_pins rd_valid_reg/CLK] [get_pins u_read_path.rdqs_enable_reg/CLK]]
-set strobe_x [lindex [pin_center rdqs] 0]
-set node_y [expr {[$core yMin] + round(($cluster_height + 0.6) * $dbu)}]
-
-# The node cell is kept out of the tree's buffer list, since the tree
-# builder skips a net that already holds one of its own buffers
-set node [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $node_loads \
-  -location [list [microns $strobe_x] [microns $node_y]] \
-  -buffer_name read_launch_node -net_name read_launch_clk]
-
-# Each launch gate at the centre of its 72 registers, the rdqs gate and
-# rd_valid beside the node
-foreach lane {0 1 2 3} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach cell [get_cells rd_lane${lane}_*] {
-    set inst [sta::sta_to_db_inst $cell]
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
-  set gate [inst_named "u_read_path.g_lane\[$lane\].u_launch_gate.u_icg"]
-  move_inst $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-}
-move_inst [inst_named u_read_path.u_rdqs_gate.u_icg] $strobe_x $node_y
-move_inst [inst_named rd_valid_reg] $strobe_x $node_y
-
-# The rdqs gate drives only the port, so the tree builder would balance
-# it as a sink of no latency and delay it by the whole leaf depth. It is
-# taken off the clock for the build and joined again afterwards.
-set strobe_clock_pin [[inst_named u_read_path.u_rdqs_gate.u_icg] findITerm CLK]
-$strobe_clock_pin disconnect
-
-# ----------------------------------------------------------------------
-# Clock cells
+# Read launch group
 # ----------------------------------------------------------------------
 
 set db [ord::get_db]
@@ -208,19 +161,251 @@ proc swap_master {inst name} {
   $inst swapMaster [$::db findMaster $name]
 }
 
-# The clock muxes carry every tree root, so they take the stronger drive
-foreach port {clk_core wdqs0 wdqs1 wdqs2 wdqs3} {
-  swap_master [port_load_inst $port] AO21x2_ASAP7_75t_L
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
-# Every entry gate and launch gate drives a 72-register leaf, so they
-# take a strong gate and the lane trees stay short and cell-dominated
-set strong_gate ICGx5_ASAP7_75t_L
-foreach {prefix} {u_capture_fifo u_read_path.g_lane} {
-  foreach gate [insts_matching "^${prefix}\\S*\\.u_(entry|launch)_gate\\.u_icg\$"] {
-    swap_master $gate $strong_gate
+# Each launch bit runs from its register over an inverter and the port
+# buffer to the pin. The three cells stand in a column of fixed cells
+# over the pin, just above the lane clusters, so that every bit sees the
+# same short wires. Left to the legalizer, the wires between them ranged
+# from 1 to 6 fF and spread the bits by 20 ps.
+set row          [expr {round($row_height * $dbu)}]
+set launch_y     [expr {[$core yMin] + round(($cluster_height + 0.3) * $dbu)}]
+set launch_y     [expr {[$core yMin] + (($launch_y - [$core yMin] + $row - 1) / $row) * $row}]
+set column_width [expr {round(1.404 * $dbu)}]
+
+proc row_orient {y} {
+  foreach candidate [$::block getRows] {
+    if {[lindex [$candidate getOrigin] 1] == $y} {
+      return [$candidate getOrient]
+    }
+  }
+  error "no row starts at [microns $y] um"
+}
+
+# Fixed on a legal site clear of the taps, so that the legalizer moves
+# the other cells out of the columns and later repair leaves them
+proc column_inst {inst x y} {
+  lassign [snap_to_site $x $y] x y
+  $inst setOrient [row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# Port buffer, inverter and register of one launch port
+proc launch_cells {port} {
+  set buffer [net_driver_inst [[$::block findBTerm $port] getNet]]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "$port is not driven by a port buffer"
+  }
+  set inverter [net_driver_inst [[$buffer findITerm A] getNet]]
+  if {$inverter eq "" || ![string match INV* [[$inverter getMaster] getName]]} {
+    error "$port has no inverter ahead of its port buffer"
+  }
+  set register [net_driver_inst [[$inverter findITerm A] getNet]]
+  if {$register eq "" || ![string match SDFH* [[$register getMaster] getName]]} {
+    error "$port is not launched by a scan flop"
+  }
+  swap_master $buffer   BUFx12f_ASAP7_75t_SL
+  swap_master $inverter INVx3_ASAP7_75t_SL
+  swap_master $register SDFHx2_ASAP7_75t_SL
+  return [list $buffer $inverter $register]
+}
+
+# Column positions clear of the tap cells, centred on a pin group. A
+# column over a tap was pushed aside by the legalizer, and its inverters
+# ended up to 10 um from their buffers.
+proc launch_columns {center count tiers} {
+  global block column_width launch_y row core
+  set top [expr {$launch_y + $tiers * 3 * $row}]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::tap_master} {
+      set box [$inst getBBox]
+      if {[$box yMax] > $launch_y && [$box yMin] < $top} {
+        lappend taps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  foreach used $::launch_columns_used {
+    lappend taps [list $used [expr {$used + $column_width}]]
+  }
+  set candidates {}
+  set start [expr {$center - ($count + 6) * $column_width / 2}]
+  for {set k 0} {$k < $count + 6} {incr k} {
+    lassign [snap_to_site [expr {$start + $k * $column_width}] $launch_y] x
+    if {$x < [$core xMin] || $x + $column_width > [$core xMax]} {
+      continue
+    }
+    set clear 1
+    foreach tap $taps {
+      if {[lindex $tap 1] > $x && [lindex $tap 0] < $x + $column_width} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend candidates $x
+    }
+  }
+  set best ""
+  for {set k 0} {$k + $count <= [llength $candidates]} {incr k} {
+    set chosen [lrange $candidates $k [expr {$k + $count - 1}]]
+    set offset [expr {abs(([lindex $chosen 0] + [lindex $chosen end] + $column_width) / 2 - $center)}]
+    if {$best eq "" || $offset < $best_offset} {
+      set best $chosen
+      set best_offset $offset
+    }
+  }
+  if {$best eq ""} {
+    error "no room for $count launch columns at [microns $center] um"
+  }
+  lappend ::launch_columns_used {*}$best
+  return $best
+}
+set launch_columns_used {}
+
+# Columns of three rows, buffer at the bottom. A lane's ports fill its
+# columns in pin order, a few tiers high.
+set launch_regs {}
+set launch_top  $launch_y
+foreach group {rd_lane0_* rd_lane1_* rd_lane2_* rd_lane3_* rd_valid} {
+  set ports {}
+  foreach port [get_ports $group] {
+    set name [get_full_name $port]
+    lappend ports [list [lindex [pin_center $name] 0] $name]
+  }
+  set ports [lsort -integer -index 0 $ports]
+  set first_x [lindex $ports 0 0]
+  set last_x  [lindex $ports end 0]
+  set columns [expr {max(1, ($last_x - $first_x) / $column_width + 1)}]
+  set tiers   [expr {([llength $ports] + $columns - 1) / $columns}]
+  set columns [expr {([llength $ports] + $tiers - 1) / $tiers}]
+  set xs      [launch_columns [expr {($first_x + $last_x) / 2}] $columns $tiers]
+  set index 0
+  foreach entry $ports {
+    lassign [launch_cells [lindex $entry 1]] buffer inverter register
+    set x [lindex $xs [expr {$index / $tiers}]]
+    set y [expr {$launch_y + ($index % $tiers) * 3 * $row}]
+    column_inst $buffer   $x $y
+    column_inst $inverter $x [expr {$y + $row}]
+    column_inst $register $x [expr {$y + 2 * $row}]
+    lappend launch_regs $register
+    incr index
+  }
+  set launch_top [expr {max($launch_top, $launch_y + $tiers * 3 * $row)}]
+}
+puts "Read launch group: [llength $launch_regs] registers in fixed columns up to [format %.2f [microns $launch_top]] um"
+
+# The scan link and any other load of a launch register hang behind a
+# buffer of their own, so that every register drives the same load and
+# hold repair never lands on the launch path
+set isolated 0
+foreach register $launch_regs {
+  set others {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$register getName]/QN]] -filter "direction==input"] {
+    if {![string match INV* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend others $pin
+    }
+  }
+  if {[llength $others]} {
+    lassign [$register getLocation] register_x register_y
+    set side [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $others \
+      -buffer_name launch_side_$isolated -net_name launch_side_net_$isolated]
+    column_inst [sta::sta_to_db_inst $side] [expr {$register_x + round(0.324 * $dbu)}] [expr {$register_y - $row}]
+    incr isolated
   }
 }
+puts "Read launch group: $isolated registers with side loads behind a buffer"
+
+# Each launch gate above the middle of its 72 registers, the rdqs gate
+# and its enable register beside the rdqs pin
+set launch_gates {}
+foreach lane {0 1 2 3} {
+  set sum_x 0
+  set count 0
+  foreach cell [get_cells rd_lane${lane}_*] {
+    incr sum_x [lindex [[sta::sta_to_db_inst $cell] getLocation] 0]
+    incr count
+  }
+  set gate [inst_named "u_read_path.g_lane\[$lane\].u_launch_gate.u_icg"]
+  move_inst $gate [expr {$sum_x / $count}] $launch_top
+  lappend launch_gates $gate
+}
+set strobe_x    [lindex [pin_center rdqs] 0]
+set node_y      [expr {$launch_top + $row}]
+set strobe_gate [inst_named u_read_path.u_rdqs_gate.u_icg]
+move_inst $strobe_gate $strobe_x $node_y
+move_inst [inst_named u_read_path.rdqs_enable_reg] $strobe_x [expr {$node_y + $row}]
+
+# Launch and strobe gates are one strong cell, so that both arcs from the
+# clock pin pass the same kind of gate
+foreach gate [concat $launch_gates [list $strobe_gate]] {
+  swap_master $gate ICGx8DC_ASAP7_75t_SL
+}
+
+# The launch gates share one enable, which crossed the partition from a
+# single inverter (0.58 ns of slew). A buffer at the driver and one at
+# each gate make it a small tree.
+set enable_net [get_nets -of_objects [get_pins {u_read_path.g_lane[0].u_launch_gate.u_icg/ENA}]]
+set enable_driver [net_driver_inst [sta::sta_to_db_net $enable_net]]
+lassign [$enable_driver getLocation] driver_x driver_y
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $enable_net \
+  -location [list [microns $driver_x] [microns $driver_y]] \
+  -buffer_name launch_enable_root -net_name launch_enable_trunk
+foreach lane {0 1 2 3} {
+  lassign [[lindex $launch_gates $lane] getLocation] gate_x gate_y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+    -load_pins [get_pins "u_read_path.g_lane\[$lane\].u_launch_gate.u_icg/ENA"] \
+    -location [list [microns $gate_x] [microns [expr {$gate_y + $row}]]] \
+    -buffer_name launch_enable_leaf_$lane -net_name launch_enable_$lane
+}
+
+# The group is taken off the clock for the tree build and joined to a
+# branch of its own from the clock mux afterwards
+set launch_clock_pins {}
+foreach inst [concat $launch_gates [list $strobe_gate [inst_named rd_valid_reg] \
+    [inst_named u_read_path.rdqs_enable_reg]]] {
+  set pin [$inst findITerm CLK]
+  $pin disconnect
+  lappend launch_clock_pins $pin
+}
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Clock cells
+# ----------------------------------------------------------------------
+
+# The clock muxes carry every tree root, so they take the stronger drive
+foreach port {clk_core wdqs0 wdqs1 wdqs2 wdqs3} {
+  swap_master [port_load_inst $port] AO21x2_ASAP7_75t_SL
+}
+
+# Every entry gate drives a 72-register leaf, so it takes a strong gate
+# and the lane trees stay short and cell-dominated
+foreach gate [insts_matching "^u_capture_fifo\\S*\\.u_entry_gate\\.u_icg\$"] {
+  swap_master $gate ICGx5_ASAP7_75t_SL
+}
+
+# The core's other gates sit at the leaves of the top tree, and the tree
+# builder delays every free register to match the branches below them.
+# Stronger, faster gates shorten those branches and with them the whole
+# tree.
+set core_gates 0
+foreach gate [insts_matching "\\.u_icg\$"] {
+  if {[[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    swap_master $gate ICGx2_ASAP7_75t_SL
+    incr core_gates
+  }
+}
+puts "Core clock gates: $core_gates"
 
 # Lane root buffer above the entry gates. The tree builder leaves alone a
 # net that already holds one of its buffers, so each lane root drives its
@@ -230,7 +415,7 @@ foreach lane {0 1 2 3} {
   set box [lindex [[$block findRegion lane${lane}_cluster] getBoundaries] 0]
   set root_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set root_y [expr {[$box yMax] - 3 * round($row_height * $dbu)}]
-  set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+  set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL \
     -net [get_nets -of_objects [get_pins [$mux getName]/Y]] \
     -location [list [microns $root_x] [microns $root_y]] \
     -buffer_name lane${lane}_root -net_name lane${lane}_root_clk]
@@ -243,31 +428,126 @@ detailed_placement
 # Clock tree synthesis
 # ----------------------------------------------------------------------
 
+# Super-low-threshold buffers throughout. The tree holds a few hundred
+# cells, and in the low-threshold flavour it took 337 ps at SS.
 set_propagated_clock [all_clocks]
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # Leaf clusters of 30 sinks. With 80, one leaf buffer drove the 128 log
 # write registers across 65 um and the clock slew reached 125 ps at TT.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none
 
 detailed_placement
 check_placement -verbose
 
-# rdqs gate on the leaf net of the launch gate nearest the node, level
-# with the launch gates
-set nearest ""
-set nearest_distance 0
-foreach lane {0 1 2 3} {
-  set gate [inst_named "u_read_path.g_lane\[$lane\].u_launch_gate.u_icg"]
-  set distance [expr {abs([lindex [$gate getLocation] 0] - $strobe_x)}]
-  if {$nearest eq "" || $distance < $nearest_distance} {
-    set nearest $gate
-    set nearest_distance $distance
+# The builder put a buffer level under each entry gate, which took the
+# lane insertion over its limit. The gates drive their registers alone.
+set entry_buffers 0
+foreach gate [insts_matching "^u_capture_fifo\\S*\\.u_entry_gate\\.u_icg\$"] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
+    set buffer [$iterm getInst]
+    if {$buffer eq $gate || ![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set leaf_net [[$buffer findITerm Y] getNet]
+    foreach load [$leaf_net getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $gated_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf_net
+    incr entry_buffers
   }
 }
-$strobe_clock_pin connect [[$nearest findITerm CLK] getNet]
+puts "Entry gate buffers removed: $entry_buffers"
+
+# Launch branch from the clock mux output, ahead of the tree, to a node
+# above the rdqs pin. A buffer between each pair of launch gates evened
+# out the lanes but added 31 ps to every launch arc, and with it 3 ps of
+# derate on each side of the window, so the node drives the gates itself.
+# The lanes are levelled on the routed partition by the gates' threshold
+# flavour.
+set mux      [port_load_inst clk_core]
+set mux_net  [[$mux findITerm Y] getNet]
+set node     [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] read_launch_node]
+set node_net [odb::dbNet_create $block read_launch_clk]
+$node_net setSigType CLOCK
+[$node findITerm A] connect $mux_net
+[$node findITerm Y] connect $node_net
+foreach pin $launch_clock_pins {
+  $pin connect $node_net
+}
+set gate_x 0
+foreach gate $launch_gates {
+  incr gate_x [lindex [$gate getLocation] 0]
+}
+move_inst $node [expr {$gate_x / 4}] [expr {$node_y + $row}]
+detailed_placement
+check_placement -verbose
+
+# The gates nearer the node clock their lanes earlier. Each lane takes
+# the gate size that brings its registers nearest the latest lane, and
+# the routed partition levels what remains by the gates' flavour.
+proc lane_arrival {lane} {
+  estimate_parasitics -placement
+  set total 0.0
+  set pins [get_pins rd_lane${lane}_*/CLK]
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set latest 0.0
+foreach lane {0 1 2 3} {
+  set latest [expr {max($latest, [lane_arrival $lane])}]
+}
+foreach lane {0 1 2 3} {
+  set gate [lindex $launch_gates $lane]
+  set best_master ""
+  foreach master {ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL
+                  ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL} {
+    swap_master $gate $master
+    set gap [expr {abs($latest - [lane_arrival $lane])}]
+    if {$best_master eq "" || $gap < $best_gap} {
+      set best_master $master
+      set best_gap $gap
+    }
+  }
+  swap_master $gate $best_master
+  puts [format "Launch gate %d: %s, %.1f ps from the latest lane" $lane $best_master $best_gap]
+}
+detailed_placement
+
+# rd_valid's register is clocked without a gate, so delay cells on its
+# clock pin bring it level with the launch registers behind their gates
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+estimate_parasitics -placement
+set launch_clock_sinks [get_pins rd_lane*/CLK]
+set valid_target 0.0
+foreach pin $launch_clock_sinks {
+  set valid_target [expr {$valid_target + [get_property $pin arrival_max_rise] / [llength $launch_clock_sinks]}]
+}
+set valid_loads [get_pins rd_valid_reg/CLK]
+for {set stage 0} {$stage < 6} {incr stage} {
+  set gap [expr {$valid_target - [pin_arrival rd_valid_reg/CLK]}]
+  if {$gap < 10.0} {
+    break
+  }
+  set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $valid_loads \
+    -buffer_name rd_valid_clock_delay_$stage -net_name rd_valid_clock_delay_net_$stage]
+  set valid_loads [get_pins [get_full_name $delay]/A]
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "rd_valid clock: %d delay stages, %.1f ps from the launch registers" $stage \
+  [expr {[pin_arrival rd_valid_reg/CLK] - $valid_target}]]
 
 # The rdqs port buffer is the data ports' cell, so both edges leave the
 # partition through the same kind of driver
@@ -341,39 +621,6 @@ foreach lane {0 1 2 3} {
     incr leaf
   }
 }
-
-# ----------------------------------------------------------------------
-# Read launch drivers
-# ----------------------------------------------------------------------
-
-# Each launch register reaches its pin from QN through an inverter and the
-# port buffer. Mixed inverter sizes spread the bits by 20 ps, so every
-# launch bit and rd_valid get the same pair of cells, the buffer being the
-# one on rdqs.
-proc net_driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-set launch_swaps 0
-foreach port [get_ports rd_*] {
-  set buffer [net_driver_inst [[$block findBTerm [get_full_name $port]] getNet]]
-  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-    error "[get_full_name $port] is not driven by a port buffer"
-  }
-  swap_master $buffer BUFx12f_ASAP7_75t_SL
-  set inverter [net_driver_inst [[$buffer findITerm A] getNet]]
-  if {$inverter ne "" && [string match INV* [[$inverter getMaster] getName]]} {
-    swap_master $inverter INVx2_ASAP7_75t_SL
-    incr launch_swaps
-  }
-}
-puts "Read launch drivers: [llength [get_ports rd_*]] port buffers, $launch_swaps inverters"
-detailed_placement
 
 # ----------------------------------------------------------------------
 # Read strobe delay

@@ -14,7 +14,7 @@ suppress_message STA 1212
 foreach lib [corner_libs SS $vt_list] {
   read_liberty $lib
 }
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 
 # ----------------------------------------------------------------------
 # Outputs

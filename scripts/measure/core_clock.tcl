@@ -32,12 +32,17 @@ derates_off
 # partition copy (u_pchan<N>) or the top's own registers
 set groups [dict create]
 set all {}
+set launch {}
 foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
   set time [get_property $pin arrival_max_rise]
   if {$time eq "" || abs($time) >= 1e9} {
     continue
   }
   set name [get_full_name $pin]
+  if {[launch_branch_pin $name]} {
+    lappend launch $time
+    continue
+  }
   set group $level
   if {$level eq "tile"} {
     set group top
@@ -50,7 +55,8 @@ foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
 set handle [open $report w]
 puts $handle "Core clock report, $level, $corner corner, no derate (ps)"
 inputs_header $handle
-puts $handle "Rising arrival at every edge-triggered clk_core register clock pin from the clk_core pin"
+puts $handle "Rising arrival at every edge-triggered clk_core register clock pin from the clk_core pin,"
+puts $handle "the read launch branch reported apart"
 puts $handle "Limits: skew $skew_limit, insertion $insertion_limit over all registers of the level"
 if {[info exists skew_target]} {
   puts $handle "Build target of the partition tree: skew $skew_target"
@@ -79,6 +85,9 @@ if {$level eq "tile"} {
   }
 }
 lassign [row $handle "all" $all ""] largest skew
+if {[llength $launch]} {
+  row $handle "read launch" $launch "apart, not in the limits"
+}
 
 # ----------------------------------------------------------------------
 # Verdict

@@ -95,4 +95,68 @@ if {$level eq "tile"} {
   }
 }
 
+# ----------------------------------------------------------------------
+# Minimum input delays that the partition states
+# ----------------------------------------------------------------------
+
+# The partition's constraints give these inputs a minimum delay from
+# the mean clk_core arrival at its registers. The tile must deliver at
+# least that much, pin by pin, in every copy.
+if {$level eq "tile"} {
+  derates_off
+  puts $handle "\nMinimum input delay at the first cell inside each partition pin, from the mean clk_core arrival"
+  puts $handle "at the partition's core registers (read launch branch left out)"
+  puts $handle [format "%-10s %-30s %10s %10s %8s  %s" Partition Inputs Stated Delivered Result "Earliest pin"]
+  set core_arrivals [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[regexp {^(u_pchan\d)/} $name -> copy] && ![launch_branch_pin $name] &&
+        $arrival ne "" && abs($arrival) < 1e9} {
+      dict lappend core_arrivals $copy $arrival
+    }
+  }
+  foreach copy $pchan_copies {
+    if {![dict exists $core_arrivals $copy]} {
+      puts $handle [format "%-10s no clk_core register found" $copy]
+      incr failures
+      continue
+    }
+    set arrivals [dict get $core_arrivals $copy]
+    set total [tcl::mathop::+ {*}$arrivals]
+    set count [llength $arrivals]
+    set mean [expr {$total / $count}]
+    foreach {label patterns stated} {"register bus" {reg_sel reg_wr reg_addr* reg_wdata*} 25.0
+                                     "log read data" {log_rd_data*} 10.0} {
+      set earliest ""
+      set earliest_pin ""
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $copy/$pattern] -filter "direction==input"] {
+          if {[get_property $pin is_hierarchical]} {
+            continue
+          }
+          foreach property {arrival_min_rise arrival_min_fall} {
+            set arrival [get_property $pin $property]
+            if {$arrival ne "" && $arrival < 1e9 && ($earliest eq "" || $arrival < $earliest)} {
+              set earliest $arrival
+              set earliest_pin [get_full_name $pin]
+            }
+          }
+        }
+      }
+      if {$earliest eq ""} {
+        puts $handle [format "%-10s %-30s no arrival" $copy $label]
+        incr failures
+        continue
+      }
+      set delivered [expr {$earliest - $mean}]
+      set result [expr {$delivered >= $stated ? "PASS" : "FAIL"}]
+      if {$result eq "FAIL"} {
+        incr failures
+      }
+      puts $handle [format "%-10s %-30s %10.1f %10.1f %8s  %s" $copy $label $stated $delivered $result $earliest_pin]
+    }
+  }
+}
+
 finish $handle $failures

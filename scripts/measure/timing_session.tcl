@@ -147,3 +147,16 @@ proc finish {handle failures} {
   close $handle
   exit [expr {$failures ? 1 : 0}]
 }
+
+# The partition's read launch registers and the rdqs enable register run
+# on their own branch ahead of the core tree, for the read window at the
+# pins. Core clock figures leave them out and report them apart.
+proc launch_branch_pin {name} {
+  regsub {^u_pchan\d/} $name {} name
+  foreach pattern {rd_lane*/CLK rd_valid_reg/CLK u_read_path.rdqs_enable_reg/CLK} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

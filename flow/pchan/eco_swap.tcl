@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------
+# eco_swap.tcl
+# Last setup and hold misses closed by flavour swaps
+# ----------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/common/vt.tcl
+source flow/common/extract.tcl
+set_thread_count 4
+
+set out_dir $::env(PCHAN_BUILD)
+set rpt_dir $out_dir/reports
+
+# Both corners in one session, which serves every path but the read
+# window: rdqs would take a latency mixed from both, so the window is
+# left to the trim stage and kept out here.
+suppress_message STA 1212
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [corner_libs $corner $vt_list] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out_dir/trim.odb
+set ::clock_tree_built 1
+read_sdc $::env(PCHAN_SDC)
+set_false_path -to [get_ports rd_*]
+source $kit_dir/setRC.tcl
+
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $rpt_dir/eco_swap.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $rpt_dir/eco_swap.spef
+}
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------
+
+# A flavour swap keeps the footprint and pins, so the routed wires stay.
+# Setup misses take a faster flavour on their data path, hold misses a
+# slower one next to the endpoint, and a swap stays only where it helps
+# its own check and leaves the other one at or above the margin.
+set margin 2.0
+
+# Worst slack over the paths found, one for each path group
+proc least_slack {paths} {
+  set least 1e9
+  foreach path $paths {
+    set least [expr {min($least, [get_property $path slack])}]
+  }
+  return $least
+}
+
+proc slack_at {pin delay corner} {
+  return [least_slack [find_timing_paths -through $pin -path_delay $delay -corner $corner -group_path_count 1]]
+}
+
+proc worst {delay corner} {
+  sta::delays_invalid
+  return [least_slack [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]]
+}
+
+# Data cells of a path, endpoint first, clock network and fixed cells aside
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst]} {
+      continue
+    }
+    if {$inst eq "NULL" || [$inst getPlacementStatus] eq "FIRM" || [$inst isBlock]} {
+      continue
+    }
+    if {[[$inst getMaster] getType] ne "CORE" || [string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$inst ni $cells} {
+      set cells [linsert $cells 0 $inst]
+    }
+  }
+  return $cells
+}
+
+proc next_flavour {inst table} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavour]} {
+    return ""
+  }
+  set next [dict get $table $flavour]
+  if {$next eq $flavour} {
+    return ""
+  }
+  return [$::db findMaster ${stem}$next]
+}
+
+set swaps 0
+foreach {check delay other other_delay corner other_corner table} \
+    [list setup max hold min SS FF [dict create R L L SL SL SL] \
+          hold  min setup max FF SS [dict create SL L L R R R]] {
+  for {set round 0} {$round < 4} {incr round} {
+    # Endpoints and cells are taken by name first, since a swap leaves
+    # the timer's path objects stale
+    set misses {}
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      lappend misses [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
+    }
+    if {![llength $misses]} {
+      break
+    }
+    set changed 0
+    foreach miss $misses {
+      lassign $miss endpoint_name insts
+      set endpoint [get_pins $endpoint_name]
+      foreach inst $insts {
+        set before [slack_at $endpoint $delay $corner]
+        if {$before >= 0} {
+          break
+        }
+        set master [$inst getMaster]
+        set trial  [next_flavour $inst $table]
+        if {$trial eq ""} {
+          continue
+        }
+        $inst swapMaster $trial
+        sta::delays_invalid
+        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+        if {[slack_at $endpoint $delay $corner] > $before &&
+            [slack_at $pin $other_delay $other_corner] >= $margin &&
+            [slack_at $pin $other_delay $corner] >= $margin} {
+          incr swaps
+          incr changed
+        } else {
+          $inst swapMaster $master
+          sta::delays_invalid
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------
+
+set handle [open $rpt_dir/eco_swap.txt w]
+puts $handle "Flavour swaps on the routed partition, read window aside (ps)"
+puts $handle ""
+puts $handle "Swaps $swaps"
+foreach corner {SS FF} {
+  puts $handle [format "%-4s setup %8.1f  hold %8.1f" $corner [worst max $corner] [worst min $corner]]
+}
+close $handle
+puts "Flavour swaps: $swaps"
+
+write_db $out_dir/eco.odb

@@ -1,0 +1,274 @@
+# ----------------------------------------------------------------------
+# strobe_trim.tcl
+# Read window trimmed on the routed partition
+# ----------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/common/vt.tcl
+source flow/common/extract.tcl
+set_thread_count 4
+
+set out_dir $::env(PCHAN_BUILD)
+set rpt_dir $out_dir/reports
+set step    $::env(PCHAN_TRIM_STEP)
+
+# The rdqs delay cells, the rdqs gate and the four launch gates change
+# threshold flavour only. Every flavour of a cell has the same footprint
+# and pins, so the routed wires stay as they are.
+set flavours {L R SL}
+set groups   {lane0 rd_lane0_* lane1 rd_lane1_* lane2 rd_lane2_* lane3 rd_lane3_* valid rd_valid}
+
+proc table_file {corner} {
+  return $::rpt_dir/strobe_trim_$corner.txt
+}
+
+proc trimmed_cells {} {
+  set cells {}
+  foreach cell [get_cells {rdqs_delay_* u_read_path.u_rdqs_gate.u_icg u_read_path.g_lane*.u_launch_gate.u_icg}] {
+    lappend cells [get_full_name $cell]
+  }
+  return [lsort -dictionary $cells]
+}
+
+proc flavour_master {master flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)[A-Z]+$} $master -> stem]} {
+    error "$master is not a kit cell"
+  }
+  return ${stem}$flavour
+}
+
+# ----------------------------------------------------------------------
+# Measure, one corner a session
+# ----------------------------------------------------------------------
+
+# Worst setup and hold slack of each port group, then the same with
+# every flavour of every trimmed cell taken alone. With two corners
+# loaded, rdqs would get a latency mixed from both.
+if {$step eq "measure"} {
+  set corner $::env(PCHAN_CORNER)
+  suppress_message STA 1212
+  foreach lib [corner_libs $corner $vt_list] {
+    read_liberty $lib
+  }
+  read_db $out_dir/route.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(PCHAN_SDC)
+  source $kit_dir/setRC.tcl
+  extract_for_timing $rpt_dir/strobe_trim_$corner.spef
+
+  # rdqs is a generated clock, whose latency the timer does not update
+  # after a cell swap until every delay is invalidated
+  proc window {} {
+    sta::delays_invalid
+    set slacks {}
+    foreach {group pattern} $::groups {
+      set ports [get_ports $pattern]
+      foreach delay {max min} {
+        set least 1e9
+        foreach path [find_timing_paths -path_delay $delay -to $ports -group_path_count 1] {
+          set least [expr {min($least, [get_property $path slack])}]
+        }
+        lappend slacks $least
+      }
+    }
+    return $slacks
+  }
+
+  set cells [trimmed_cells]
+  if {[llength $cells] < 6} {
+    error "expected the rdqs delay cells and five gates, found [llength $cells] cells"
+  }
+
+  set db [ord::get_db]
+  set base [window]
+  set handle [open [table_file $corner] w]
+  puts $handle [list base - $base]
+  foreach cell $cells {
+    set inst   [sta::sta_to_db_inst [get_cells $cell]]
+    set master [[$inst getMaster] getName]
+    foreach flavour $::flavours {
+      set trial [flavour_master $master $flavour]
+      if {$trial eq $master} {
+        puts $handle [list $cell $flavour $base]
+        continue
+      }
+      $inst swapMaster [$db findMaster $trial]
+      puts $handle [list $cell $flavour [window]]
+      $inst swapMaster [$db findMaster $master]
+    }
+  }
+  close $handle
+
+  # Every cell is back in its routed flavour, so the window must read as
+  # it did before the first swap
+  foreach before $base after [window] {
+    if {abs($before - $after) > 0.5} {
+      error "the window reads $after ps after the trial swaps against $before ps before them"
+    }
+  }
+  exit
+}
+
+# ----------------------------------------------------------------------
+# Choose and apply
+# ----------------------------------------------------------------------
+
+# A flavour moves each group's slacks by about its own delay change, so
+# the figures of a choice are the base plus the changes of its cells. The
+# choice keeps the worst slack over every group, check and corner as high
+# as it can. Every flavour set of the five gates is tried with every mix
+# of flavours along the delay chain, whose cells are alike, so only the
+# count of each flavour matters there.
+proc read_table {corner} {
+  set handle [open [table_file $corner]]
+  set rows [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 3 || [llength [lindex $line 2]] != [llength $::groups]} {
+      error "[table_file $corner]: unreadable line '$line'"
+    }
+    lassign $line cell flavour slacks
+    dict set rows $cell $flavour $slacks
+  }
+  close $handle
+  if {![dict exists $rows base]} {
+    error "[table_file $corner] has no base row"
+  }
+  return $rows
+}
+
+set corners {SS FF}
+foreach corner $corners {
+  set table($corner) [read_table $corner]
+}
+set cells [lsort -dictionary [lsearch -all -inline -not [dict keys $table(SS)] base]]
+
+suppress_message STA 1212
+read_db $out_dir/route.odb
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Database names escape the brackets of generate blocks
+set inst_by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_by_name [string map {\\ ""} [$inst getName]] $inst
+}
+proc trimmed_inst {cell} {
+  if {![dict exists $::inst_by_name $cell]} {
+    error "$cell is not in the routed partition"
+  }
+  return [dict get $::inst_by_name $cell]
+}
+
+# Routed flavour of each cell
+set routed [dict create]
+foreach cell $cells {
+  set master [[[trimmed_inst $cell] getMaster] getName]
+  regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour
+  dict set routed $cell $flavour
+}
+
+proc predicted {choice} {
+  global table corners cells routed
+  set figures {}
+  foreach corner $corners {
+    set slacks [dict get $table($corner) base -]
+    foreach cell $cells {
+      set flavour [dict get $choice $cell]
+      set moved  [dict get $table($corner) $cell $flavour]
+      set stayed [dict get $table($corner) $cell [dict get $routed $cell]]
+      set slacks [lmap slack $slacks new $moved old $stayed {expr {$slack + $new - $old}}]
+    }
+    lappend figures $corner $slacks
+  }
+  return $figures
+}
+
+proc worst {figures} {
+  set all {}
+  foreach {corner slacks} $figures {
+    lappend all {*}$slacks
+  }
+  return [tcl::mathfunc::min {*}$all]
+}
+
+set chain {}
+set gates {}
+foreach cell $cells {
+  if {[string match rdqs_delay_* $cell]} {
+    lappend chain $cell
+  } else {
+    lappend gates $cell
+  }
+}
+
+# Flavour sets of the gates, and flavour mixes of the chain in order
+proc flavour_sets {count} {
+  set sets {{}}
+  for {set k 0} {$k < $count} {incr k} {
+    set longer {}
+    foreach set $sets {
+      foreach flavour $::flavours {
+        lappend longer [concat $set $flavour]
+      }
+    }
+    set sets $longer
+  }
+  return $sets
+}
+set mixes {}
+set length [llength $chain]
+for {set slow 0} {$slow <= $length} {incr slow} {
+  for {set middle 0} {$slow + $middle <= $length} {incr middle} {
+    set mix {}
+    for {set k 0} {$k < $length} {incr k} {
+      lappend mix [expr {$k < $slow ? "R" : ($k < $slow + $middle ? "L" : "SL")}]
+    }
+    lappend mixes $mix
+  }
+}
+
+set start [worst [predicted $routed]]
+set choice $routed
+set score  $start
+foreach gate_set [flavour_sets [llength $gates]] {
+  set trial [dict create]
+  foreach gate $gates flavour $gate_set {
+    dict set trial $gate $flavour
+  }
+  foreach mix $mixes {
+    foreach cell $chain flavour $mix {
+      dict set trial $cell $flavour
+    }
+    set trial_score [worst [predicted $trial]]
+    if {$trial_score > $score + 0.05} {
+      set choice $trial
+      set score  $trial_score
+    }
+  }
+}
+
+foreach cell $cells {
+  set inst [trimmed_inst $cell]
+  $inst swapMaster [$db findMaster [flavour_master [[$inst getMaster] getName] [dict get $choice $cell]]]
+}
+
+set handle [open $rpt_dir/strobe_trim.txt w]
+puts $handle "Read window trim on the routed partition, predicted from extracted parasitics (ps)"
+puts $handle ""
+puts $handle [format "%-40s %-8s %s" Cell Routed Trimmed]
+foreach cell $cells {
+  puts $handle [format "%-40s %-8s %s" $cell [dict get $routed $cell] [dict get $choice $cell]]
+}
+puts $handle ""
+puts $handle [format "%-4s %-6s %9s %9s" Corner Group Setup Hold]
+foreach {corner slacks} [predicted $choice] {
+  foreach {group pattern} $groups {setup hold} $slacks {
+    puts $handle [format "%-6s %-6s %9.1f %9.1f" $corner $group $setup $hold]
+  }
+}
+puts $handle ""
+puts $handle [format "Worst slack %.1f ps routed, %.1f ps trimmed" $start $score]
+close $handle
+puts [format "Read window trim: worst slack %.1f ps routed, %.1f ps trimmed" $start $score]
+
+write_db $out_dir/trim.odb
