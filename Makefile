@@ -18,6 +18,7 @@ include flow/scan.mk
 include model/model.mk
 include flow/measure.mk
 include flow/tile_layout.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -52,6 +53,7 @@ signoff:
 	$(MAKE) pchan-final
 	$(MAKE) pchan-views PCHAN_VIEWS_INPUT=$(PCHAN_BUILD)/final.odb
 	$(MAKE) tile-final
+	$(MAKE) handoff
 	@status=0; \
 	signoff run signoff/hci_pchan.toml -j $(SIGNOFF_CORES) --out build/signoff/hci_pchan || status=1; \
 	signoff run signoff/hci_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/hci_tile || status=1; \

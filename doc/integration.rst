@@ -12,122 +12,218 @@ Gelada-HCI integration notes
 
 Gelada-HCI (``hci_tile``) is one HBM base-die channel interface tile in
 ASAP7 at 1.125 GHz, serving eight pseudo-channels between the host PHY
-and the stack's TSVs. The base die carries eight tiles. Ports, registers
-and behaviour are specified in the interface specification
-(``doc/interface.rst``), and the structure and budgets in the
-specification (``doc/specification.rst``).
+and the stack's TSVs. The base die carries eight tiles. Each tile holds
+eight hardened partitions (``hci_pchan``, ``u_pchan0`` to ``u_pchan7``)
+in one row along its south edge and their replay logs, 32
+``fakeregfile_64x64`` macros, in a north band. Ports, registers and
+behaviour are specified in the interface specification, and the
+structure and budgets in the specification.
 
-The outline and pins below are as planned. They will be confirmed by the
-first placed run of the tile, and the outline then joins the locked
-limits.
+The tile is handed over as a hard block with the views of section 10.
+Its outline and pins are fixed by the committed outline and pin table
+(sections 2 and 3). The figures below come from the runs named beside them, route-2 for the partition and tile-route-3 for the
+tile unless stated. The design is not signed off, and the misses that
+concern an integrator are stated where they arise.
 
-2 Outline and pins
-==================
+2 Outline and notch
+===================
 
-The tile is an L. It is delivered as a rectangular die of 1,033.992 x
-137.430 um (run tile-place-1) whose northwest notch, x 0 to 210 um and
-y 71.28 to 137.43 um, holds no cells
-or wiring of the tile. The LEF marks the notch with an overlap shape, and
-the stack's test-port and thermal-sensor block stands in it.
+The tile is an L. It is built as a rectangular die of 1,033.992 x
+137.430 um whose northwest notch holds no cells and no wiring of the
+tile on any layer, M1 to M9 and Pad. The stack's test-port and
+thermal-sensor block is placed in the notch. Coordinates below are in
+um from the tile's southwest corner, as placed in R0.
 
-The ports are placed on three edges, as listed below.
+.. table:: Outline
 
-.. table:: Pin placement (run tile-place-1)
+   ====================  ==============================================  ===================================
+   Region                Extent (um)                                     Contents
+   ====================  ==============================================  ===================================
+   Die                   x 0 to 1,033.992, y 0 to 137.430                Bounding box of the L
+   Notch                 x 0 to 210.006, y 71.280 to 137.430             Free for the base die
+   South band            x 0 to 1,033.992, y 0 to 71.280                 Partition row and PC0's log buses
+   North band            x 210.006 to 1,033.992, y 71.280 to 137.430     Log macros, log registers, APB slave
+   ====================  ==============================================  ===================================
 
-   ============================  ========================================================  ======
-   Edge                          Ports                                                     Count
-   ============================  ========================================================  ======
-   South                         PHY ports of each pseudo-channel below its partition,     4,704
-                                 PC0 west, lane 0 west within each
-   North, above the partitions   TSV ports of each pseudo-channel above its partition's    4,544
-                                 TSV pins, on the notch's south edge (y = 71.28 um)
-                                 for PC0 and most of PC1
-   North, at x = 517 um          ``clk_core``, ``test_clk``, ``rst_n``, ``test_mode``,     53
-                                 ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
-   East                          APB ports, ``pclk``, ``presetn``                          90
-   Total                                                                                   9,391
-   ============================  ========================================================  ======
+The L has the six edges below, which name the pin sides in section 3.
 
-Signals use M1 to M7 inside the tile, and M8 and M9 carry only power.
-Pins are planned on M5 on the north and south edges and on M4 on the east
-edge. All ports except the 32 ``wdqs`` clock ports has a buffer inside
-the tile.
+.. table:: Edges of the L
 
-3 Clock alignment and port timing
-=================================
+   ===============  =============================  ====================================
+   Edge             From (x, y)                    To (x, y)
+   ===============  =============================  ====================================
+   south            0, 0                           1,033.992, 0
+   east             1,033.992, 0                   1,033.992, 137.430
+   north            210.006, 137.430               1,033.992, 137.430
+   notch_east       210.006, 71.280                210.006, 137.430
+   notch_south      0, 71.280                      210.006, 71.280
+   west             0, 0                           0, 71.280
+   ===============  =============================  ====================================
 
-The budgets at the tile's ``clk_core`` ports count from the mean
-``clk_core`` arrival at the tile's registers, not from the edge at the
-``clk_core`` pin. The stack's TSV interface and the PHY's alert and
-throttle receivers must therefore be clocked by a ``clk_core`` aligned to
-that arrival. The arrival at each corner will be given with the tile's
-timing models once its clock tree is built. The port registers sit within
-30 ps of the mean arrival.
+The abstract LEF gives the L in two ways. Every obstruction covers the
+two bands alone and leaves the notch open, and the two bands are also
+given as ``OVERLAP`` shapes. The kit's technology LEF has its
+``OVERLAP`` layer commented out, so a reader on that technology warns
+once and skips these shapes, while the obstructions written before them
+are kept. A technology that defines ``OVERLAP`` gets the rectilinear
+outline for placement checks as well.
+
+The outline and the edges are committed as ``handoff/hci_tile_outline.txt``,
+generated from the frozen floorplan.
+
+3 Pins
+======
+
+The tile has 9,391 signal pins. Every pin is a rectangle that lies
+inside the L and touches one of its edges, 0.024 x 0.192 um on M5 along
+the north and south edges and 0.192 x 0.024 um on M4 along the east
+edge. The table gives the pins by edge and layer.
+
+.. table:: Pins by edge and layer
+
+   ===========  =====  =====================================================  ======  ===========================
+   Edge         Layer  Ports                                                  Count   Span (um)
+   ===========  =====  =====================================================  ======  ===========================
+   south        M5     PHY ports of each pseudo-channel below its partition,  4,704   x 6.336 to 1,027.656,
+                       PC0 west, lane 0 west within each, 588 per partition           588 pins per 117.1 um
+   notch_south  M5     TSV ports of PC0 and PC1, 568 each                     1,136   x 6.288 to 202.680
+   north        M5     TSV ports of PC2 to PC7, 568 each                      3,408   x 264.624 to 977.688
+   north        M5     ``clk_core``, ``test_clk``, ``rst_n``, ``test_mode``,  53      x 513.240 to 520.752,
+                       ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``             ``clk_core`` at 516.996
+   east         M4     APB ports, ``pclk``, ``presetn``                       90      y 49.776 to 134.964
+   ===========  =====  =====================================================  ======  ===========================
+
+Each PHY and TSV port stands straight below or above the partition pin
+that it serves, which keeps each port's wire into the tile short. The
+supply pins ``VDD`` and ``VSS`` are the M9 straps of section 8.
+
+The full table, with each pin's edge, layer and rectangle, is committed
+as ``handoff/hci_tile_pins.txt``. ``make pin-table`` writes it from the
+tile floorplan, and ``make check-pins`` fails on any pin of the built
+tile that is missing, extra or differs in edge, layer or rectangle, and
+on any change of the outline. The routed database of run tile-route-3
+matches the table exactly.
+
+4 Clocks and port timing
+========================
+
+4.1 Core clock
+--------------
+
+``clk_core`` enters at the middle of the north edge and is distributed
+by a balanced trunk to the eight partitions and the eight log clusters.
+The port budgets of every ``clk_core`` port count from the mean
+``clk_core`` arrival at the tile's registers and not from the edge at
+the pin (design review DR-1). The stack's TSV interface and the PHY's
+``alert`` and ``throttle`` receivers must therefore be clocked by a
+``clk_core`` aligned to that mean arrival, which means that the edge
+at the tile's ``clk_core`` pin leads their clock by the amounts below.
+
+.. table:: clk_core arrival from the tile pin (run tile-route-3, extracted, no derate)
+
+   ========================================  ==========  ==========  ==========
+   Figure                                    SS          FF          Limit
+   ========================================  ==========  ==========  ==========
+   Mean arrival at the top's registers       584.4 ps    375.5 ps
+   Arrival at the partition pins             250 to 284  189 to 220
+                                             ps          ps
+   Largest insertion over the flat tile      659.4 ps    429.4 ps    595 ps
+   Skew over the flat tile                   125.9 ps    79.4 ps     100 ps
+   ========================================  ==========  ==========  ==========
+
+The top's port registers are meant to sit within 30 ps of the mean
+(specification, section 11.2). Sign-off found the log lane registers on
+``scan_in[16]``'s path 87 ps from it at SS (run tile-route-2), which
+concerns the scan inputs alone. The written constraints of section 10
+name the register nearest the mean as the reference pin of every
+``clk_core`` budget, so that an integrator's timer places the budgets
+where sign-off placed them. The insertion and skew limits are missed at
+SS and met at FF.
+
+4.2 Write strobes and read strobes
+----------------------------------
+
+Each ``pc<N>_wdqs<L>`` goes from its tile pin to the partition pin
+without a buffer. Write data must change between 60 ps and 380 ps after
+the rising ``wdqs`` edge at the tile pin, and lane-to-lane ``wdqs`` skew
+at the pins must stay within K = 0.75 T (667 ps). ``pc<N>_rdqs`` is
+``clk_core`` forwarded through a clock gate in the partition and a
+buffer in the top. The read window puts every read data, CRC and
+``rd_valid`` bit within +-45 ps of the strobe's rising edge at the pins.
+
+The table gives the lane figures of run tile-route-3 without derates,
+from the lane report (Gelada-HCI lane report), which lists every lane at
+SS and FF. A partition pin is read there at the cell that drives it.
+
+.. table:: Lane figures (run tile-route-3)
+
+   ==============================================  ===================  ===================  ==========
+   Figure                                          SS                   FF                   Limit
+   ==============================================  ===================  ===================  ==========
+   Capture insertion from the tile's ``wdqs`` pin  156.4 to 164.5 ps    89.9 to 95.8 ps      150 ps
+   Capture skew from the tile's ``wdqs`` pin       15.6 ps at most      11.7 ps at most      25 ps
+   Read launch offset at the partition pins        -22.9 to +38.6 ps    -7.3 to +24.3 ps     +-45 ps
+   Read launch offset at the tile pins             -21.0 to +42.7 ps    -7.3 to +25.1 ps     +-45 ps
+   ==============================================  ===================  ===================  ==========
+
+The read offsets are nominal. Sign-off checks the same window with the
+setup and hold uncertainty and the 5% derates, and misses it by 71.5 ps
+(setup) and 23.6 ps (hold) at SS (runs tile-route-2 and tile-route-3).
+The capture insertion misses its limit at SS by up to 14.5 ps.
+
+4.3 Port budgets
+----------------
 
 The port budgets at the tile pins are listed below. Each port is timed
-with a BUFx4_ASAP7_75t_R driver and a 10 fF load.
+with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. All ports except
+the 32 ``wdqs`` pins have a buffer inside the tile.
 
 .. table:: Tile port budgets
 
-   ==============================================  ==========  =====================================
-   Ports                                           Clock       Budget
-   ==============================================  ==========  =====================================
-   ``pc<N>_wr_lane<L>_*``                          ``wdqs``    Input 60 ps min, 380 ps max after
-                                                               the ``wdqs`` edge at the pin
-   ``pc<N>_rd_lane<L>_*``, ``pc<N>_rd_valid``      ``rdqs``    Within +-45 ps of the ``rdqs`` edge
-                                                               at the pin
-   ``pc<N>_tsv_wr_*``                              clk_core    Output 400 ps
-   ``pc<N>_tsv_rd_*``, ``pc<N>_tsv_status_*``      clk_core    Input 440 ps
-   ``pc<N>_alert``, ``pc<N>_throttle``             clk_core    Output 350 ps
-   ``apb_*``                                       ``pclk``    Input and output 4.0 ns
-   Scan ports (shift mode)                         test_clk    Input and output 2.0 ns
-   ==============================================  ==========  =====================================
+   ==============================================  ============  =====================================
+   Ports                                           Clock         Budget
+   ==============================================  ============  =====================================
+   ``pc<N>_wr_lane<L>_*``                          ``wdqs<L>``   Input 60 ps min, 380 ps max after
+                                                                 the ``wdqs`` edge at the pin
+   ``pc<N>_rd_lane<L>_*``, ``pc<N>_rd_valid``      ``rdqs``      Within +-45 ps of the ``rdqs`` edge
+                                                                 at the pin
+   ``pc<N>_tsv_wr_*``                              ``clk_core``  Output 400 ps
+   ``pc<N>_tsv_rd_*``, ``pc<N>_tsv_status_*``      ``clk_core``  Input 440 ps
+   ``pc<N>_alert``, ``pc<N>_throttle``             ``clk_core``  Output 350 ps
+   ``scan_in``, ``scan_out`` (functional mode)     ``clk_core``  Input and output 400 ps, idle
+   ``apb_*``                                       ``pclk``      Input and output 4.0 ns
+   Every port (shift mode)                         ``test_clk``  Input and output 2.0 ns
+   ==============================================  ============  =====================================
 
-4 Conditions on the partners
-============================
+``pclk`` (10 ns) is asynchronous to every other clock. ``test_clk``
+(5 ns) runs only in test mode (section 7).
 
-The tile is correct only under the conditions below. Each is an
-assumption of the design and is not checked by the tile.
+5 Resets
+========
 
-.. table:: Conditions
+``rst_n`` and ``presetn`` are asynchronous and active low at the tile
+pins. ``rst_n`` resets the core registers of the top and of every
+partition and closes every capture lane. The top synchronizes it with
+two flip-flops on ``clk_core`` and distributes it through registers, so
+every core register leaves reset at the same ``clk_core`` edge. The
+write strobes must keep running during and after ``rst_n``.
+``presetn`` resets only the APB slave and the ``pclk`` side of its
+handshake.
 
-   ============  ==============================================================  ============================
-   Partner       Condition                                                       Reason
-   ============  ==============================================================  ============================
-   Stack         The TSV receiver resets with ``rst_n``                          Replay state after a reset
-   Stack         One status per received burst, in send order, within            Replay and quiet period
-                 S = 24 cycles of the burst leaving the tile
-   Host PHY      No write burst later than R = 16 cycles after ``throttle``      Log overflow
-                 rises at the pin
-   Host PHY      Lane-to-lane ``wdqs`` skew at the pins at most 0.75 T           Capture FIFO depth
-                 (667 ps)
-   Stack, PHY    ``clk_core`` aligned to the mean arrival at the port            Port budgets
-                 registers (section 3)
-   Base die      Notch of about 210 x 66 um at the northwest corner              Log bus channel
-   Base die      Supply bumps on a 50 um pitch over the tile                     IR budget
-   ============  ==============================================================  ============================
+While ``rst_n`` is low ``throttle`` is high, ``alert``, ``tsv_wr_valid``
+and ``rd_valid`` are low, ``rdqs`` is held low, write bursts are not
+captured, and statuses and TSV read bursts are ignored. After release
+each partition stays disabled until software enables it (section 6).
 
-After a failed burst the stack must discard all later bursts until the
-failed one arrives again, and return a status for each discarded burst.
-A stack slower than S stays correct as long as its statuses come before
-the quiet period ends after a reset, but above 31 cycles ``throttle``
-limits the sustained write rate.
-
-A notch wider than about 210 um would move PC1's log buses under it as
-well, putting about 1,050 wires into the 24 um channel between the notch
-and the partitions, which is more than the channel can carry. The notch
-is therefore a condition of the floorplan.
-
-5 Power
-=======
-
-The tile is fed at M8 and M9 from bumps on a 50 um pitch, which is an
-assumption of the power grid. The static drop is limited to 3% per rail
-from the bumps to the cells, shared as 2.5% for the tile's grid down to
-the partitions' pins and 0.5% inside each partition. Each of the 32 log
-macros is taken as 2 mW, 64 mW in all. The macro has only a typical
-model, so this figure is an estimate. The tile's total power will be
-given from the sustained workload on the final netlist.
+The stack's TSV receiver must reset with ``rst_n`` (design review
+DR-4). A burst that failed before a reset would otherwise be awaited by
+the stack forever, while the partition restarts its sequence numbers at
+0. For Q = 48 core cycles after ``rst_n`` is released, as the partition
+sees it, the partition sends nothing and ignores every status, so the
+statuses of bursts sent before the reset must arrive within that quiet
+period. With the stack's status latency S = 24 cycles this leaves 24
+cycles for the skew between the release of the tile's and the stack's
+reset.
 
 6 Software sequence after reset
 ===============================
@@ -153,29 +249,163 @@ Repairs found later can be written at any time. A write map takes effect
 when the sender has drained and a read map in the first cycle without a
 read burst, and ``STATUS`` shows each map as pending until then.
 
-7 Test mode
-===========
+7 Test mode and scan chains
+===========================
 
 The tile is tested by full scan from one test clock, with the rules
 below.
 
 * ``test_mode`` changes only while all clocks are stopped.
-* In the functional mode ``test_mode`` and ``scan_en`` are 0.
-* With ``test_mode`` at 1, all clock roots are switched to ``test_clk``,
-  at most 200 MHz. The PHY's strobes are not needed.
+* In the functional mode ``test_mode`` and ``scan_en`` are 0, and the
+  tester holds ``test_clk`` low.
+* With ``test_mode`` at 1, every clock root of both levels is switched
+  to ``test_clk``, at most 200 MHz. The PHY's strobes, ``clk_core`` and
+  ``pclk`` are not needed.
 * ``scan_en`` at 1 shifts all chains by one bit per rising edge of
   ``test_clk``, and ``scan_en`` at 0 is the capture cycle.
-* There are 24 chains. Chains 0 to 15 pass through the partitions from
-  ``u_pchan0`` to ``u_pchan7``, and chains 16 to 23 hold the top's
-  flip-flops.
 * After ``test_mode`` returns to 0, ``rst_n`` must be asserted before
   traffic, because scan leaves the registers in an arbitrary state.
 
-8 Hand-off views
-================
+The tile has 24 chains, entered at ``scan_in[n]`` and read at
+``scan_out[n]`` on the north edge beside ``clk_core``. Chains 0 to 15
+pass through the partitions from ``u_pchan0`` to ``u_pchan7`` in that
+order, and chains 16 to 23 hold the top's flip-flops. The shift
+simulation of every chain passes on the final netlists of both levels
+(``make scan-sim SCAN_SIM_STAGE=final``).
 
-The tile is handed over with its GDS, its LEF with the notch shape, its
-Liberty models at SS, TT and FF, the netlist, SPEF, the constraints of
-each mode (func and shift) and the lane report of all 32 lanes at SS and
-FF. The same views of the partition are handed over with it. None of
-these has been built yet.
+8 Supply and bumps
+==================
+
+.. note::
+
+   This section is completed from the power grid work: the bump array
+   over the tile with its coordinates, the supply voltage and current of
+   each rail, and the static drop of the release run.
+
+The tile is fed at M9 from bumps on a 50 um pitch, an assumption of its
+power grid. The supply pins ``VDD`` and ``VSS`` of the abstract LEF are
+mainly the tile's M9 straps. They are 1.6 um wide, each rail on an 8 um
+pitch with the two rails 4 um apart, and run from the south edge to the
+north edge, or to 1 um below the notch west of x = 210 um. The pins also
+hold the ends of the M1, M2, M5 and M8 supply wires at the die edges.
+M8 and M9 carry only power.
+
+The static drop is limited to 3% per rail from the bumps to the cells.
+The drops of the two levels add, so the limit is shared out as below
+(specification, section 10).
+
+.. table:: Static IR split
+
+   ================================  ===========  ==========  ==========================================
+   Level                             Budget       At 0.7 V    Measured
+   ================================  ===========  ==========  ==========================================
+   Tile, bumps to partition pins     2.5%         17.5 mV     12.15% on VDD, 10.2% on VSS (tile-route-2)
+   Partition, M6 pins to cells       0.5%         3.5 mV      0.36% (route-2)
+   Total                             3.0%         21.0 mV
+   ================================  ===========  ==========  ==========================================
+
+Each of the 32 log macros is taken as 2 mW, 64 mW in all. The macro has
+only a typical model, so this figure and the tile's drop are estimates.
+The tile's grid misses its share, worst south of the notch where no
+bump stands over the notch.
+
+9 Conditions on the partners
+============================
+
+The tile is correct only under the conditions below. Each is an
+assumption of the design and is not checked by the tile.
+
+.. table:: Conditions
+
+   ============  ==============================================================  ============================
+   Partner       Condition                                                       Reason
+   ============  ==============================================================  ============================
+   Stack         The TSV receiver resets with ``rst_n``                          Replay state after a reset
+                                                                                 (DR-4)
+   Stack         One status per received burst, in send order, within            Replay and quiet period
+                 S = 24 cycles of the burst leaving the tile
+   Host PHY      No write burst later than R = 16 cycles after ``throttle``      Log overflow
+                 rises at the pin
+   Host PHY      Lane-to-lane ``wdqs`` skew at the pins at most 0.75 T           Capture FIFO depth
+                 (667 ps)
+   Stack, PHY    ``clk_core`` aligned to the mean arrival at the port            Port budgets (DR-1)
+                 registers (section 4.1)
+   Base die      Notch of 210.006 x 66.150 um at the northwest corner            Log bus channel
+   Base die      Supply bumps on a 50 um pitch over the tile                     IR budget
+   ============  ==============================================================  ============================
+
+After a failed burst the stack must discard all later bursts until the
+failed one arrives again, and return a status for each discarded burst.
+A stack slower than S stays correct as long as its statuses come before
+the quiet period ends after a reset, but above 31 cycles ``throttle``
+limits the sustained write rate.
+
+A notch wider than about 210 um would move PC1's log buses under it as
+well, putting about 1,050 wires into the 24 um channel between the notch
+and the partitions, which is more than the channel can carry. The notch
+is therefore a condition of the floorplan.
+
+10 Hand-off views
+=================
+
+``make handoff`` writes the views of both levels from their routed
+databases into ``build/handoff/hci_pchan`` and ``build/handoff/hci_tile``.
+Each timing model is written in a session with one corner loaded, from
+the functional constraints without a driving cell, with the clocks
+propagated through the built trees and extracted parasitics. The views
+are listed below.
+
+.. table:: Views of each level
+
+   ======================  ===================  ==========  =========================================
+   View                    Corners or modes     Committed   Generator
+   ======================  ===================  ==========  =========================================
+   GDS                                          No          ``make pchan-final``, ``make tile-final``
+   Netlist (Verilog)                            No          Final stage of each level
+   Abstract LEF                                 Yes         Partition views, tile hand-off session
+   Liberty                 SS, TT, FF           Yes         One session a corner
+   SPEF                    SS, TT, FF           No          Extraction in the same sessions
+   SDC                     func, shift          No          Constraints read on the routed database
+   ======================  ===================  ==========  =========================================
+
+The LEF and Liberty of both levels are committed in ``handoff/``, each
+under a comment that names its generator, and sign-off compares them
+with the ones just built. ``make handoff-update`` copies new ones in.
+The kit has one extraction model, so the three SPEF files of a level
+hold the same parasitics and differ only in the corner that names them.
+
+In the timing models the read strobes ``rdqs`` and ``pc<N>_rdqs`` are
+outputs with a clock-to-output arc from ``clk_core``, beside those of the
+read data, so that the window of section 4.2 can be read from the arcs.
+Because the strobe is a gated clock, it also has a ``falling_edge`` arc
+for its fall after the falling clock edge. The strobe's rise must be
+taken from the ``rising_edge`` arc alone, since the rise value of the
+``falling_edge`` arc has no physical meaning.
+
+The written SDC keeps the strobes as generated clocks. It names the
+register nearest the mean arrival of ``clk_core``, ``pclk`` or
+``test_clk`` as the reference pin of each port budget on that clock, so
+it times the level with its own netlist and SPEF.
+
+The log macro has a typical model only, which times the tile at every
+corner under a 10% derate. The figures that rest on it are estimates:
+the macro's read time, the hold repair on the macro inputs, the macro
+power and with it the tile's static drop. No port arc of the tile's
+timing models passes through a log macro. The kit has no layout of the
+macro, so the tile's GDS holds the 32 macro instances as empty cells
+with their outline, and the macro's layout must be merged by the
+integrator.
+
+Each view is rebuilt by the commands below, from a clean checkout.
+
+.. table:: Rebuilding the views
+
+   ====================================================  ====================================================
+   Command                                               Result
+   ====================================================  ====================================================
+   ``make pchan-final``, ``make tile-final``             Routed databases, netlists and GDS of each level
+   ``make handoff``                                      Every view of both levels under ``build/handoff``
+   ``make lane-report HANDOFF_RUN=<run>``                Lane report of all 32 lanes at SS and FF
+   ``make pin-table``, ``make check-pins``               Pin table and outline from the tile floorplan, and
+                                                         the check of the built tile against them
+   ====================================================  ====================================================

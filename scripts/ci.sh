@@ -34,6 +34,7 @@ function_branch() {
   step function_hci_tile signoff run signoff/hci_tile.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/so_function_hci_tile || return 1
   step measure_selftest make measure-selftest || return 1
   step route_selftest make pchan-route-selftest || return 1
+  step pins_selftest make check-pins-selftest || return 1
 }
 
 partition_branch() {
@@ -57,6 +58,7 @@ tile_branch() {
     sleep 10
   done
   step tile_early signoff run signoff/hci_tile.toml --early build/hci_tile/synth.v -j 2 --out build/ci/so_early_hci_tile || return 1
+  step tile_pins make check-pins || return 1
 }
 
 function_branch > "$log_dir/function_branch.txt" 2>&1 &
@@ -76,7 +78,7 @@ done
 
 passed=$(cat "$log_dir"/*_branch.txt | grep -c '^PASS' || true)
 failed=$(cat "$log_dir"/*_branch.txt | grep -c '^FAIL' || true)
-expected=14
+expected=16
 missing=$(( expected - passed - failed ))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps did not run because an earlier step of their branch failed"

@@ -46,6 +46,20 @@ committed = "signoff/hci_tile_power.toml"
 built     = "build/hci_tile/power_sources.toml"
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The committed abstract, with the notch left open, and timing models
+# equal those that make handoff writes from the routed tile
+[[rebuilt]]
+committed = "handoff/hci_tile.lef"
+built     = "build/handoff/hci_tile/hci_tile.lef"
+
+[[rebuilt]]
+committed = "handoff/hci_tile_*.lib"
+built     = "build/handoff/hci_tile/hci_tile_*.lib"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
