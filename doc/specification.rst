@@ -181,10 +181,13 @@ drive strength that brings its registers level with the latest lane.
 The delay chain is built at the tree stage on placement parasitics and
 trimmed on the routed partition by a scripted stage. It measures, one
 corner a session on extracted parasitics, how each threshold flavour of
-each delay cell and gate moves each lane's window, and keeps the flavours
-that give the largest worst slack over both checks at SS and FF. The
-flavours of a cell share its footprint and pins, so the wires stay as
-routed.
+each delay cell and gate moves each lane's window, and how each flavour
+of a bit's register, inverter and port buffer moves that bit. The gates
+and the chain take the flavours that give the largest worst slack at SS
+and FF with every lane levelled against its latest bit. Each bit then
+takes the flavours of its own three cells that leave it the most slack
+on both sides. The flavours of a cell share its footprint and pins, so
+the wires stay as routed.
 
 4.4 Lane trees
 --------------

@@ -5,6 +5,7 @@
 
 PCHAN_BUILD     ?= build/hci_pchan
 PCHAN_SDC       ?= constraints/hci_pchan_func.sdc
+PCHAN_CONSTRAINTS := constraints/common.sdc constraints/hci_pchan_func.sdc constraints/hci_pchan_shift.sdc
 # Core held at the outline that the tile is built around (from synthesis
 # run synth-2 at 58%), so that a later synthesis does not move the tile
 PCHAN_CORE_SIZE ?= 117.288 39.150
@@ -64,7 +65,7 @@ pchan-place: pchan-scan
 	@test -f $(PCHAN_SDC) || { echo "pchan-place: $(PCHAN_SDC) is missing"; exit 1; }
 	@$(PCHAN_STAGE) place $(PCHAN_BUILD) \
 	  "$(PCHAN_COMMON) flow/common/place_checks.tcl flow/pchan/place.tcl \
-	   $(PCHAN_BUILD)/scan.odb $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	   $(PCHAN_BUILD)/scan.odb $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/place.odb" \
 	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(PCHAN_OPENROAD) flow/pchan/place.tcl
 
@@ -83,7 +84,7 @@ pchan-views: $(if $(findstring final.odb,$(PCHAN_VIEWS_INPUT)),,pchan-stitch)
 	@for corner in $(PCHAN_CORNERS); do \
 	  $(PCHAN_STAGE) views_$$corner $(PCHAN_BUILD) \
 	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/views.tcl $(PCHAN_VIEWS_INPUT) \
-	     $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	     $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	    "$(PCHAN_BUILD)/views/hci_pchan_$$corner.lib" \
 	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner \
 	    PCHAN_VIEWS_INPUT=$(PCHAN_VIEWS_INPUT) \

@@ -25,7 +25,7 @@ PCHAN_KIT            := $(FLOW_HOME)/platforms/asap7
 define pchan_stage_report
 	@for corner in $(PCHAN_LAYOUT_CORNERS); do \
 	  $(PCHAN_STAGE) $(1)_report_$$corner $(PCHAN_BUILD) \
-	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/common/cts_report.tcl $(PCHAN_BUILD)/$(1).odb $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/common/cts_report.tcl $(PCHAN_BUILD)/$(1).odb $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	    "$(PCHAN_BUILD)/reports/$(1)_$${corner}_clocks.txt" \
 	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner PCHAN_REPORT_STAGE=$(1) \
 	    PCHAN_PARASITICS=$(2) $(PCHAN_OPENROAD) flow/common/cts_report.tcl || exit 1; \
@@ -39,20 +39,20 @@ endef
 pchan-cts: $(PCHAN_CTS_AFTER)
 	@mkdir -p $(PCHAN_BUILD)/reports
 	@$(PCHAN_STAGE) cts $(PCHAN_BUILD) \
-	  "$(PCHAN_COMMON) flow/pchan/cts.tcl $(PCHAN_CTS_INPUT) $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	  "$(PCHAN_COMMON) flow/pchan/cts.tcl $(PCHAN_CTS_INPUT) $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/cts_tree.odb" \
 	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CTS_INPUT=$(PCHAN_CTS_INPUT) \
 	  $(PCHAN_OPENROAD) flow/pchan/cts.tcl
 	@$(PCHAN_STAGE) cts_test_clock $(PCHAN_BUILD) \
-	  "$(PCHAN_COMMON) flow/pchan/cts_test_clock.tcl $(PCHAN_BUILD)/cts_tree.odb $(PCHAN_SHIFT_SDC) $(wildcard constraints/*.sdc)" \
+	  "$(PCHAN_COMMON) flow/pchan/cts_test_clock.tcl $(PCHAN_BUILD)/cts_tree.odb $(PCHAN_SHIFT_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/cts_balanced.odb" \
 	  $(PCHAN_ENV) PCHAN_SHIFT_SDC=$(PCHAN_SHIFT_SDC) $(PCHAN_OPENROAD) flow/pchan/cts_test_clock.tcl
 	@$(PCHAN_STAGE) cts_repair $(PCHAN_BUILD) \
-	  "$(PCHAN_COMMON) flow/pchan/cts_repair.tcl $(PCHAN_BUILD)/cts_balanced.odb $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	  "$(PCHAN_COMMON) flow/pchan/cts_repair.tcl $(PCHAN_BUILD)/cts_balanced.odb $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/cts_func.odb" \
 	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(PCHAN_OPENROAD) flow/pchan/cts_repair.tcl
 	@$(PCHAN_STAGE) cts_repair_shift $(PCHAN_BUILD) \
-	  "$(PCHAN_COMMON) flow/pchan/cts_repair_shift.tcl $(PCHAN_BUILD)/cts_func.odb $(PCHAN_SHIFT_SDC) $(wildcard constraints/*.sdc)" \
+	  "$(PCHAN_COMMON) flow/pchan/cts_repair_shift.tcl $(PCHAN_BUILD)/cts_func.odb $(PCHAN_SHIFT_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/cts.odb" \
 	  $(PCHAN_ENV) PCHAN_SHIFT_SDC=$(PCHAN_SHIFT_SDC) $(PCHAN_OPENROAD) flow/pchan/cts_repair_shift.tcl
 	$(call pchan_stage_report,cts,placement)
@@ -63,7 +63,7 @@ pchan-cts: $(PCHAN_CTS_AFTER)
 
 pchan-route: pchan-cts
 	@$(PCHAN_STAGE) route $(PCHAN_BUILD) \
-	  "$(PCHAN_COMMON) flow/common/cts_route_overflow.tcl flow/pchan/route.tcl $(PCHAN_BUILD)/cts.odb $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	  "$(PCHAN_COMMON) flow/common/cts_route_overflow.tcl flow/pchan/route.tcl $(PCHAN_BUILD)/cts.odb $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/route.odb" \
 	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(PCHAN_OPENROAD) flow/pchan/route.tcl
 	$(call pchan_stage_report,route,extract)
@@ -82,20 +82,22 @@ pchan-route-selftest:
 # Final database and GDS
 # ----------------------------------------------------------------------
 
-# The read strobe's delay cells take the flavours that centre the window
-# at SS and FF on extracted parasitics, one corner a session
+# The launch bits are levelled and the read strobe's delay cells take the
+# flavours that centre the window at SS and FF on extracted parasitics,
+# one corner a session
 pchan-trim: pchan-route
 	@for corner in $(PCHAN_LAYOUT_CORNERS); do \
 	  $(PCHAN_STAGE) trim_measure_$$corner $(PCHAN_BUILD) \
 	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/strobe_trim.tcl $(PCHAN_BUILD)/route.odb \
-	     $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
-	    "$(PCHAN_BUILD)/reports/strobe_trim_$$corner.txt" \
+	     $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
+	    "$(PCHAN_BUILD)/reports/strobe_trim_$$corner.txt $(PCHAN_BUILD)/reports/strobe_trim_bits_$$corner.txt" \
 	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner PCHAN_TRIM_STEP=measure \
 	    $(PCHAN_OPENROAD) flow/pchan/strobe_trim.tcl || exit 1; \
 	done
 	@$(PCHAN_STAGE) trim $(PCHAN_BUILD) \
 	  "$(PCHAN_COMMON) flow/pchan/strobe_trim.tcl $(PCHAN_BUILD)/route.odb \
-	   $(foreach corner,$(PCHAN_LAYOUT_CORNERS),$(PCHAN_BUILD)/reports/strobe_trim_$(corner).txt)" \
+	   $(foreach corner,$(PCHAN_LAYOUT_CORNERS),$(PCHAN_BUILD)/reports/strobe_trim_$(corner).txt \
+	     $(PCHAN_BUILD)/reports/strobe_trim_bits_$(corner).txt)" \
 	  "$(PCHAN_BUILD)/trim.odb" \
 	  $(PCHAN_ENV) PCHAN_TRIM_STEP=apply $(PCHAN_OPENROAD) flow/pchan/strobe_trim.tcl
 
@@ -104,7 +106,7 @@ pchan-trim: pchan-route
 pchan-eco: pchan-trim
 	@$(PCHAN_STAGE) eco $(PCHAN_BUILD) \
 	  "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/eco_swap.tcl $(PCHAN_BUILD)/trim.odb \
-	   $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	   $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/eco.odb" \
 	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(PCHAN_OPENROAD) flow/pchan/eco_swap.tcl
 

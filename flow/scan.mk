@@ -15,7 +15,7 @@ SCAN_SIM        := python3 scripts/scan_shift_sim.py
 pchan-stitch: pchan-place
 	@$(PCHAN_STAGE) stitch $(PCHAN_BUILD) \
 	  "$(PCHAN_COMMON) flow/common/scan_stitch.tcl flow/pchan/stitch.tcl \
-	   $(PCHAN_BUILD)/place.odb $(PCHAN_SDC) $(wildcard constraints/*.sdc)" \
+	   $(PCHAN_BUILD)/place.odb $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/stitch.odb $(PCHAN_BUILD)/stitch.v $(PCHAN_BUILD)/scan_chains.txt" \
 	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(STITCH_OPENROAD) flow/pchan/stitch.tcl
 

@@ -388,6 +388,15 @@ foreach port {clk_core wdqs0 wdqs1 wdqs2 wdqs3} {
   swap_master [port_load_inst $port] AO21x2_ASAP7_75t_SL
 }
 
+# One inverter of test_mode selects all five muxes across the partition.
+# Repair leaves it alone beside the clock cells, and as an INVx1 it gave
+# 561 ps of slew at SS once routed.
+set select_driver [net_driver_inst [[[port_load_inst clk_core] findITerm A1] getNet]]
+if {$select_driver eq "" || ![string match INV* [[$select_driver getMaster] getName]]} {
+  error "the core clock mux select is not driven by an inverter"
+}
+swap_master $select_driver INVx4_ASAP7_75t_SL
+
 # Every entry gate drives a 72-register leaf, so it takes a strong gate
 # and the lane trees stay short and cell-dominated
 foreach gate [insts_matching "^u_capture_fifo\\S*\\.u_entry_gate\\.u_icg\$"] {

@@ -47,15 +47,18 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------
 
-repair_design
+# Routing lengthens the long control nets (lane_open, the lanes' scan
+# outputs) past the placement estimate, by up to 140 ps of slew at SS
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Hold margin for the flat timing of the tile, where hold inside a block
-# reads a few picoseconds worse than alone
-repair_timing -hold -hold_margin 6 -allow_setup_violations
+# reads a few picoseconds worse than alone. Hold repair keeps setup: left
+# free, it put an HB4 (150 ps at SS) on log read inputs to win 6 ps at FF
+# and left them 37 ps short at SS (run route-3).
+repair_timing -hold -hold_margin 6
 
-# Hold buffers on the register bus inputs can take the setup margin of
-# the slow corner, so setup is repaired once more
+# Setup once more after the hold buffers
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 detailed_placement

@@ -30,6 +30,33 @@ proc trimmed_cells {} {
   return [lsort -dictionary $cells]
 }
 
+proc bits_file {corner} {
+  return $::rpt_dir/strobe_trim_bits_$corner.txt
+}
+
+# Port buffer, inverter and register of a launch bit, traced from its pin
+proc bit_cells {port} {
+  set cells {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach prefix {BUF INV SDFH} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match $prefix* [[$driver getMaster] getName]]} {
+      error "$port: expected a $prefix cell in its launch column"
+    }
+    lappend cells $driver
+    set input [expr {$prefix eq "SDFH" ? "" : [$driver findITerm A]}]
+    if {$input ne ""} {
+      set net [$input getNet]
+    }
+  }
+  return $cells
+}
+
 proc flavour_master {master flavour} {
   if {![regexp {^(.*_ASAP7_75t_)[A-Z]+$} $master -> stem]} {
     error "$master is not a kit cell"
@@ -74,6 +101,18 @@ if {$step eq "measure"} {
     return $slacks
   }
 
+  proc bit_slacks {port} {
+    set slacks {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -path_delay $delay -to [get_ports $port] -group_path_count 1]
+      if {![llength $paths]} {
+        error "$port has no $delay path"
+      }
+      lappend slacks [get_property [lindex $paths 0] slack]
+    }
+    return $slacks
+  }
+
   set cells [trimmed_cells]
   if {[llength $cells] < 6} {
     error "expected the rdqs delay cells and five gates, found [llength $cells] cells"
@@ -95,6 +134,30 @@ if {$step eq "measure"} {
       $inst swapMaster [$db findMaster $trial]
       puts $handle [list $cell $flavour [window]]
       $inst swapMaster [$db findMaster $master]
+    }
+  }
+  close $handle
+
+  # Each launch bit and rd_valid alone with every flavour of its
+  # register, inverter and port buffer. These cells clock nothing, so rdqs keeps the latency
+  # that it takes here with every trimmed cell back in its flavour.
+  sta::delays_invalid
+  set handle [open [bits_file $corner] w]
+  foreach port [lsort -dictionary [lmap item [get_ports rd_*] {get_full_name $item}]] {
+    set base_bit [bit_slacks $port]
+    puts $handle [list $port base - $base_bit]
+    foreach inst [bit_cells $port] {
+      set master [[$inst getMaster] getName]
+      foreach flavour $::flavours {
+        set trial [flavour_master $master $flavour]
+        if {$trial eq $master} {
+          puts $handle [list $port [$inst getName] $flavour $base_bit]
+          continue
+        }
+        $inst swapMaster [$db findMaster $trial]
+        puts $handle [list $port [$inst getName] $flavour [bit_slacks $port]]
+        $inst swapMaster [$db findMaster $master]
+      }
     }
   }
   close $handle
@@ -157,6 +220,114 @@ proc trimmed_inst {cell} {
     error "$cell is not in the routed partition"
   }
   return [dict get $::inst_by_name $cell]
+}
+
+# ----------------------------------------------------------------------
+# Launch bits levelled
+# ----------------------------------------------------------------------
+
+# Bits that leave early can take slower flavours of their own cells. The
+# trim below is chosen on each group as levelled against its latest bit,
+# and every bit then takes the flavours that give it the most slack on
+# both sides once its group has moved with the trim.
+proc read_bits {corner} {
+  set handle [open [bits_file $corner]]
+  set rows [dict create]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 4 || [llength [lindex $line 3]] != 2} {
+      error "[bits_file $corner]: unreadable line '$line'"
+    }
+    lassign $line port cell flavour slacks
+    dict set rows $port $cell $flavour $slacks
+  }
+  close $handle
+  return $rows
+}
+foreach corner $corners {
+  set bits($corner) [read_bits $corner]
+}
+
+# Flavour combinations of a bit's three cells, the routed one first
+proc combinations {count} {
+  set sets {{}}
+  for {set k 0} {$k < $count} {incr k} {
+    set sets [concat {*}[lmap set $sets {lmap flavour {SL L R} {concat $set $flavour}}]]
+  }
+  return $sets
+}
+
+proc bit_launch {port} {
+  set launch [lsearch -all -inline -not [dict keys [dict get $::bits(SS) $port]] base]
+  if {[llength $launch] != 3} {
+    error "$port: expected three launch cells, found [llength $launch]"
+  }
+  return $launch
+}
+
+# Setup and hold of a bit with its cells in the given flavours
+proc bit_figures {port launch combination corner} {
+  lassign [dict get $::bits($corner) $port base -] base_setup base_hold
+  set setup $base_setup
+  set hold  $base_hold
+  foreach cell $launch flavour $combination {
+    lassign [dict get $::bits($corner) $port $cell $flavour] trial_setup trial_hold
+    set setup [expr {$setup + $trial_setup - $base_setup}]
+    set hold  [expr {$hold + $trial_hold - $base_hold}]
+  }
+  return [list $setup $hold]
+}
+
+proc group_ports {pattern} {
+  return [lsort -dictionary [lsearch -all -inline [dict keys $::bits(SS)] $pattern]]
+}
+
+# Each group levelled against its latest bit at both corners
+foreach {group pattern} $groups {
+  set ports [group_ports $pattern]
+  if {![llength $ports]} {
+    error "no launch bit measured for $group"
+  }
+  set index [expr {2 * [lsearch [dict keys $groups] $group]}]
+  foreach corner $corners {
+    set floor($corner) [tcl::mathfunc::min {*}[lmap port $ports {lindex [dict get $bits($corner) $port base -] 0}]]
+    set group_setup [lindex [dict get $table($corner) base -] $index]
+    if {abs($floor($corner) - $group_setup) > 0.5} {
+      error "$group at $corner: its bits read $floor($corner) ps of setup slack against $group_setup ps for the group"
+    }
+    set levelled_hold($group,$corner) 1e9
+  }
+  foreach port $ports {
+    set launch [bit_launch $port]
+    set best_gain -1e9
+    foreach combination [combinations 3] {
+      set feasible 1
+      set gain 0.0
+      set holds {}
+      foreach corner $corners {
+        lassign [bit_figures $port $launch $combination $corner] setup hold
+        if {$setup < $floor($corner)} {
+          set feasible 0
+        }
+        set gain [expr {$gain + $hold}]
+        lappend holds $hold
+      }
+      if {$feasible && $gain > $best_gain + 0.05} {
+        set best_gain $gain
+        set best_holds $holds
+      }
+    }
+    foreach corner $corners hold $best_holds {
+      set levelled_hold($group,$corner) [expr {min($levelled_hold($group,$corner), $hold)}]
+    }
+  }
+}
+foreach corner $corners {
+  set unlevelled($corner) [dict get $table($corner) base -]
+  set slacks {}
+  foreach {group pattern} $groups {setup hold} $unlevelled($corner) {
+    lappend slacks $setup $levelled_hold($group,$corner)
+  }
+  dict set table($corner) base - $slacks
 }
 
 # Routed flavour of each cell
@@ -227,9 +398,9 @@ for {set slow 0} {$slow <= $length} {incr slow} {
   }
 }
 
-set start [worst [predicted $routed]]
+set start  [tcl::mathfunc::min {*}$unlevelled(SS) {*}$unlevelled(FF)]
 set choice $routed
-set score  $start
+set score  [worst [predicted $routed]]
 foreach gate_set [flavour_sets [llength $gates]] {
   set trial [dict create]
   foreach gate $gates flavour $gate_set {
@@ -251,6 +422,61 @@ foreach cell $cells {
   set inst [trimmed_inst $cell]
   $inst swapMaster [$db findMaster [flavour_master [[$inst getMaster] getName] [dict get $choice $cell]]]
 }
+# Each bit in its best flavours once its group has moved with the trim
+set trimmed [predicted $choice]
+foreach {corner slacks} $trimmed {
+  set moved($corner) [lmap now $slacks was [dict get $table($corner) base -] {expr {$now - $was}}]
+}
+set slowed 0
+foreach {group pattern} $groups {
+  set index [expr {2 * [lsearch [dict keys $groups] $group]}]
+  foreach corner $corners {
+    set final($group,$corner) {1e9 1e9}
+  }
+  foreach port [group_ports $pattern] {
+    set launch [bit_launch $port]
+    set best_score -1e9
+    foreach combination [combinations 3] {
+      set score 1e9
+      set figures {}
+      foreach corner $corners {
+        lassign [bit_figures $port $launch $combination $corner] setup hold
+        set setup [expr {$setup + [lindex $moved($corner) $index]}]
+        set hold  [expr {$hold + [lindex $moved($corner) [expr {$index + 1}]]}]
+        set score [expr {min($score, $setup, $hold)}]
+        lappend figures $setup $hold
+      }
+      if {$score > $best_score + 0.05} {
+        set best_score $score
+        set best [list $combination $figures]
+      }
+    }
+    lassign $best combination figures
+    foreach corner $corners {setup hold} $figures {
+      lassign $final($group,$corner) least_setup least_hold
+      set final($group,$corner) [list [expr {min($least_setup, $setup)}] [expr {min($least_hold, $hold)}]]
+    }
+    foreach name $launch flavour $combination {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "$name is not in the routed partition"
+      }
+      set master [[$inst getMaster] getName]
+      set target [flavour_master $master $flavour]
+      if {$target ne $master} {
+        $inst swapMaster [$db findMaster $target]
+        incr slowed
+      }
+    }
+  }
+}
+set score 1e9
+foreach corner $corners {
+  foreach {group pattern} $groups {
+    lassign $final($group,$corner) setup hold
+    set score [expr {min($score, $setup, $hold)}]
+  }
+}
 
 set handle [open $rpt_dir/strobe_trim.txt w]
 puts $handle "Read window trim on the routed partition, predicted from extracted parasitics (ps)"
@@ -260,10 +486,16 @@ foreach cell $cells {
   puts $handle [format "%-40s %-8s %s" $cell [dict get $routed $cell] [dict get $choice $cell]]
 }
 puts $handle ""
-puts $handle [format "%-4s %-6s %9s %9s" Corner Group Setup Hold]
-foreach {corner slacks} [predicted $choice] {
-  foreach {group pattern} $groups {setup hold} $slacks {
-    puts $handle [format "%-6s %-6s %9.1f %9.1f" $corner $group $setup $hold]
+puts $handle "Launch cells slowed to level the bits: $slowed"
+puts $handle ""
+puts $handle "Worst slack of each group: routed, levelled against its latest bit, then trimmed and levelled"
+puts $handle ""
+puts $handle [format "%-6s %-6s %9s %9s %9s %9s %9s %9s" Corner Group Setup Hold Setup Hold Setup Hold]
+foreach corner $corners {
+  foreach {group pattern} $groups {setup hold} $unlevelled($corner) {new_setup new_hold} [dict get $table($corner) base -] {
+    lassign $final($group,$corner) final_setup final_hold
+    puts $handle [format "%-6s %-6s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $corner $group \
+      $setup $hold $new_setup $new_hold $final_setup $final_hold]
   }
 }
 puts $handle ""
