@@ -6,6 +6,8 @@
 HANDOFF_BUILD    := build/handoff
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
+# make handoff-update HANDOFF_LEVELS=hci_pchan takes the partition's alone
+HANDOFF_LEVELS   ?= hci_pchan hci_tile
 HANDOFF_THREADS  ?= 3
 HANDOFF_OPENROAD  = openroad -exit -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_STAGE    := sh flow/common/stage.sh
@@ -13,7 +15,7 @@ HANDOFF_STAGE    := sh flow/common/stage.sh
 HANDOFF_RUN      ?=
 
 .PHONY: handoff handoff-gds handoff-pchan-views handoff-tile-views handoff-constraints
-.PHONY: handoff-copy handoff-update lane-report pin-table check-pins check-pins-selftest
+.PHONY: handoff-copy handoff-copy-pchan handoff-copy-tile handoff-update lane-report pin-table check-pins check-pins-selftest
 
 # Both levels from their routed databases, which make pchan-final and
 # make tile-final build. Nothing before them is rebuilt here.
@@ -83,32 +85,40 @@ endef
 HANDOFF_PCHAN := $(HANDOFF_BUILD)/hci_pchan
 HANDOFF_TILE  := $(HANDOFF_BUILD)/hci_tile
 
-handoff-copy:
-	@mkdir -p $(HANDOFF_PCHAN) $(HANDOFF_TILE)
+handoff-copy: handoff-copy-pchan handoff-copy-tile
+
+handoff-copy-pchan:
+	@mkdir -p $(HANDOFF_PCHAN)
 	@$(call handoff_file,$(PCHAN_BUILD)/views/hci_pchan.lef,$(HANDOFF_PCHAN)/hci_pchan.lef,#,,flow/pchan/views.tcl from $(PCHAN_BUILD)/final.odb)
-	@$(call handoff_file,$(TILE_BUILD)/views/hci_tile.lef,$(HANDOFF_TILE)/hci_tile.lef,#,,flow/tile/handoff.tcl from $(TILE_BUILD)/final.odb)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_file,$(PCHAN_BUILD)/views/hci_pchan_$$corner.lib,$(HANDOFF_PCHAN)/hci_pchan_$$corner.lib,/*,*/,flow/pchan/views.tcl from $(PCHAN_BUILD)/final.odb at $$corner) && \
-	  $(call handoff_file,$(TILE_BUILD)/views/hci_tile_$$corner.lib,$(HANDOFF_TILE)/hci_tile_$$corner.lib,/*,*/,flow/tile/handoff.tcl from $(TILE_BUILD)/final.odb at $$corner) && \
-	  cp $(PCHAN_BUILD)/views/hci_pchan_$$corner.spef $(HANDOFF_PCHAN)/ && \
-	  cp $(TILE_BUILD)/views/hci_tile_$$corner.spef $(HANDOFF_TILE)/ || exit 1; \
+	  cp $(PCHAN_BUILD)/views/hci_pchan_$$corner.spef $(HANDOFF_PCHAN)/ || exit 1; \
 	done
 	@$(call handoff_file,$(PCHAN_BUILD)/final.v,$(HANDOFF_PCHAN)/hci_pchan.v,//,,flow/pchan/final.tcl)
-	@$(call handoff_file,$(TILE_BUILD)/final.v,$(HANDOFF_TILE)/hci_tile.v,//,,flow/tile/final.tcl)
 	@cp $(PCHAN_BUILD)/final.gds $(HANDOFF_PCHAN)/hci_pchan.gds
+	@ls -l $(HANDOFF_PCHAN)
+
+handoff-copy-tile:
+	@mkdir -p $(HANDOFF_TILE)
+	@$(call handoff_file,$(TILE_BUILD)/views/hci_tile.lef,$(HANDOFF_TILE)/hci_tile.lef,#,,flow/tile/handoff.tcl from $(TILE_BUILD)/final.odb)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_file,$(TILE_BUILD)/views/hci_tile_$$corner.lib,$(HANDOFF_TILE)/hci_tile_$$corner.lib,/*,*/,flow/tile/handoff.tcl from $(TILE_BUILD)/final.odb at $$corner) && \
+	  cp $(TILE_BUILD)/views/hci_tile_$$corner.spef $(HANDOFF_TILE)/ || exit 1; \
+	done
+	@$(call handoff_file,$(TILE_BUILD)/final.v,$(HANDOFF_TILE)/hci_tile.v,//,,flow/tile/final.tcl)
 	@cp $(TILE_BUILD)/final.gds $(HANDOFF_TILE)/hci_tile.gds
-	@echo "handoff: views of both levels in $(HANDOFF_BUILD)"
-	@ls -l $(HANDOFF_PCHAN) $(HANDOFF_TILE)
+	@ls -l $(HANDOFF_TILE)
 
 # The committed LEF and Liberty take the ones just built. Sign-off's
 # rebuilt check compares the two until this is run and committed.
 handoff-update:
-	@for file in hci_pchan/hci_pchan.lef hci_tile/hci_tile.lef \
-	             $(foreach corner,$(HANDOFF_CORNERS),hci_pchan/hci_pchan_$(corner).lib hci_tile/hci_tile_$(corner).lib); do \
-	  test -f $(HANDOFF_BUILD)/$$file || { echo "handoff-update: $(HANDOFF_BUILD)/$$file is missing, run make handoff"; exit 1; }; \
-	  cp $(HANDOFF_BUILD)/$$file handoff/; \
+	@for level in $(HANDOFF_LEVELS); do \
+	  for file in $$level/$$level.lef $(foreach corner,$(HANDOFF_CORNERS),$$level/$${level}_$(corner).lib); do \
+	    test -f $(HANDOFF_BUILD)/$$file || { echo "handoff-update: $(HANDOFF_BUILD)/$$file is missing, run make handoff"; exit 1; }; \
+	    cp $(HANDOFF_BUILD)/$$file handoff/; \
+	  done; \
 	done
-	@echo "handoff-update: handoff/ holds the views of $(HANDOFF_BUILD)"
+	@echo "handoff-update: handoff/ holds the views of $(HANDOFF_LEVELS) from $(HANDOFF_BUILD)"
 
 # ----------------------------------------------------------------------
 # Lane report

@@ -35,6 +35,14 @@ modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+# In shift mode the PHY reads nothing, and each partition's read launch
+# registers run 50 to 90 ps ahead of its mean arrival on their own
+# branch, so their pins allow 50 ps of outside hold delay
+[[timing.port]]
+name      = ["pc*_rd_*"]
+modes     = ["shift"]
+output_ns = [0.050, 2.0]
+
 # ----------------------------------------------------------------------
 # Supply bumps
 # ----------------------------------------------------------------------
