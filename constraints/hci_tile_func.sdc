@@ -113,6 +113,15 @@ set_input_delay  {*}$core -min 0   $scan_in
 set_output_delay {*}$core -max 400 $scan_out
 set_output_delay {*}$core -min 0   $scan_out
 
+# scan_en is held at 0 in this mode, so every scan flop of both levels
+# loads D and no value from a scan input is ever captured. Setup from
+# the scan inputs into clk_core registers is not timed, and their hold
+# check stays.
+set_false_path -setup -from $scan_in -to [get_clocks clk_core]
+# The scan outputs are read only in shift mode, so setup from clk_core
+# registers to them is not timed either, and their hold check stays.
+set_false_path -setup -from [get_clocks clk_core] -to $scan_out
+
 # ----------------------------------------------------------------------
 # APB (pclk)
 # ----------------------------------------------------------------------

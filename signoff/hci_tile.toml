@@ -27,8 +27,10 @@ sdc  = ["constraints/hci_tile_shift.sdc"]
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------
 
-# Scan ports, idle while scan_en is low. The 100 ps left to the top on
-# each side keeps the partition's 500 ps budget.
+# Scan ports in functional mode, where scan_en is held low. Their setup
+# is a false path in the functional constraints, so these delays bind
+# their hold. The 100 ps left to the top on each side keeps the
+# partition's 500 ps budget.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]

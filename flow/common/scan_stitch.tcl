@@ -5,7 +5,7 @@
 
 # The caller sets chain_count, chain_first (index of the first scan port
 # pair), lockup_master, chain_report and chain_list, and may set
-# largest_root_first.
+# largest_root_first or largest_root_ends.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -185,17 +185,21 @@ proc serpentine {units descending} {
 # Each clock root's flops in a strip are one group, walked down the west
 # half and up the east half, so that a chain starts and ends near the
 # north edge. The smaller roots come first unless largest_root_first is
-# set.
+# set. With largest_root_ends set, the largest root's west half heads
+# the chain and its east half ends it, so that no scan port meets a
+# smaller root and no port path crosses clocks.
 set domains [lsort -command {apply {{a b} {
   expr {[dict get $::domain_size $a] - [dict get $::domain_size $b]}
 }}} [dict keys $domain_size]]
+set largest [lindex $domains end]
 if {[info exists largest_root_first] && $largest_root_first} {
   set domains [lreverse $domains]
 }
+set split_largest [expr {[info exists largest_root_ends] && $largest_root_ends}]
 
 set chains {}
 foreach strip $strips {
-  set order {}
+  set halves {}
   foreach domain $domains {
     set group {}
     foreach unit $strip {
@@ -208,8 +212,22 @@ foreach strip $strips {
     }
     set group  [lsort -integer -index 0 $group]
     set middle [expr {[llength $group] / 2}]
-    lappend order {*}[serpentine [lrange $group 0 [expr {$middle - 1}]] 1]
-    lappend order {*}[serpentine [lrange $group $middle end] 0]
+    dict set halves $domain [list [serpentine [lrange $group 0 [expr {$middle - 1}]] 1] \
+                                  [serpentine [lrange $group $middle end] 0]]
+  }
+  set order {}
+  if {$split_largest && [dict exists $halves $largest]} {
+    lappend order {*}[lindex [dict get $halves $largest] 0]
+    dict for {domain half} $halves {
+      if {$domain ne $largest} {
+        lappend order {*}[lindex $half 0] {*}[lindex $half 1]
+      }
+    }
+    lappend order {*}[lindex [dict get $halves $largest] 1]
+  } else {
+    dict for {domain half} $halves {
+      lappend order {*}[lindex $half 0] {*}[lindex $half 1]
+    }
   }
   set chain {}
   foreach unit $order {

@@ -68,11 +68,19 @@ if {$mode eq "func"} {
 
   # test_mode and test_clk are constants in this mode, so repair would
   # not see their nets, which cross the tile to both clock muxes and the
-  # partitions' test clock pins. They are released for repair_design.
+  # partitions' test clock pins. Their trees come from the test clock
+  # stage, and they are released here so that repair_design checks them.
   set_dont_use $hold_cells
   unset_case_analysis [get_ports {test_mode test_clk}]
   repair_design
   set_case_analysis 0 [get_ports {test_mode test_clk}]
+
+  # Nets along the partitions' north edges came out of routing with up to
+  # 1.6 times the slew estimated here (0.47 ns at the far repeater of a
+  # 191 um register bus net in run tile-route-3), so wires are cut at
+  # 150 um and slews repaired with 20% margin. The test nets stay held
+  # for this pass, so that the test clock balance is kept.
+  repair_design -max_wire_length 150 -slew_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
   report_slacks "after setup repair"
 
@@ -95,11 +103,10 @@ if {$mode eq "shift"} {
   report_slacks "shift mode after functional repair"
 
   # scan_en is held by case analysis in the functional constraints, so
-  # only this session sees its fan-out to every scan flop and buffers it
-  # for slew and capacitance
+  # only this session sees its tree from the test clock stage and checks
+  # it for slew and capacitance.
   # Routing added about 300 ps to the scan enable's buffer chain in
-  # tile-route-2, so shift paths are repaired with that much margin. Only
-  # the scan enable's paths run that close to the shift period.
+  # tile-route-2, so shift paths are repaired with that much margin.
   set_dont_use $hold_cells
   repair_design
   repair_timing -setup -setup_margin 400 -repair_tns 100

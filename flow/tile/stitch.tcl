@@ -29,6 +29,11 @@ set chain_first   16
 set lockup_master DLLx1_ASAP7_75t_R
 set chain_report  $report_dir/stitch.txt
 set chain_list    $build_dir/scan_chains.txt
+
+# Chain 22 holds the APB registers on pclk. Each chain starts and ends on
+# clk_core registers, so that the scan ports, timed on clk_core, never
+# meet a register of another clock.
+set largest_root_ends 1
 source flow/common/scan_stitch.tcl
 
 # ----------------------------------------------------------------------
