@@ -104,9 +104,13 @@ interface specification, and the test or run that covers it.
      - Medium
      - Partition tree built to 55 ps and trunk and top trees to 45 ps.
        Top trees balanced to the partitions' extracted latency at each
-       corner.
+       corner, and levelled again on the global routes. The trunk keeps
+       its rule through global routing.
      - Skew report over the flat tile at SS and FF
-       (``make measure-core-clock``), run tile-route-3
+       (``make measure-core-clock``), run tile-route-3. Still open after
+       run tile-clock-1, where the trunk reached the partition pins
+       64 ps apart at SS once routed, and the tile skew with the
+       partitions by their view was 127.4 ps at SS and 101.1 ps at FF
    * - DR-9
      - The register bus runs about 1,036 um from the APB slave to PC0.
        Buffered M4 at SS takes about 660 ps, more than the cycle leaves
@@ -165,9 +169,16 @@ interface specification, and the test or run that covers it.
      - The shift-mode constraints hold ``test_mode`` at 1 and leave
        ``scan_en`` free, so functional paths are timed on ``test_clk``.
        The ``test_clk`` branches ahead of the clock muxes are balanced in
-       the clock tree stage, which is not built yet.
+       the clock tree stage. At the tile, hold cells ahead of the core
+       and pclk muxes level the core branch with the partitions'
+       ``test_clk`` pins and the APB registers with the core registers.
      - Partition and tile sign-off timing shift SS/FF (hold), once the
        clock trees exist. Placed STA of run place-5 with the shift
        constraints already times the capture FIFO words into the
        capture read register on ``test_clk`` (hold +87 ps with ideal
-       clocks, before the trees add their difference)
+       clocks, before the trees add their difference). Run tile-scan-1
+       decided the tile's balance at the tree stage: in shift mode every
+       top register lies within 16 ps of the mean ``test_clk`` arrival
+       at SS and FF, where the APB registers had been 152 ps early, and
+       the worst shift hold ahead of repair went from -131.5 to
+       -65.4 ps. The routed tile is not yet judged

@@ -138,13 +138,18 @@ request is high, and by the synchronized core reset state.
 
 ``clk_core`` enters at the middle of the tile's north edge (x = 517 um,
 over the channel between PC3 and PC4) and passes the
-top's ``clock_mux``. A balanced trunk on M6 and M7, with double width and
-double spacing and routed before signals, reaches the eight partition
-clock pins and the eight log clusters with equal length. The top's
+top's ``clock_mux``. A balanced trunk reaches the eight partition clock
+pins and the eight log clusters with equal length. Its nets carry a rule
+of triple width and double spacing on M4 to M7, because the deck
+rejects a wire whose width is an even multiple of the least width. The
+rule ends at a buffer 4 um above each partition pin, since the global
+router takes the rule off any net that crosses the overflowed GCell row
+under a partition's top edge (run tile-clock-1). The top's
 trees (log registers, register bus, APB core side, reset fan-out) are
 balanced at each corner to the partitions' extracted pin-to-register
 latency. Each log cluster is balanced at SS to its partition pin's
-arrival plus the late latency of the partition's view. Aiming at the
+arrival plus the late latency of the partition's view, at the tree
+stage and again on the global routes. Aiming at the
 middle of the early and late latencies gave a smaller tile skew at the
 tree stage (66.8 against 84.0 ps) but 262 more hold buffers, so the late
 latency is used (run tile-route-3). The log macros' clock pins are taken

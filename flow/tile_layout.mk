@@ -9,20 +9,22 @@ TILE_CTS_AFTER     ?= tile-stitch
 TILE_SHIFT_SDC     ?= constraints/hci_tile_shift.sdc
 # The router's own limit, lowered only for a first look at a dirty route
 TILE_ROUTE_ITERATIONS ?= 64
-TILE_ROUTE_OPENROAD := openroad -exit -no_splash -threads 8
+# Detailed routing is the one step on more threads
+TILE_ROUTE_THREADS    ?= 8
+TILE_ROUTE_OPENROAD   := openroad -exit -no_splash -threads $(TILE_ROUTE_THREADS)
 TILE_LAYOUT_CORNERS := SS FF
 TILE_KLAYOUT        := klayout -zz
 TILE_KIT            := $(FLOW_HOME)/platforms/asap7
 TILE_VIEW_INPUTS     = $(TILE_PCHAN)/hci_pchan.lef $(foreach corner,SS FF,$(TILE_PCHAN)/hci_pchan_$(corner).lib)
 
-.PHONY: tile-cts tile-route tile-final tile-gds
+.PHONY: tile-cts tile-groute tile-groute-selftest tile-route tile-final tile-gds
 
 # Figures of one stage at each corner, one session a corner
 # Arguments: stage, parasitics (placement or extract)
 define tile_stage_report
 	@for corner in $(TILE_LAYOUT_CORNERS); do \
 	  $(TILE_STAGE) $(1)_report_$$corner $(TILE_BUILD) \
-	    "$(TILE_COMMON) flow/common/extract.tcl flow/tile/report.tcl $(TILE_BUILD)/$(1).odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
+	    "$(TILE_COMMON) flow/common/extract.tcl flow/tile/clock_chains.tcl flow/tile/report.tcl $(TILE_BUILD)/$(1).odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
 	     $(TILE_VIEW_INPUTS)" \
 	    "$(TILE_BUILD)/reports/$(1)_$${corner}_clocks.txt" \
 	    $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_CORNER=$$corner TILE_REPORT_STAGE=$(1) \
@@ -36,15 +38,20 @@ endef
 
 tile-cts: $(TILE_CTS_AFTER)
 	@$(TILE_STAGE) cts $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/cts.tcl $(TILE_BUILD)/stitch.odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
+	  "$(TILE_COMMON) flow/tile/clock_chains.tcl flow/tile/cts.tcl $(TILE_BUILD)/stitch.odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
 	   $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/cts_tree.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/cts.tcl
+	@$(TILE_STAGE) cts_test_clock $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/tile/cts_test_clock.tcl $(TILE_BUILD)/cts_tree.odb $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) \
+	   $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/cts_test.odb" \
+	  $(TILE_ENV) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) $(TILE_OPENROAD) flow/tile/cts_test_clock.tcl
 	@$(TILE_STAGE) cts_repair $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/cts_repair.tcl $(TILE_BUILD)/cts_tree.odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
+	  "$(TILE_COMMON) flow/tile/cts_repair.tcl $(TILE_BUILD)/cts_test.odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
 	   $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/cts_func.odb" \
-	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_REPAIR_MODE=func TILE_REPAIR_INPUT=cts_tree \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_REPAIR_MODE=func TILE_REPAIR_INPUT=cts_test \
 	  TILE_REPAIR_OUTPUT=cts_func $(TILE_OPENROAD) flow/tile/cts_repair.tcl
 	@$(TILE_STAGE) cts_repair_shift $(TILE_BUILD) \
 	  "$(TILE_COMMON) flow/tile/cts_repair.tcl $(TILE_BUILD)/cts_func.odb $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) \
@@ -58,14 +65,32 @@ tile-cts: $(TILE_CTS_AFTER)
 # Routing and fill
 # ----------------------------------------------------------------------
 
-# Detailed routing is the one step on eight threads
-tile-route: tile-cts
+# Global routing, the trunk rule check and the log clusters levelled on
+# the global routes
+tile-groute: tile-cts
+	@$(TILE_STAGE) groute $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/cts_route_overflow.tcl flow/tile/clock_chains.tcl flow/tile/groute.tcl \
+	   $(TILE_BUILD)/cts.odb $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/groute.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/groute.tcl
+
+# The case names two trunk nets whose rule was taken off. The reader
+# must return both and must fail on a removal line that it cannot read.
+tile-groute-selftest:
+	@echo 'source flow/common/cts_route_overflow.tcl; \
+	  set handle [open tests/cases/groute_rule_removed.log]; \
+	  set nets [route_rule_removals [read $$handle]]; \
+	  if {$$nets ne {trunk_l2_1_clk trunk_l2_2_clk}} { puts "removals read as $$nets"; exit 1 }; \
+	  if {![catch {route_rule_removals "GRT-0273 rule relaxed"}]} { puts "an unread removal passed"; exit 1 }; \
+	  puts "tile-groute-selftest: the bad cases failed as expected"' | tclsh
+
+tile-route: tile-groute
 	@$(TILE_STAGE) route $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/common/cts_route_overflow.tcl flow/tile/route.tcl $(TILE_BUILD)/cts.odb \
-	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_COMMON) flow/tile/route.tcl $(TILE_BUILD)/groute.odb" \
 	  "$(TILE_BUILD)/route.odb" \
-	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) \
+	  $(TILE_ENV) TILE_ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) TILE_ROUTE_THREADS=$(TILE_ROUTE_THREADS) \
 	  $(TILE_ROUTE_OPENROAD) flow/tile/route.tcl
+	$(call tile_stage_report,route,extract)
 
 # ----------------------------------------------------------------------
 # Final database and GDS

@@ -33,6 +33,8 @@ a stage that the run did not reach.
    tile-route-1  tile       routing    -25.6     -36       -7.6       127       455     -
    tile-route-2  tile       sign-off   -27.7     -40       -9.4       127       0       -
    tile-route-3  tile       routing    -24.3     -24       -27.6      90        0       -
+   tile-scan-1   tile       tree       +20.2     0         +18.1      -         -       -
+   tile-clock-1  tile       routing    -4.5      -5        -23.4      1         0       -
    ============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -45,4 +47,5 @@ extracted parasitics with the router's violation count, and the tile-place-3
 overflow is that of the placed tile's global route. The read launch group (``rdqs``)
 reads between -102 and -104 ps in place-2 to place-5 with ideal clocks
 and is judged after the clock tree (place-2). Area is the cell area from synthesis, with scan
-flip-flops counted at placement.
+flip-flops counted at placement. Run tile-scan-1 is read after the tree
+stage's repair, on placement parasitics.

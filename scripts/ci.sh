@@ -34,6 +34,7 @@ function_branch() {
   step function_hci_tile signoff run signoff/hci_tile.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/so_function_hci_tile || return 1
   step measure_selftest make measure-selftest || return 1
   step route_selftest make pchan-route-selftest || return 1
+  step groute_selftest make tile-groute-selftest || return 1
   step pins_selftest make check-pins-selftest || return 1
 }
 

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common/tile_platform.tcl
+source flow/tile/clock_chains.tcl
 set_thread_count $thread_count
 
 set sdc    $::env(TILE_SDC)
@@ -55,15 +56,6 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc port_net {name} {
   return [[$::block findBTerm $name] getNet]
 }
@@ -77,15 +69,6 @@ proc port_buffer {name} {
   return [[lindex $iterms 0] getInst]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 proc location_arg {x y} {
   return [list [microns $x] [microns $y]]
 }
@@ -95,36 +78,6 @@ proc location_arg {x y} {
 proc add_buffer {cell loads x y name} {
   return [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
     -location [location_arg $x $y] -buffer_name $name -net_name ${name}_clk]]
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Clock pins of the registers that a clock net reaches through buffers
-proc register_clock_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      # The tree builder's dummy loads drive nothing
-      set next [output_net $inst]
-      if {$next ne "NULL"} {
-        set pins [concat $pins [register_clock_pins $next]]
-      }
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return $pins
 }
 
 # ----------------------------------------------------------------------
@@ -361,11 +314,23 @@ for {set index 0} {$index < 8} {incr index} {
     $x [expr {$spine_y + 2 * $row}] log${index}_feed]
 }
 
+# Each partition pin takes a buffer 4 um above the partition's top edge.
+# The GCell row under that edge has no capacity and keeps overflow after
+# global routing, and the router takes the trunk's rule off every net
+# that crosses an overflowed edge (GRT-0273). The rule then stops at the
+# buffer, and only its short unruled net enters that row.
+set cell_pin BUFx8_ASAP7_75t_SL
+set pin_feed [dict create]
+for {set index 0} {$index < 8} {incr index} {
+  dict set pin_feed $index [add_buffer $cell_pin [get_pins u_pchan$index/clk_core] \
+    [dict get $pin_x_of $index] [expr {$pchan_top + round(4.0 * $dbu)}] pchan${index}_feed]
+}
+
 set level2 {}
 for {set pair 0} {$pair < 4} {incr pair} {
   set loads {}
   foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-    lappend loads [get_pins u_pchan$index/clk_core] [get_pins [dict get $log_feed $index]/A]
+    lappend loads [get_pins [dict get $pin_feed $index]/A] [get_pins [dict get $log_feed $index]/A]
   }
   lappend level2 [add_buffer $cell_strong $loads [lindex $level2_x $pair] $spine_y trunk_l2_$pair]
 }
@@ -387,9 +352,11 @@ for {set half 0} {$half < 2} {incr half} {
 set center [add_buffer $cell_strong [get_pins [list [lindex $repeaters 0]/A [lindex $repeaters 1]/A]] \
   $center_x $spine_y trunk_center]
 
-# Double width and spacing on the trunk's own nets, from the port buffer
-# down to the third-level nodes
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Triple width and double spacing on the trunk's own nets, from the port
+# buffer down to the third-level nodes. The deck rejects a wire of an
+# even multiple of the least width (M4.W.3 to M7.W.3), which a double
+# width gave at the trunk's wire ends.
+create_ndr -name clock_trunk -width {M4:M7 *3} -spacing {M4:M7 *2}
 set trunk_nets [list [[output_net $core_buffer] getName] clk_core_root]
 foreach buffer [concat $center $repeaters $level1 $level2] {
   lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
@@ -464,6 +431,67 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L -buf_lis
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 30 \
   -apply_ndr none
 
+# ----------------------------------------------------------------------
+# Wide leaves split
+# ----------------------------------------------------------------------
+
+# The tree builder let some clk_core leaves spread over 50 to 76 um, and
+# the register bus stage's leaf reached 213 ps of slew at TT once routed
+# (tile-route-2), against 60 ps. Each such leaf gets a twin of its driver
+# on the same parent net, which takes the half of the sinks along the
+# leaf's longer side, so that both halves stay on the same level.
+set split_extent 50.0
+set split_leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || [string match *pclk* [$net getName]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [concat [inst_center [$iterm getInst]] [list $iterm]]
+    }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 4} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[microns [expr {$width + $height}]] <= $split_extent} {
+    continue
+  }
+  set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half  [expr {[llength $sinks] / 2}]
+
+  set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_twin]
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $driver $twin] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $part {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    move_inst $inst [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+  }
+  foreach sink [lrange $sinks $half end] {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lappend split_leaves [format "%s (%d sinks, %.1f um)" [$net getName] [llength $sinks] [microns [expr {$width + $height}]]]
+}
+puts "Leaves split: [llength $split_leaves]"
+foreach leaf $split_leaves {
+  puts "  $leaf"
+}
+
 detailed_placement
 check_placement -verbose
 
@@ -497,32 +525,6 @@ proc direct_pins {index} {
 
 proc cluster_pins {index} {
   return [concat [gated_pins $index] [direct_pins $index]]
-}
-
-# A chain is made of hold cells, which give 25 to 60 ps each at SS in
-# steps of about 11 ps, so that a cluster takes two or three cells where
-# plain buffers took up to ten. They scale from SS to FF as the
-# partition's own tree does (0.59 against 0.60).
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set delay_base  14.0
-set delay_step  11.5
-
-# Sizes (1 to 4) of a chain of at least count cells that gives about
-# delay ps, where scale is the measured delay over the model's
-proc chain_sizes {delay scale count} {
-  global delay_base delay_step
-  set largest [expr {$scale * ($delay_base + 4 * $delay_step)}]
-  if {$count == 0 && $delay < $scale * ($delay_base + $delay_step) / 2} {
-    return {}
-  }
-  set count [expr {max($count, int(ceil($delay / $largest)))}]
-  set units [expr {int(round(($delay / $scale - $count * $delay_base) / $delay_step))}]
-  set units [expr {min(4 * $count, max($count, $units))}]
-  set sizes {}
-  for {set cell 0} {$cell < $count} {incr cell} {
-    lappend sizes [expr {$units / $count + ($cell < $units % $count ? 1 : 0)}]
-  }
-  return $sizes
 }
 
 proc chain_gaps {targets references} {
@@ -667,21 +669,6 @@ detailed_placement
 # brought to the late one after its own partition's pin. The midpoint
 # of the two gave a smaller tile skew (67 against 84 ps at SS), but 262
 # more hold buffers in functional repair and 13 more in shift mode.
-proc view_latency {lib_file kind} {
-  set handle [open $lib_file r]
-  set text [read $handle]
-  close $handle
-  set start [string first {pin("clk_core")} $text]
-  if {$start < 0} {
-    error "$lib_file has no clk_core pin"
-  }
-  set text [string range $text $start end]
-  set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)}]
-  if {![regexp $pattern $text -> latency]} {
-    error "$lib_file gives no ${kind}_clock_tree_path on clk_core"
-  }
-  return $latency
-}
 set pchan_early   [view_latency [pchan_lib $corner] min]
 set pchan_late    [view_latency [pchan_lib $corner] max]
 set pchan_latency $pchan_late

@@ -5,6 +5,7 @@
 
 source flow/common/tile_platform.tcl
 source flow/common/extract.tcl
+source flow/tile/clock_chains.tcl
 set_thread_count $thread_count
 
 set stage      $::env(TILE_REPORT_STAGE)
@@ -74,19 +75,6 @@ proc add_row {label pins {offset 0.0}} {
     $least $mean $largest [expr {$largest - $least}]]
 }
 
-# The partition view gives its pin-to-register latency as clock tree
-# path arcs, early and late
-proc view_latency {lib_file kind} {
-  set handle [open $lib_file r]
-  set text [read $handle]
-  close $handle
-  set text [string range $text [string first {pin("clk_core")} $text] end]
-  set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)}]
-  if {![regexp $pattern $text -> latency]} {
-    error "$lib_file gives no ${kind}_clock_tree_path on clk_core"
-  }
-  return $latency
-}
 set view_min [view_latency [pchan_lib $corner] min]
 set view_max [view_latency [pchan_lib $corner] max]
 
@@ -125,6 +113,14 @@ puts $report [format "clk_core insertion over the tile, partition registers by t
   $flat_largest]
 puts $report [format "clk_core skew over the tile, partition registers by their view: %.1f ps" \
   [expr {$flat_largest - $flat_least}]]
+
+puts $report ""
+puts $report "Log clusters against their partition pin plus the view's late latency (ps)"
+puts $report ""
+puts $report [format "%-8s %6s %9s %9s %9s %9s %9s %9s %9s" Cluster Pins Least Mean Largest Target Gated Direct Macros]
+foreach row [cluster_rows [log_clusters] $view_max] {
+  puts $report $row
+}
 
 # ----------------------------------------------------------------------
 # Slack

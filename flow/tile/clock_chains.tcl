@@ -1,0 +1,173 @@
+# ----------------------------------------------------------------------
+# clock_chains.tcl
+# Tile clock tree queries and the delay chain model
+# ----------------------------------------------------------------------
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Clock pins of the registers that a clock net reaches through buffers
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      # The tree builder's dummy loads drive nothing
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        set pins [concat $pins [register_clock_pins $next]]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# A chain is made of hold cells, which give 25 to 60 ps each at SS in
+# steps of about 11 ps, so that a cluster takes two or three cells where
+# plain buffers took up to ten. They scale from SS to FF as the
+# partition's own tree does (0.59 against 0.60).
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set delay_base  14.0
+set delay_step  11.5
+
+# Sizes (least to 4) of a chain of at least count cells that gives
+# about delay ps, where scale is the measured delay over the model's
+proc chain_sizes {delay scale count {least 1}} {
+  global delay_base delay_step
+  set largest [expr {$scale * ($delay_base + 4 * $delay_step)}]
+  if {$count == 0 && $delay < $scale * ($delay_base + $delay_step) / 2} {
+    return {}
+  }
+  set count [expr {max($count, int(ceil($delay / $largest)))}]
+  set units [expr {int(round(($delay / $scale - $count * $delay_base) / $delay_step))}]
+  set units [expr {min(4 * $count, max($least * $count, $units))}]
+  set sizes {}
+  for {set cell 0} {$cell < $count} {incr cell} {
+    lappend sizes [expr {$units / $count + ($cell < $units % $count ? 1 : 0)}]
+  }
+  return $sizes
+}
+
+# Partition latency from the clock tree path arcs of its view
+proc view_latency {lib_file kind} {
+  set handle [open $lib_file r]
+  set text [read $handle]
+  close $handle
+  set start [string first {pin("clk_core")} $text]
+  if {$start < 0} {
+    error "$lib_file has no clk_core pin"
+  }
+  set text [string range $text $start end]
+  set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)}]
+  if {![regexp $pattern $text -> latency]} {
+    error "$lib_file gives no ${kind}_clock_tree_path on clk_core"
+  }
+  return $latency
+}
+
+# ----------------------------------------------------------------------
+# Log clusters
+# ----------------------------------------------------------------------
+
+proc find_part {pattern} {
+  set cells [get_cells $pattern]
+  if {[llength $cells] != 1} {
+    error "[llength $cells] cells match $pattern, not one"
+  }
+  return [sta::sta_to_db_inst $cells]
+}
+
+# The clock pins of the log macros behind the macro feed
+proc macro_pins {feed} {
+  set pins {}
+  foreach iterm [[output_net $feed] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[output_net [$iterm getInst]] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Registers behind the cluster's clock gates, which hang on its tap
+proc gated_pins {tap} {
+  set pins {}
+  foreach iterm [[output_net $tap] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      set pins [concat $pins [register_clock_pins [output_net $inst]]]
+    }
+  }
+  return $pins
+}
+
+# Parts, clock pins and partition pin of every log cluster, found by the
+# names that the tree stage gave them
+proc log_clusters {} {
+  set clusters [dict create]
+  for {set index 0} {$index < 8} {incr index} {
+    set tap    [find_part log${index}_tap*]
+    set direct [find_part log${index}_direct*]
+    set feed   [find_part log${index}_macro_feed*]
+    dict set clusters $index [dict create \
+      tap $tap direct $direct feed $feed \
+      gated     [gated_pins $tap] \
+      registers [register_clock_pins [output_net $direct]] \
+      macros    [macro_pins $feed] \
+      pin       [get_pins u_pchan$index/clk_core]]
+  }
+  return $clusters
+}
+
+proc arrival_range {pins} {
+  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$values] [mean_arrival $pins] [tcl::mathfunc::max {*}$values]]
+}
+
+# Arrivals of every cluster against its partition pin plus the view's
+# latency, as report rows
+proc cluster_rows {clusters latency} {
+  set rows {}
+  dict for {index parts} $clusters {
+    set top [concat [dict get $parts gated] [dict get $parts registers]]
+    lassign [arrival_range $top] least mean largest
+    set target [expr {[get_property [dict get $parts pin] arrival_max_rise] + $latency}]
+    lappend rows [format "%-8s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" log$index [llength $top] \
+      $least $mean $largest $target [mean_arrival [dict get $parts gated]] \
+      [mean_arrival [dict get $parts registers]] [mean_arrival [dict get $parts macros]]]
+  }
+  return $rows
+}
