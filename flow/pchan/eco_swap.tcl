@@ -67,8 +67,10 @@ proc worst {delay corner} {
   return [least_slack [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]]
 }
 
-# Data cells of a path, endpoint first, clock network and fixed cells aside
-proc path_cells {path} {
+# Data cells of a path, endpoint first, clock network and fixed cells
+# aside. Flip-flops count only for hold, where a scan link has no other
+# cell between its two flops.
+proc path_cells {path with_flops} {
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -78,7 +80,7 @@ proc path_cells {path} {
     if {$inst eq "NULL" || [$inst getPlacementStatus] eq "FIRM" || [$inst isBlock]} {
       continue
     }
-    if {[[$inst getMaster] getType] ne "CORE" || [string match SDFH* [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] getType] ne "CORE" || (!$with_flops && [string match SDFH* [[$inst getMaster] getName]])} {
       continue
     }
     if {$inst ni $cells} {
@@ -101,6 +103,7 @@ proc next_flavour {inst table} {
 }
 
 set swaps 0
+set swapped [dict create]
 foreach {check delay other other_delay corner other_corner table} \
     [list setup max hold min SS FF [dict create R L L SL SL SL] \
           hold  min setup max FF SS [dict create SL L L R R R]] {
@@ -110,7 +113,7 @@ foreach {check delay other other_delay corner other_corner table} \
     set misses {}
     foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
                     -group_path_count 200 -endpoint_path_count 1] {
-      lappend misses [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
+      lappend misses [list [get_full_name [get_property $path endpoint]] [path_cells $path [expr {$check eq "hold"}]]]
     }
     if {![llength $misses]} {
       break
@@ -118,7 +121,10 @@ foreach {check delay other other_delay corner other_corner table} \
     set changed 0
     foreach miss $misses {
       lassign $miss endpoint_name insts
-      set endpoint [get_pins $endpoint_name]
+      set endpoint [get_pins -quiet $endpoint_name]
+      if {$endpoint eq ""} {
+        set endpoint [get_ports $endpoint_name]
+      }
       foreach inst $insts {
         set before [slack_at $endpoint $delay $corner]
         if {$before >= 0} {
@@ -131,10 +137,11 @@ foreach {check delay other other_delay corner other_corner table} \
         }
         $inst swapMaster $trial
         sta::delays_invalid
-        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+        set pin [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]] -filter "direction==output"]
         if {[slack_at $endpoint $delay $corner] > $before &&
             [slack_at $pin $other_delay $other_corner] >= $margin &&
             [slack_at $pin $other_delay $corner] >= $margin} {
+          dict set swapped [$inst getName] [$trial getName]
           incr swaps
           incr changed
         } else {
@@ -150,6 +157,58 @@ foreach {check delay other other_delay corner other_corner table} \
 }
 
 # ----------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------
+
+# Pins over the slew limit at SS take a faster flavour of their driver,
+# where hold at FF keeps its margin
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner SS -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set faster [dict create R L L SL SL SL]
+set slew_before [llength [slew_violators]]
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  while {[$inst getPlacementStatus] ne "FIRM"} {
+    set before [get_property $pin slew_max]
+    set master [$inst getMaster]
+    set trial  [next_flavour $inst $faster]
+    if {$trial eq ""} {
+      break
+    }
+    $inst swapMaster $trial
+    sta::delays_invalid
+    if {[get_property $pin slew_max] < $before && [slack_at $driver min FF] >= $margin} {
+      dict set swapped [$inst getName] [$trial getName]
+      incr swaps
+    } else {
+      $inst swapMaster $master
+      sta::delays_invalid
+      break
+    }
+  }
+}
+set slew_after [llength [slew_violators]]
+
+# ----------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------
 
@@ -157,10 +216,24 @@ set handle [open $rpt_dir/eco_swap.txt w]
 puts $handle "Flavour swaps on the routed partition, read window aside (ps)"
 puts $handle ""
 puts $handle "Swaps $swaps"
+puts $handle "Pins over the slew limit at SS: $slew_before before the slew swaps, $slew_after after"
 foreach corner {SS FF} {
   puts $handle [format "%-4s setup %8.1f  hold %8.1f" $corner [worst max $corner] [worst min $corner]]
 }
 close $handle
 puts "Flavour swaps: $swaps"
 
-write_db $out_dir/eco.odb
+# Extraction reorders the routed wires of this session's database, which
+# dropped the router's patches and failed sign-off's routing check (run
+# route-4). The swaps go onto a fresh copy of the trimmed database.
+set clean [odb::dbDatabase_create]
+odb::read_db $clean $out_dir/trim.odb
+set clean_block [[$clean getChip] getBlock]
+dict for {name master} $swapped {
+  set inst [$clean_block findInst $name]
+  if {$inst eq "NULL"} {
+    error "$name is not in the trimmed database"
+  }
+  $inst swapMaster [$clean findMaster $master]
+}
+odb::write_db $clean $out_dir/eco.odb
