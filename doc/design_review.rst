@@ -11,8 +11,10 @@ Gelada-HCI design review
 ==========
 
 The plan was reviewed before design work by working concrete cases
-through it. Rows DR-1 to DR-11 come from the review of the first plan and
-rows R2-1 to R2-3 from the review of the revised plan. Each row gives the
+through it. Rows DR-1 to DR-11 come from the review of the first plan,
+rows R2-1 to R2-3 from the review of the revised plan, and rows RL-1 to
+RL-8 from the review of the read launch branch (specification 4.3), made
+from the requirements and the specification alone. Each row gives the
 failing case, its severity, the fix now in the specification or the
 interface specification, and the test or run that covers it.
 
@@ -182,3 +184,71 @@ interface specification, and the test or run that covers it.
        at SS and FF, where the APB registers had been 152 ps early, and
        the worst shift hold ahead of repair went from -131.5 to
        -65.4 ps. The routed tile is not yet judged
+   * - RL-1
+     - The tile times a partition by its timing model, whose arcs from
+       ``clk_core`` to ``rd_*`` and ``rdqs`` are derated whole from the
+       clock pin. With about 200 ps in each arc at SS, each check loses
+       about 20 ps, against the 15 ps that the partition's own check
+       loses after the read launch node.
+     - High
+     - Section 11.3 derives the window at both levels from the arcs of
+       the partition's views.
+     - Tile sign-off timing func SS/FF (``pc*_rd_*``), open until the
+       tile is routed on the views of run route-4
+   * - RL-2
+     - The same +-45 ps stands at the partition pins and at the tile
+       pins, so the top's buffers and wires have no share of the window.
+     - High
+     - Section 11.3 states the tile's window as the partition's less
+       the derate on the top's port buffers and wire.
+     - Tile sign-off timing func SS/FF (``pc*_rd_*``), open as RL-1
+   * - RL-3
+     - The ``rdqs`` skew group was given as 10 ps in section 11.3 and
+       15 ps in section 11.4, and the setup and hold sides of the window
+       keep unequal room once the unequal uncertainties are taken.
+     - Medium
+     - One figure, and the trim stage centres the window on the worst
+       slack of both sides, not on a zero offset.
+     - Trim report and partition sign-off timing func SS/FF of run
+       route-4
+   * - RL-4
+     - The launch registers run about 80 ps ahead of the core tree and
+       are left out of the ``clk_core`` skew figures.
+     - Medium
+     - They are listed as registers clocked apart for pin timing, with
+       their reason, in the partition's sign-off configuration, and the
+       clock reports give their arrivals apart.
+     - Partition sign-off clocks items and the clock report of run
+       route-4
+   * - RL-5
+     - Lanes levelled by gate drive strength at SS drift at FF, where
+       cell delay falls by about half and wire delay does not.
+     - Medium
+     - The trim stage chooses the gate and delay cell flavours on both
+       corners at once, from extracted parasitics.
+     - Trim report of run route-4 (lane figures at SS and FF)
+   * - RL-6
+     - A lane's 72 pins span about 15 um, narrower than 72 columns of
+       launch cells, so the bits stand in tiers whose pin wires differ.
+     - Low
+     - Section 4.3 describes the tiers, and the trim stage levels each
+       bit by the flavours of its own three cells.
+     - Trim report of run route-4 (per-bit table)
+   * - RL-7
+     - The trim sums the effects of swaps measured one at a time and
+       nothing re-times the chosen set.
+     - Medium
+     - The final stage re-times the trimmed and swapped database on
+       extracted parasitics at each corner, and sign-off times it again.
+     - Final clock report and partition sign-off of run route-4
+   * - RL-8
+     - How ``rdqs`` is carried through the timing model and the tile's
+       constraints is not stated. Taken as a clock-to-output arc, a
+       generated clock at the tile gets no latency through it.
+     - Medium
+     - The tile's constraints create each ``pc<N>_rdqs`` as a generated
+       clock from ``clk_core`` on its tile port and take only the
+       rising sense through the partition's ``rdqs`` pin. The
+       integration notes (section 10, "Hand-off views") say how the
+       strobes stand in the timing models.
+     - Tile sign-off timing func SS/FF (``pc*_rd_*``)

@@ -177,9 +177,12 @@ The tile times a partition by its timing model, in which the arcs from
 ``clk_core`` to ``rd_*`` and to ``rdqs`` are derated whole, with no
 credit for the path they share. The branch keeps both arcs short and
 alike (section 11.3). Each launch bit's register, inverter and port
-buffer stand in a fixed column of three cells over its pin, clear of the
-tap cells, and every launch register drives the same load, since its scan
-link and any other load hang behind a buffer of their own. The strobe
+buffer stand in a fixed column of three cells above its lane's pins,
+clear of the tap cells. A lane's pins span about 15 um, narrower than
+its columns side by side, so the columns stand in tiers and the bits'
+pin wires differ by tier. Every launch register drives the same load,
+since its scan link and any other load hang behind a buffer of their
+own. The strobe
 leaves through the data ports' buffer cell. Each lane's gate takes the
 drive strength that brings its registers level with the latest lane.
 
@@ -669,26 +672,45 @@ boundary.
 
 The read window is checked on one ``clk_core`` edge, with the setup
 uncertainty (26.7 ps) and the hold uncertainty (8 ps) taken from its
-90 ps. The 5% derates act on the paths after the read launch node, about
-150 ps on each side of a check, and take about 15 ps from each check.
-The rest is split as below.
+90 ps. The rest must hold the derates and the spread of the bits against
+the strobe. The two levels pay the derates on different lengths.
 
-.. table:: Read launch window
+* At the partition pins the launch and strobe paths share the clock
+  mux and ``read_launch_node``, and only the paths after the node differ,
+  from the gates through the launch registers, the inverter and the port
+  buffer on one side and through the delay chain on the other.
+* At the tile the partition is timed by its model. The arcs from
+  ``clk_core`` to ``rd_*`` and to ``rdqs`` are derated whole, with no
+  credit for the path they share, and the top's port buffers and wires
+  come on top.
 
-   ==========================================  ==========
-   Share                                       Budget
-   ==========================================  ==========
-   Setup and hold uncertainty                  34.7 ps
-   Derates on the unshared paths               30 ps
-   ``rdqs`` skew group                         10 ps
-   Rising and falling clock-to-output spread   10 ps
-   ``rdqs`` delay match and wiring             5 ps
-   Window at the partition pins                +-45 ps
-   ==========================================  ==========
+The table gives the arcs of the model at 11.5 fF and the budget that
+follows at the tile (views of run route-4).
 
-The first routed pass split the window as +-35 ps at the partition and
-10 ps for the top, which left no room for the uncertainty and derates
-(run route-1).
+.. table:: Read window at the tile from the partition's model
+
+   ==============================================  ===============  ===============
+   Item                                            SS               FF
+   ==============================================  ===============  ===============
+   Data arcs, earliest and latest bit              234.3, 244.3 ps  130.7, 149.5 ps
+   ``rdqs`` arc, rising                            247.7 ps         142.5 ps
+   Window less setup and hold uncertainty          55.3 ps          55.3 ps
+   Derates on both arcs, setup and hold checks     48.7 ps          28.4 ps
+   Left for the bits' spread                       6.6 ps           26.9 ps
+   Spread of the data arcs                         10.0 ps          18.8 ps
+   Setup and hold slack from the arcs alone        -2.9, -0.5 ps    -3.3, +11.6 ps
+   ==============================================  ===============  ===============
+
+With arcs of about 240 ps at SS, the derates take 48.7 ps of the 55.3 ps
+that the uncertainty leaves, so the tile cannot close the window at SS
+while the arcs keep this length. The partition's own check reads
+-5.8 ps of setup and -3.4 ps of hold at SS and -5.6 ps of setup at FF
+after the trim (run route-4), about as the arcs alone predict, so the
+shared path earns the partition little credit in practice. The spread within a
+lane comes from the gate net of each lane, which reaches its 72
+registers 10 to 24 ps apart once routed, and from the rising and falling
+clock-to-output delays. The arcs would have to fall to about 120 ps at
+SS for the derates to leave room for that spread.
 
 11.4 Clock skew and insertion
 -----------------------------
@@ -698,21 +720,30 @@ across the tile, with 350 ps of insertion within a partition and 595 ps
 from the tile pin. Skews add across the levels. Two trunk branches of
 about 600 um with different RC shares drift about 16 ps between SS and
 FF, so a partition tree at its full 80 ps would leave too little for the
-trunk. The targets are therefore split as below.
+trunk. The partition tree is also built well short of its 350 ps, since
+every picosecond it keeps is taken from the trunk, which must cross
+about 520 um from the tile pin to the outer partitions. The targets are
+split as below.
 
 .. table:: Clock targets
 
    =========================  =====================  =============  ==============================
-   Tree                       Insertion              Skew           Requirement
+   Tree                       Insertion at SS        Skew           Requirement
    =========================  =====================  =============  ==============================
-   Partition ``clk_core``     350 ps from its pin    55 ps          80 ps skew, 350 ps insertion
-   Trunk and top trees        245 ps                 45 ps          Share of the tile's limits
+   Partition ``clk_core``     265 ps from its pin    55 ps          80 ps skew, 350 ps insertion
+   Trunk and top trees        330 ps                 45 ps          Share of the tile's limits
    Tile ``clk_core``          595 ps from the pin    100 ps         100 ps skew, 595 ps insertion
    ``rdqs`` skew group                               15 ps          Share of the read window
    Lane tree                  150 ps from ``wdqs``   25 ps          25 ps skew, 150 ps insertion
    =========================  =====================  =============  ==============================
 
-The trunk's 245 ps is the tile's 595 ps less the partition's 350 ps.
+The trunk's 330 ps is the tile's 595 ps less the partition's 265 ps. The
+partition's core tree, without the read launch branch, reaches 223.9 to
+261.1 ps at SS (skew 37.2 ps) and 136.6 to 163.2 ps at FF (26.6 ps)
+after routing (run route-4). The first split gave the partition 350 ps
+and the trunk 245 ps. The partition then took 337 ps (run route-2) and
+the trunk 250 to 284 ps to the partition pins (run tile-route-3), so the
+tile missed its 595 ps.
 
 11.5 Capture FIFO depth
 -----------------------
