@@ -276,19 +276,35 @@ simulation of every chain passes on the final netlists of both levels
 8 Supply and bumps
 ==================
 
-.. note::
+The tile is fed at M9 from the base die's supply bumps, and the bump
+array below is a condition on the base die. Coordinates are from the
+tile's southwest corner.
 
-   This section is completed from the power grid work: the bump array
-   over the tile with its coordinates, the supply voltage and current of
-   each rail, and the static drop of the release run.
+.. table:: Supply bump array
 
-The tile is fed at M9 from bumps on a 50 um pitch, an assumption of its
-power grid. The supply pins ``VDD`` and ``VSS`` of the abstract LEF are
-mainly the tile's M9 straps. They are 1.6 um wide, each rail on an 8 um
-pitch with the two rails 4 um apart, and run from the south edge to the
-north edge, or to 1 um below the notch west of x = 210 um. The pins also
-hold the ends of the M1, M2, M5 and M8 supply wires at the die edges.
-M8 and M9 carry only power.
+   =============================  ==============================================
+   Item                           Condition
+   =============================  ==============================================
+   Grid                           50 um square, columns at x = 20 + 50 i um
+                                  (i = 0 to 20), rows at y = 10, 60, 110 um
+   Rails                          VDD where i + j is even, VSS where it is odd
+                                  (j the row), so each rail is on a 100 um
+                                  pitch along rows and columns
+   Pad                            16 um square, wholly over the tile
+   Notch                          No pad over the notch, so the four top-row
+                                  bumps west of x = 218 um are absent
+   Count                          30 VDD and 29 VSS
+   Current                        516 mA on each rail, about 17.5 mA a bump
+   =============================  ==============================================
+
+Each pad must connect to the tile's M9 straps of its own rail that lie
+under it, and to no others. The drop analysis feeds the tile only there,
+never over the notch. The supply pins ``VDD`` and ``VSS`` of the tile
+are mainly its M9 straps. They are 1.6 um wide, each rail on a 5.382 um
+pitch with the two rails 2.691 um apart, and run from y = 0.53 um to
+136.90 um, or to 1 um below the notch west of x = 210 um. The pins
+also hold the ends of the M1, M2, M5 and M8 supply wires at the die
+edges. M8 and M9 carry only power.
 
 The static drop is limited to 3% per rail from the bumps to the cells.
 The drops of the two levels add, so the limit is shared out as below
@@ -299,15 +315,18 @@ The drops of the two levels add, so the limit is shared out as below
    ================================  ===========  ==========  ==========================================
    Level                             Budget       At 0.7 V    Measured
    ================================  ===========  ==========  ==========================================
-   Tile, bumps to partition pins     2.5%         17.5 mV     12.15% on VDD, 10.2% on VSS (tile-route-2)
+   Tile, bumps to partition pins     2.5%         17.5 mV     2.46% on VDD, 2.52% on VSS (tile-pdn-1)
    Partition, M6 pins to cells       0.5%         3.5 mV      0.36% (route-2)
    Total                             3.0%         21.0 mV
    ================================  ===========  ==========  ==========================================
 
-Each of the 32 log macros is taken as 2 mW, 64 mW in all. The macro has
-only a typical model, so this figure and the tile's drop are estimates.
-The tile's grid misses its share, worst south of the notch where no
-bump stands over the notch.
+Each of the 32 log macros is taken as 2 mW beside its model's own power.
+The macro has only a typical model, so this figure and the tile's drop
+are estimates. The tile's figure was estimated on the placed tile from
+the bump points above, and the partitions' pins see at most 2.2%. Four
+cells in the log registers beside the notch's east edge exceed the
+tile's share on VSS by up to 0.1 mV. The sign-off drop check has not
+yet run on a routed tile with this grid.
 
 9 Conditions on the partners
 ============================
@@ -331,7 +350,7 @@ assumption of the design and is not checked by the tile.
    Stack, PHY    ``clk_core`` aligned to the mean arrival at the port            Port budgets (DR-1)
                  registers (section 4.1)
    Base die      Notch of 210.006 x 66.150 um at the northwest corner            Log bus channel
-   Base die      Supply bumps on a 50 um pitch over the tile                     IR budget
+   Base die      Supply bump array of section 8, no pad over the notch           IR budget
    ============  ==============================================================  ============================
 
 After a failed burst the stack must discard all later bursts until the

@@ -92,7 +92,7 @@ must meet. They are repeated as conditions in the integration notes.
    Host lane-to-lane ``wdqs`` skew at the pins          K       0.75 T (667 ps)
    Quiet period after core reset (set by the design)    Q       48 cycles
    Reset of the stack's TSV receiver                            With ``rst_n``
-   Bump pitch of the supply                                     50 um
+   Supply bumps (section 10.2)                                  50 um grid
    Notch for the stack's test-port and thermal block            210 x 66 um
    ===================================================  ======  ==================
 
@@ -530,11 +530,83 @@ crossing waits for ``reg_ack``.
 10 Power grid
 =============
 
+10.1 Grid
+---------
+
 Each partition has M1 and M2 rails and M5 and M6 straps, with its supply
-pins on M6. The top adds M8 and M9 straps over the whole tile, fed at
-bumps on a 50 um pitch, and connects them down to the partitions' M6
-pins, to the macros' M4 supply pins and to the rails of the top's rows.
-M7 is used for power only as via landings.
+pins on M6. The pins are horizontal straps 0.288 um wide, a VDD and a
+VSS strap 0.096 um apart in each pair, with the pairs on a 5.4 um pitch.
+The top adds the layers below over the whole tile and connects them down
+to the partitions' M6 pins, to the log macros' M4 pins and to the rails
+of the top's rows. M6 and M7 carry power only as via landings, and M8
+and M9 carry only power.
+
+.. table:: Tile grid
+
+   =====  =========  ==========  ===============  ============================================
+   Layer  Direction  Width (um)  Pitch per rail   Placement
+                                 (um)
+   =====  =========  ==========  ===============  ============================================
+   M1/M2  H          0.018       0.54             Rails on the rows
+   M5     V          0.12        1.2              VSS and VDD 0.072 um apart
+   M8     H          1.6         5.382            Rails alternate every 2.691 um, cut 0.5 um
+                                                  around the partitions
+   M8     H          1.6         10.8             Over each partition, one strap between two
+                                                  pin pairs, over 1.3 um from the landings
+   M9     V          1.6         5.382            Rails alternate every 2.691 um, the tile's
+                                                  supply pins
+   =====  =========  ==========  ===============  ============================================
+
+The mesh pitch of 5.382 um is the partition step of 129.168 um divided
+by 24, so every partition sees the same M9 straps and the same stacks
+onto its pins. The width of 1.6 um leaves 1.091 um between the rails,
+above the 1.0 um that the kit asks beside a wide strap. M5 gives about
+a quarter of its tracks to the grid.
+
+The stacks between the layers are listed below. The deck limits M6 and
+M7 to 0.64 um across the wire, so each stack that passes those layers
+has at most as many cuts as keep its landings within that width.
+
+.. table:: Supply stacks
+
+   ==============  ===============================  ===========================
+   Stack           Cuts                             Landing width
+   ==============  ===============================  ===========================
+   M2 to M5        At every rail crossing
+   M5 to M8        6 rows at 0.114 um               M6 0.624 um high
+   M6 to M9        3 rows x 4 columns at 0.114 um   M7 0.630 um wide
+   (partition)
+   M8 to M9        Full crossing at 0.114 um
+   M4 to M5 (log   At every pin crossing
+   macro)
+   ==============  ===============================  ===========================
+
+10.2 Bump array
+---------------
+
+The tile is fed at M9 from the base die's supply bumps, which must stand
+as below. This is a condition on the base die (integration notes,
+section 8).
+
+* The bumps stand on a 50 um square grid with its origin at x = 20 um,
+  y = 10 um from the tile's southwest corner, so in columns at x = 20 +
+  50 i um (i = 0 to 20) and rows at y = 10, 60 and 110 um.
+* VDD stands where i + j is even (j the row) and VSS where it is odd, so
+  each rail has a pitch of 100 um along rows and columns and 70.7 um on
+  the diagonal.
+* Each pad is 16 um square and lies wholly over the tile. No pad stands
+  over the notch, so the four bumps of the top row west of x = 218 um
+  are left out, which leaves 30 VDD and 29 VSS bumps.
+* Each pad feeds the M9 straps of its own rail that lie wholly under it,
+  two or three straps. The feed points of the drop analysis lie only
+  there, at 2 um steps along each strap, and none lies over the notch.
+
+The lowest row stands 10 um above the south edge so that the middle row
+(pads from y = 52 to 68 um) stays clear of the notch's south edge at
+71.28 um and feeds the channel under the notch.
+
+10.3 Drop
+---------
 
 The static drop is limited to 3% per rail. The drops of the two levels
 add, so the limit is shared out as below.
@@ -549,10 +621,43 @@ add, so the limit is shared out as below.
    Total                             3.0%         21.0 mV
    ================================  ===========  ==========================
 
-Each log macro is taken as 2 mW, 64 mW for the 32 macros. The macro has
-only a typical model, so this figure is an estimate. The partition's
-share is the smaller one because its grid spans only 44 um and is fed
-from directly above at its M6 pins.
+The grid is sized from the tile's power on the workload, 361.35 mW at TT
+(run tile-route-2), which is 516 mA on each rail, or about 17.5 mA for
+each bump. Of that, 78.1 mW is the eight partitions' (9.76 mW each, run
+route-2) and 74.6 mW the log macros'. Each log macro is taken as 2 mW
+beside the 0.33 mW that its model gives at TT. The macro has only a
+typical model, so this figure is an estimate. M8 and M9 are taken at 0.4 ohm per square.
+A mesh of 1.6 um straps on a 5.382 um pitch is then 1.35 ohm per square
+in each direction, and spreading from a bump to a cell 50 um away, the
+furthest that the array leaves, costs about 6 mV. The rest of the budget goes to the M5 straps, the
+rails and the stacks under the densest register channels between the
+log macros. The partition's share is the smaller one because its grid
+spans only 44 um and is fed from directly above at its M6 pins.
+
+The drop of this grid was estimated on the placed tile with OpenROAD's
+own analysis, fed at the bump points above (run tile-pdn-1). The power
+of each rail was that of the workload, shared out as stated above, and
+the top's 208.7 mW was spread over its cells in proportion to their
+area. The results are listed below.
+
+.. table:: Static drop of the tile (run tile-pdn-1, estimate)
+
+   =====================================  ===============  ===============
+   Item                                   VDD              VSS
+   =====================================  ===============  ===============
+   Worst cell                             17.2 mV (2.46%)  17.6 mV (2.52%)
+   Worst partition pin                    14.5 mV (2.07%)  15.4 mV (2.20%)
+   Worst log macro                        11.6 mV (1.66%)  13.4 mV (1.91%)
+   Cells above 17.5 mV                    0                4
+   =====================================  ===============  ===============
+
+The mesh itself drops 5 to 10 mV over most of the tile. The worst cells
+sit in the register channels of logs 0 and 1 and in the log registers
+beside the notch's east edge (x = 200 to 250 um, y = 48 to 80 um),
+where no grid stands over the notch to the west. Four VSS cells there
+exceed the tile's share by up to 0.1 mV. The figure rests on the assumed
+spread of the top's power and is to be confirmed by the sign-off drop
+check on the routed tile.
 
 11 Budgets and sizes
 ====================

@@ -35,6 +35,7 @@ a stage that the run did not reach.
    tile-route-3  tile       routing    -24.3     -24       -27.6      90        0       -
    tile-scan-1   tile       tree       +20.2     0         +18.1      -         -       -
    tile-clock-1  tile       routing    -4.5      -5        -23.4      1         0       -
+   tile-pdn-1    tile       placement  +58.6     0         -          0         -       -
    ============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -44,7 +45,9 @@ window included, with DRC the router's count (route-2: sign-off's DRC
 found no marker outside the rules that stock blocks break). The tile
 rows give the tile's own paths at SS, from tile-route-1 on from
 extracted parasitics with the router's violation count, and the tile-place-3
-overflow is that of the placed tile's global route. The read launch group (``rdqs``)
+overflow is that of the placed tile's global route, as is that of
+tile-pdn-1, the tile placed on the rebuilt power grid with M5 on a
+1.8 um pitch. The read launch group (``rdqs``)
 reads between -102 and -104 ps in place-2 to place-5 with ideal clocks
 and is judged after the clock tree (place-2). Area is the cell area from synthesis, with scan
 flip-flops counted at placement. Run tile-scan-1 is read after the tree
