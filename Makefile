@@ -83,3 +83,12 @@ runs/hci_pchan_final.png: build/hci_pchan/final.def scripts/layout_picture.py
 runs/hci_tile_final.png: build/hci_tile/final.def scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py build/hci_tile/final.def $@ 2400 400 \
 	  build/hci_pchan/views/hci_pchan.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+# Units in colours, read against the data flow in the run records
+runs/hci_pchan_units.png: build/hci_pchan/final.def scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py build/hci_pchan/final.def $@ 1600 600 hci_pchan
+
+runs/hci_tile_units.png: build/hci_tile/cts.odb scripts/unit_picture.py
+	echo "read_db $<; write_def build/hci_tile/cts.def" | openroad -no_splash -exit > /dev/null
+	$(PYTHON_EXE) scripts/unit_picture.py build/hci_tile/cts.def $@ 2400 400 hci_tile \
+	  $(TILE_PCHAN)/hci_pchan.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef

@@ -13,8 +13,11 @@ Gelada-HCI design review
 The plan was reviewed before design work by working concrete cases
 through it. Rows DR-1 to DR-11 come from the review of the first plan,
 rows R2-1 to R2-3 from the review of the revised plan, and rows RL-1 to
-RL-8 from the review of the read launch branch (specification 4.3), made
-from the requirements and the specification alone. Each row gives the
+RL-8 from the review of the read launch branch (specification 4.3), and
+rows PB-1 to PB-5 from the review of the power grid and bump array
+(specification 10), each made from the requirements and the
+specification alone. Rows PB-1 to PB-5 are open until the tile is routed
+on the new grid. Each row gives the
 failing case, its severity, the fix now in the specification or the
 interface specification, and the test or run that covers it.
 
@@ -98,7 +101,12 @@ interface specification, and the test or run that covers it.
        the levels (specification 11.3).
      - Lane report on the routed partition at SS and FF. Group skew
        report of the clock tree stage. Tile sign-off timing func SS/FF
-       (``pc*_rd_*``)
+       (``pc*_rd_*``). Still open after run route-4: the launch
+       registers spread 22.7 ps at SS once routed, against 10.9 ps at
+       the tree stage, because each lane's gate drives its 72 registers
+       on one net. Levelling by the bits' own flavours brings the lane
+       report within -16.9 and -0.3 ps of the strobe at SS, and the
+       window with uncertainty and derates misses by up to 5.8 ps
    * - DR-8
      - With 80 ps used inside a partition, 20 ps remain for the trunk,
        and two trunk branches of about 600 um drift about 16 ps between
@@ -252,3 +260,42 @@ interface specification, and the test or run that covers it.
        integration notes (section 10, "Hand-off views") say how the
        strobes stand in the timing models.
      - Tile sign-off timing func SS/FF (``pc*_rd_*``)
+   * - PB-1
+     - Four VSS cells read 17.6 mV against the tile's 17.5 mV share, on
+       an estimate that feeds M9 directly and counts no drop in the bump
+       or the pad via.
+     - High
+     - State each limit as sign-off checks it, add feed or lower the
+       local density beside the notch's east edge, and give the bump
+       and pad via a line in the budget.
+     - Sign-off IR check on the routed tile
+   * - PB-2
+     - The drop estimate spreads the top's power by cell area, and the
+       macros' power is a remainder rather than 2 mW each. With 2 mW a
+       macro added, the worst cell scales to about 20 mV.
+     - High
+     - Take each block's power from the tile workload, per instance,
+       and sum them.
+     - Sign-off power and IR checks on the routed tile
+   * - PB-3
+     - The bump array is fixed only in the tile's own frame. The tile is
+       not a multiple of 50 um wide, so a tile abutted on a 50 um die
+       lattice moves its bumps, and a shift of one pitch swaps the rails.
+     - Medium
+     - State the allowed tile origins and orientations against the
+       die's bump lattice and hand over a bump map with the abstract.
+     - Integration notes section 8 and the tile abstract
+   * - PB-4
+     - The top's M8 stops short of each partition while the M8 over the
+       partitions runs on another pitch, so straps of opposite rails may
+       meet end to end closer than the wide-strap spacing.
+     - Medium
+     - Run the straps over the partitions unbroken across the row.
+     - Tile DRC on the routed tile
+   * - PB-5
+     - At three tile corners and the notch's northeast corner the
+       nearest VSS bump is 62 to 70 um away, and the text puts the top's
+       M5 over the partitions, which own theirs.
+     - Low
+     - Correct the text and keep the top's M5 outside the partitions.
+     - Drop by region from the routed tile

@@ -43,7 +43,7 @@ tile-cts: $(TILE_CTS_AFTER)
 	  "$(TILE_BUILD)/cts_tree.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/cts.tcl
 	@$(TILE_STAGE) cts_test_clock $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/cts_test_clock.tcl $(TILE_BUILD)/cts_tree.odb $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) \
+	  "$(TILE_COMMON) flow/tile/clock_chains.tcl flow/tile/cts_test_clock.tcl $(TILE_BUILD)/cts_tree.odb $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) \
 	   $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/cts_test.odb" \
 	  $(TILE_ENV) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) $(TILE_OPENROAD) flow/tile/cts_test_clock.tcl

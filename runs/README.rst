@@ -36,12 +36,16 @@ a stage that the run did not reach.
    tile-scan-1   tile       tree       +20.2     0         +18.1      -         -       -
    tile-clock-1  tile       routing    -4.5      -5        -23.4      1         0       -
    tile-pdn-1    tile       placement  +58.6     0         -          0         -       -
+   tile-tree-1   tile       tree       +24.3     0         +15.6      -         -       -
+   route-3       partition  routing    -29.3     -371      -5.0       0         0       -
+   route-4       partition  sign-off   -5.8      -149      -3.4       0         0       3,256
    ============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
 paths (run tile-place-1, whose overflow is that of global routing), and
-for route-1 and route-2 the worst of sign-off's timing at SS, read
-window included, with DRC the router's count (route-2: sign-off's DRC
+for route-1, route-2 and route-4 the worst of sign-off's timing at SS,
+read window included (route-3: the route stage's own report, read window
+apart), with DRC the router's count (route-2: sign-off's DRC
 found no marker outside the rules that stock blocks break). The tile
 rows give the tile's own paths at SS, from tile-route-1 on from
 extracted parasitics with the router's violation count, and the tile-place-3
@@ -50,5 +54,10 @@ tile-pdn-1, the tile placed on the rebuilt power grid with M5 on a
 1.8 um pitch. The read launch group (``rdqs``)
 reads between -102 and -104 ps in place-2 to place-5 with ideal clocks
 and is judged after the clock tree (place-2). Area is the cell area from synthesis, with scan
-flip-flops counted at placement. Run tile-scan-1 is read after the tree
-stage's repair, on placement parasitics.
+flip-flops counted at placement, and for route-4 that of the final
+database. Run tile-scan-1 is read after the tree
+stage's repair, on placement parasitics, and so is run tile-tree-1, the
+tile flow with the scan and trunk changes together (the old grid), on the
+partition views of run route-2 (``runs/hci_tile_units.png`` shows its
+placement with the units in colours, and ``runs/hci_pchan_units.png``
+the partition of run route-4).

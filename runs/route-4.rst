@@ -84,3 +84,41 @@ Figures
 
 Read window figures of route-3 are before any trim, those of route-4
 after the trim, from the final stage's reports.
+
+Sign-off
+========
+
+The full run took 22 minutes on 6 cores, with ``--record``. Its last
+lines, before the pending rows of run route-2 were replaced by those of
+this run:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  electrical   11 of 15 items passed
+   FAIL  slack        25 of 32 items passed
+   FAIL  clocks       20 of 22 items passed
+   SIGNOFF FAIL hci_pchan (not signed off): 25 passed; failed: slack, clocks, electrical
+   figures: cell_area_um2=3238.5 power_mw=9.89 setup_slack_ns=-0.005781 hold_slack_ns=-0.003441
+   placed_cells=18768 utilisation_pct=70.9 ir_drop_pct=0.32 clock_slew_ps=89.6
+
+With the new rows, ``signoff run --only slack,clocks,electrical`` reads
+OPEN for all three. What stays open:
+
+* The read window, setup -5.8 ps and hold -3.4 ps at SS, setup -2.3 ps
+  at TT and -5.6 ps at FF.
+* Clock slew at TT of 89.6 ps on the launch registers, against 60 ps.
+  Each lane's gate drives its 72 registers on one net, which also
+  spreads them by 10 to 24 ps. The next partition run splits that net.
+* Six pins at SS over the slew limit, at up to 0.341 ns, on one 60 um
+  net from a write sender flip-flop to the CRC logic.
+* One shift-mode hold path at FF, -1.7 ps, which the ECO stage does not
+  see because it times the functional constraints only.
+
+The lane report passes at the partition pins at SS and FF
+(``make measure-lanes`` on the partition alone): the capture trees reach
+131.6 ps at SS, and every launch bit lies within -16.9 and -0.3 ps of
+the strobe edge at SS before uncertainty and derates.

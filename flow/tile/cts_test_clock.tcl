@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common/tile_platform.tcl
+source flow/tile/clock_chains.tcl
 set_thread_count $thread_count
 
 set shift_sdc $::env(TILE_SHIFT_SDC)
@@ -46,24 +47,6 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -82,14 +65,6 @@ proc buffered_port_net {name} {
 proc add_buffer {cell loads x y name} {
   return [get_full_name [insert_buffer -buffer_cell $cell -load_pins $loads \
     -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net]]
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
 }
 
 # ----------------------------------------------------------------------
@@ -381,7 +356,6 @@ puts "Test clock registers: [llength $core_pins] on the core root, [llength $apb
 # the functional clocks never pass. Inside each partition, test_clk and
 # clk_core reach the registers through the same mux and tree, so its
 # test_clk pin is matched to the shift arrival at its clk_core pin.
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc branch_gap {reference branch} {
   estimate_parasitics -placement

@@ -14,15 +14,18 @@ holds the steering maps, thresholds and error counters.
 
 The design is **not signed off**. Both levels have been taken from RTL to
 GDS at full size, and both route with no router violation. The partition
-has been through a full `signoff run` in modes `func` and `shift`, which
-ends SIGNOFF OPEN: every check passes but slack and electrical (run
-route-2). The tile has been through every sign-off check on run
-tile-route-2. Function, equivalence, crossings, routing, LVS, grid and
-power pass, while slack, clocks, electrical, sdc, IR and DRC fail by the
-classes listed in `signoff/pending`. The tile flow of this commit, with a repeated trunk
-and the top's registers levelled again, is run tile-route-3, whose
-timing alone was judged by sign-off. RTL freeze is declared on the RTL of
-commit 63cb6ff.
+of this commit (run route-4) has been through a full `signoff run` in
+modes `func` and `shift`. Every check passes but slack, electrical and
+clocks: the read window misses its pins by up to 5.8 ps, six pins are
+over the slew limit, and the read launch gate nets are over the clock
+slew limit at TT. The tile was last signed off on run tile-route-2,
+where slack, clocks, electrical, sdc, IR and DRC failed by the classes
+listed in `signoff/pending`. Its flow has since been changed at the
+scan pins and trees (run tile-scan-1), the clock trunk (run
+tile-clock-1) and the power grid (run tile-pdn-1), each judged on its
+own stage, and has not yet been routed as a whole or on the partition
+views of run route-4. RTL freeze is declared on the RTL of commit
+63cb6ff.
 
 ## Targets and results
 
@@ -37,13 +40,13 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Read throughput per partition (lowest) | 288 Gb/s | 288 Gb/s | bench `test=workload` |
 | Tile write and read throughput | 2,304 Gb/s | 2,304 Gb/s | bench `test=workload` |
 | Write pass-through | 11 cycles | 8 cycles | bench `test=workload` |
-| Partition setup, all paths | 0 | -113.0 ps (register bus inputs), hold -17.7 ps | route-2 |
-| Partition read window at its pins | +-45 ps | setup -51.7 ps, hold -17.7 ps at SS; -22.7 / +13.0 ps at FF | route-2 |
-| Capture lane skew and insertion | 25 ps, 150 ps | 15.6 ps, 162.1 ps at SS; 11.7 ps, 94.6 ps at FF | route-2 |
-| `clk_core` in the partition, skew and insertion | 80 ps, 350 ps | 43.4 ps, 336.7 ps at SS; 33.3 ps, 196.9 ps at FF | route-2 |
-| Clock slew at TT | 60 ps | 58.7 ps | route-2 |
-| Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.36% | route-2 |
-| Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 71.0% routed | route-2 |
+| Partition setup and hold, all paths but the read window | 0 | setup met, hold -1.7 ps on one scan input in shift at FF | route-4 |
+| Partition read window at its pins, with uncertainty and derates | +-45 ps | setup -5.8 ps, hold -3.4 ps at SS; -5.6 / +11.9 ps at FF | route-4 |
+| Capture lane skew and insertion | 25 ps, 150 ps | 16.3 ps, 131.6 ps at SS; 14.5 ps, 84.0 ps at FF | route-4, `make measure-lanes` |
+| `clk_core` in the partition, skew and insertion (read launch branch apart) | 80 ps, 350 ps | 37.2 ps, 261.1 ps at SS; 26.6 ps, 163.2 ps at FF | route-4 |
+| Clock slew at TT | 60 ps | 89.6 ps on the read launch gate nets (72 registers each), 184 pins over | route-4 |
+| Partition DRC, LVS, IR drop | clean, 0.5% | clean (36 of 60 windows), clean, 0.32% | route-4 |
+| Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 70.9% routed, 18,768 placed cells | route-4 |
 | Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 125.9 ps, 659.4 ps at SS; 79.4 ps, 429.4 ps at FF | tile-route-3, `make measure-core-clock` |
 | Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.6 ps, insertion 156 to 165 ps at SS, within limits at FF | tile-route-3, `make measure-lanes` |
 | Tile read window, 32 lanes, nominal | +-45 ps | -21.0 to +42.6 ps at SS, -7.3 to +24.6 ps at FF; with uncertainty and derates it misses | tile-route-3, `make measure-lanes` |
@@ -57,7 +60,7 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
 | Coverage, lines and branches | 90% | 100%, 100% | `make ci` |
 | Four-state outputs after reset | none unknown | none unknown | `make measure-four-state` |
-| SIGNOFF PASS, both levels and modes | PASS | partition OPEN; tile fails slack, clocks, electrical, sdc, IR and DRC, each listed in `signoff/pending` | route-2, tile-route-2 |
+| SIGNOFF PASS, both levels and modes | PASS | partition OPEN (slack, clocks, electrical); tile fails slack, clocks, electrical, sdc, IR and DRC, each listed in `signoff/pending` | route-4, tile-route-2 |
 
 ## Repository
 
@@ -112,27 +115,27 @@ reruns when the content of its inputs changes.
 Open items stand in `signoff/pending`, each with its figure and run. The
 main ones are these:
 
-* The read window misses at both levels. Uncertainty (34.7 ps) and the
-  5% derates on the unshared paths take about 65 ps of the 90 ps window,
-  and the strobe delay matched at placement came out 15 ps early after
-  routing.
-* The register bus inputs of the partition miss setup at SS by 113 ps,
-  because hold repair against a minimum input delay of 0 ps put 230 ps
-  of hold buffers on them.
-* The capture lane trees reach 162 ps of insertion at SS against 150 ps.
-* The tile's clock tree of run tile-route-3 reaches the partition pins
-  in 250 to 284 ps at SS, against about 245 ps, because the router took
-  the double-spacing rule off the trunk's last level. Over the flat tile
-  skew is 125.9 ps and insertion 659.4 ps at SS, against 100 and 595 ps,
-  and both are met at FF.
-* Tile slack misses, by class: the scan inputs in functional mode into
-  the chain heads far from the scan pins, the read window, hold from
-  PC0's log write outputs into log cluster 0 at FF, and the scan enable
-  in shift mode, whose fan-out repair built as a chain of 24 buffers.
-* The tile's supply stacks from M5 to M8 and from M6 to M9 leave M6 and
-  M7 landings wider than the deck's 0.64 um maximum, and a few M4 and M5
-  wires have an even multiple of the minimum width (DRC). The tile's grid
-  drops 12.15% against 2.5%, most south of the notch.
+* The read window misses at the partition pins by up to 5.8 ps after the
+  trim. A single bit's setup plus hold is only -1.2 to +5.6 ps at SS,
+  because uncertainty takes 34.7 ps of the 90 ps window and the derates
+  on the launch and strobe paths most of the rest. At the tile the
+  derates act on the whole arcs of the partition's model (about 240 ps
+  at SS), which leaves 6.6 ps for a 10 ps spread (specification 11.3).
+* Each lane's launch gate drives its 72 registers on one net, which
+  reads 90 ps of clock slew at TT against 60 ps and spreads the
+  registers by 10 to 24 ps once routed. Splitting that net is the next
+  partition change.
+* Six partition pins at SS are over the slew limit on one 60 um net that
+  placement repair read under its margin.
+* The tile's flow of this commit (scan trees and restitch, trunk rule
+  kept through global routing, rebuilt grid and bump array) has been
+  judged stage by stage but not routed as a whole. The committed tile
+  abstract and the tile rows of `signoff/pending` are those of runs
+  tile-route-2 and tile-route-3, and the abstract's supply pins move
+  with the new grid, so the tile's `rebuilt` check fails until the tile
+  is routed again.
+* The review rows RL-1 to RL-8 and PB-1 to PB-5 of the design review
+  name the checks that the next tile run must show.
 * The tile places about 173,000 cells, the specification's corrected
   plan at capture FIFO depth 6, against a first estimate of 190,000; no
   function was added to reach a size.
