@@ -118,9 +118,6 @@ set_output_delay {*}$core -min 0   $scan_out
 # the scan inputs into clk_core registers is not timed, and their hold
 # check stays.
 set_false_path -setup -from $scan_in -to [get_clocks clk_core]
-# The scan outputs are read only in shift mode, so setup from clk_core
-# registers to them is not timed either, and their hold check stays.
-set_false_path -setup -from [get_clocks clk_core] -to $scan_out
 
 # ----------------------------------------------------------------------
 # APB (pclk)

@@ -57,13 +57,6 @@ set inputs [get_ports {rst_n presetn scan_en scan_in* pc*_wr_lane*_* pc*_tsv_rd_
 set_input_delay {*}$test -max 2000 $inputs
 set_input_delay {*}$test -min 0    $inputs
 
-set outputs [get_ports {scan_out* pc*_alert pc*_throttle pc*_tsv_wr_* apb_prdata* apb_pready apb_pslverr}]
+set outputs [get_ports {scan_out* pc*_rd_lane*_* pc?_rd_valid pc*_alert pc*_throttle pc*_tsv_wr_* apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$test -max 2000 $outputs
 set_output_delay {*}$test -min 0    $outputs
-
-# Each partition's read launch registers run on their own branch, 50 to
-# 90 ps ahead of its mean arrival, and the PHY reads nothing in shift
-# mode, so their pins allow that lead as outside hold delay
-set launch [get_ports {pc*_rd_lane*_* pc?_rd_valid}]
-set_output_delay {*}$test -max 2000 $launch
-set_output_delay {*}$test -min 50   $launch

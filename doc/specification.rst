@@ -1056,8 +1056,10 @@ scan flip-flops and routing layers.
 
 RTL freeze is declared on the RTL of commit 63cb6ff, which is unchanged
 by the first full pass of both levels to GDS and sign-off. Later RTL
-changes need a reason from a report, a review or a failing test. The
-outline is not yet among the locked limits. Figures that rest on the
+changes need a reason from a report, a review or a failing test, and
+none was made in runs route-3 and route-4. The outlines are among the
+locked limits, as goals on the die area (partition 4,934.4 um2, tile
+142,102 um2). Figures that rest on the
 macro's typical-only model are marked as estimates: the macro read time,
 the hold repair on the macro inputs, the top's placed cell count and the
 macro power.

@@ -28,8 +28,11 @@ under the 888.9 ps bound. The pins were not moved, since they are in
 the tile's hand-off pin table and abstract. Instead ``scan_en`` is held
 at 0 in this mode, so no scan input is ever captured and no scan output
 is read. The functional constraints now state a setup false path from
-the scan inputs into ``clk_core`` registers and from ``clk_core``
-registers to the scan outputs, and keep the hold checks. The stitch
+the scan inputs into ``clk_core`` registers and keep the hold checks.
+A second false path, from ``clk_core`` registers to the scan outputs,
+matched no path on the synthesized netlist that CI checks, where
+``scan_out`` is still tied low, and was taken out again, so the scan
+outputs keep their 400 ps budget. The stitch
 keeps each chain's ends on ``clk_core`` registers, so the APB registers
 sit inside chain 22 between two lockup latches and no port path crosses
 clocks.

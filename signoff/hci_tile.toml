@@ -27,23 +27,15 @@ sdc  = ["constraints/hci_tile_shift.sdc"]
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------
 
-# Scan ports in functional mode, where scan_en is held low. Their setup
-# is a false path in the functional constraints, so these delays bind
-# their hold. The 100 ps left to the top on each side keeps the
-# partition's 500 ps budget.
+# Scan ports in functional mode, where scan_en is held low. Setup from
+# the scan inputs is a false path in the functional constraints, so the
+# input delays bind their hold. The 100 ps left to the top on each side
+# keeps the partition's 500 ps budget.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
-
-# In shift mode the PHY reads nothing, and each partition's read launch
-# registers run 50 to 90 ps ahead of its mean arrival on their own
-# branch, so their pins allow 50 ps of outside hold delay
-[[timing.port]]
-name      = ["pc*_rd_*"]
-modes     = ["shift"]
-output_ns = [0.050, 2.0]
 
 # ----------------------------------------------------------------------
 # Supply bumps
