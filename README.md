@@ -134,6 +134,11 @@ main ones are these:
   tile-route-2 and tile-route-3, and the abstract's supply pins move
   with the new grid, so the tile's `rebuilt` check fails until the tile
   is routed again.
+* In shift mode the partition's read launch ports take a 50 ps minimum
+  output delay, since the launch branch runs 50 to 90 ps ahead of the
+  mean arrival and the PHY reads nothing then. The tile's limits allow
+  no such minimum at its ports, so the tile's shift-mode hold on
+  `pc*_rd_*` may miss on its next run.
 * The review rows RL-1 to RL-8 and PB-1 to PB-5 of the design review
   name the checks that the next tile run must show.
 * The tile places about 173,000 cells, the specification's corrected
