@@ -105,7 +105,7 @@ pchan-trim: pchan-route
 # slower flavours of their own cells, with no change to the wires
 pchan-eco: pchan-trim
 	@$(PCHAN_STAGE) eco $(PCHAN_BUILD) \
-	  "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/eco_swap.tcl $(PCHAN_BUILD)/trim.odb \
+	  "$(PCHAN_COMMON) flow/common/eco_swap.tcl flow/pchan/eco_swap.tcl $(PCHAN_BUILD)/trim.odb \
 	   $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/eco.odb" \
 	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(PCHAN_OPENROAD) flow/pchan/eco_swap.tcl

@@ -17,7 +17,7 @@ TILE_KLAYOUT        := klayout -zz
 TILE_KIT            := $(FLOW_HOME)/platforms/asap7
 TILE_VIEW_INPUTS     = $(TILE_PCHAN)/hci_pchan.lef $(foreach corner,SS FF,$(TILE_PCHAN)/hci_pchan_$(corner).lib)
 
-.PHONY: tile-cts tile-groute tile-groute-selftest tile-route tile-final tile-gds
+.PHONY: tile-cts tile-groute tile-groute-selftest tile-route tile-clock-trim tile-eco tile-final tile-gds
 
 # Figures of one stage at each corner, one session a corner
 # Arguments: stage, parasitics (placement or extract)
@@ -96,9 +96,27 @@ tile-route: tile-groute
 # Final database and GDS
 # ----------------------------------------------------------------------
 
-tile-final: tile-route
+# The log clusters levelled on extracted figures by the flavours of their
+# delay chains, with no change to the wires
+tile-clock-trim: tile-route
+	@$(TILE_STAGE) clock_trim $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/tile/clock_chains.tcl flow/tile/clock_trim.tcl \
+	   $(TILE_BUILD)/route.odb $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/clock_trim.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/clock_trim.tcl
+
+# The last setup, hold and slew misses of the functional mode take faster
+# or slower flavours of their own cells, with no change to the wires
+tile-eco: tile-clock-trim
+	@$(TILE_STAGE) eco $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/clock_trim.odb \
+	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/eco.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/eco.tcl
+
+tile-final: tile-eco
 	@$(TILE_STAGE) final $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/final.tcl $(TILE_BUILD)/route.odb $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_COMMON) flow/tile/final.tcl $(TILE_BUILD)/eco.odb $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v" \
 	  $(TILE_ENV) $(TILE_OPENROAD) flow/tile/final.tcl
 	@$(MAKE) --no-print-directory tile-gds

@@ -343,6 +343,34 @@ set strobe_gate [inst_named u_read_path.u_rdqs_gate.u_icg]
 move_inst $strobe_gate $strobe_x $node_y
 move_inst [inst_named u_read_path.rdqs_enable_reg] $strobe_x [expr {$node_y + $row}]
 
+# Each gate drove its 72 registers on one net across the lane's columns,
+# which gave 89.6 ps of clock slew at TT against 60 ps and spread the
+# registers by 10 to 24 ps (run route-4). Three buffers of the port
+# buffer's cell, each over a third of the columns, split the net.
+set launch_splits 3
+foreach lane {0 1 2 3} {
+  set registers {}
+  foreach pin [get_pins rd_lane${lane}_*/CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lappend registers [list [lindex [$inst getLocation] 0] [get_full_name $pin]]
+  }
+  set registers [lsort -integer -index 0 $registers]
+  set size [expr {([llength $registers] + $launch_splits - 1) / $launch_splits}]
+  for {set k 0} {$k < $launch_splits} {incr k} {
+    set part [lrange $registers [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    set sum_x 0
+    set loads {}
+    foreach entry $part {
+      incr sum_x [lindex $entry 0]
+      lappend loads [lindex $entry 1]
+    }
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $loads] \
+      -location [list [microns [expr {$sum_x / [llength $part]}]] [microns $launch_top]] \
+      -buffer_name launch_split_${lane}_$k -net_name launch_split_net_${lane}_$k
+  }
+}
+puts "Read launch group: each launch gate drives $launch_splits split buffers"
+
 # Launch and strobe gates are one strong cell, so that both arcs from the
 # clock pin pass the same kind of gate
 foreach gate [concat $launch_gates [list $strobe_gate]] {

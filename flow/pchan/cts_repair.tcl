@@ -48,8 +48,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 
 # Routing lengthens the long control nets (lane_open, the lanes' scan
-# outputs) past the placement estimate, by up to 140 ps of slew at SS
-repair_design -slew_margin 20 -cap_margin 20
+# outputs) past the placement estimate, by up to 140 ps of slew at SS.
+# A 60 um net from a write sender register to the CRC logic still came
+# out at 0.341 ns against 0.32 ns once routed (run route-4), so no net
+# runs longer than 40 um unbuffered.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 40
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Hold margin for the flat timing of the tile, where hold inside a block

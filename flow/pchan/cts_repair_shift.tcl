@@ -35,8 +35,10 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------
 
+# Routing took 5.7 ps of hold from scan_in[10] to a write sender scan
+# input, which the placement estimate gave a 4 ps margin (run route-4)
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin 9
 report_worst_slack -min -digits 1
 
 detailed_placement

@@ -12,8 +12,9 @@ set out_dir $::env(PCHAN_BUILD)
 set rpt_dir $out_dir/reports
 set step    $::env(PCHAN_TRIM_STEP)
 
-# The rdqs delay cells, the rdqs gate and the four launch gates change
-# threshold flavour only. Every flavour of a cell has the same footprint
+# The rdqs delay cells, the rdqs gate, the four launch gates and each
+# lane's three split buffers, which change together, take other
+# threshold flavours only. Every flavour of a cell has the same footprint
 # and pins, so the routed wires stay as they are.
 set flavours {L R SL}
 set groups   {lane0 rd_lane0_* lane1 rd_lane1_* lane2 rd_lane2_* lane3 rd_lane3_* valid rd_valid}
@@ -27,7 +28,34 @@ proc trimmed_cells {} {
   foreach cell [get_cells {rdqs_delay_* u_read_path.u_rdqs_gate.u_icg u_read_path.g_lane*.u_launch_gate.u_icg}] {
     lappend cells [get_full_name $cell]
   }
+  foreach lane {0 1 2 3} {
+    if {[llength [get_cells -quiet launch_split_${lane}_*]]} {
+      lappend cells launch_split_$lane
+    }
+  }
   return [lsort -dictionary $cells]
+}
+
+# Database instances behind a trimmed name: one cell, or a lane's split
+# buffers
+proc trimmed_insts {name} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    if {$plain eq $name || [string match ${name}_* $plain] && [string match launch_split_* $name]} {
+      lappend insts $inst
+    }
+  }
+  if {![llength $insts]} {
+    error "$name is not in the routed partition"
+  }
+  return $insts
+}
+
+proc swap_flavour {insts flavour} {
+  foreach inst $insts {
+    $inst swapMaster [$::db findMaster [flavour_master [[$inst getMaster] getName] $flavour]]
+  }
 }
 
 proc bits_file {corner} {
@@ -123,17 +151,16 @@ if {$step eq "measure"} {
   set handle [open [table_file $corner] w]
   puts $handle [list base - $base]
   foreach cell $cells {
-    set inst   [sta::sta_to_db_inst [get_cells $cell]]
-    set master [[$inst getMaster] getName]
+    set insts  [trimmed_insts $cell]
+    regexp {_ASAP7_75t_([A-Z]+)$} [[[lindex $insts 0] getMaster] getName] -> routed_flavour
     foreach flavour $::flavours {
-      set trial [flavour_master $master $flavour]
-      if {$trial eq $master} {
+      if {$flavour eq $routed_flavour} {
         puts $handle [list $cell $flavour $base]
         continue
       }
-      $inst swapMaster [$db findMaster $trial]
+      swap_flavour $insts $flavour
       puts $handle [list $cell $flavour [window]]
-      $inst swapMaster [$db findMaster $master]
+      swap_flavour $insts $routed_flavour
     }
   }
   close $handle
@@ -210,16 +237,8 @@ read_db $out_dir/route.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Database names escape the brackets of generate blocks
-set inst_by_name [dict create]
-foreach inst [$block getInsts] {
-  dict set inst_by_name [string map {\\ ""} [$inst getName]] $inst
-}
-proc trimmed_inst {cell} {
-  if {![dict exists $::inst_by_name $cell]} {
-    error "$cell is not in the routed partition"
-  }
-  return [dict get $::inst_by_name $cell]
+foreach cell $cells {
+  set knob_insts($cell) [trimmed_insts $cell]
 }
 
 # ----------------------------------------------------------------------
@@ -333,7 +352,7 @@ foreach corner $corners {
 # Routed flavour of each cell
 set routed [dict create]
 foreach cell $cells {
-  set master [[[trimmed_inst $cell] getMaster] getName]
+  set master [[[lindex $knob_insts($cell) 0] getMaster] getName]
   regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour
   dict set routed $cell $flavour
 }
@@ -419,8 +438,7 @@ foreach gate_set [flavour_sets [llength $gates]] {
 }
 
 foreach cell $cells {
-  set inst [trimmed_inst $cell]
-  $inst swapMaster [$db findMaster [flavour_master [[$inst getMaster] getName] [dict get $choice $cell]]]
+  swap_flavour $knob_insts($cell) [dict get $choice $cell]
 }
 # Each bit in its best flavours once its group has moved with the trim
 set trimmed [predicted $choice]

@@ -171,3 +171,51 @@ proc cluster_rows {clusters latency} {
   }
   return $rows
 }
+
+# ----------------------------------------------------------------------
+# Delay chains of the log clusters
+# ----------------------------------------------------------------------
+
+proc input_net {inst} {
+  return [[$inst findITerm A] getNet]
+}
+
+# Chain cells in front of a load, from the front, by walking back from
+# the load while the driver is one of the chain's own cells
+proc chain_cells {load prefix} {
+  set cells {}
+  set driver [net_driver [input_net $load]]
+  while {$driver ne "NULL" && [string match ${prefix}* [$driver getName]]} {
+    set cells [linsert $cells 0 $driver]
+    set driver [net_driver [input_net $driver]]
+  }
+  return $cells
+}
+
+# Gap of each chain in ps, positive where the chain must add delay: each
+# cluster's ungated registers and macros against its gated registers,
+# and the cluster against its partition pin plus the view's latency
+proc cluster_gaps {} {
+  global clusters pchan_late
+  set gaps [dict create]
+  dict for {index parts} $clusters {
+    set gated [mean_arrival [dict get $parts gated]]
+    dict set gaps direct$index [expr {$gated - [mean_arrival [dict get $parts registers]]}]
+    dict set gaps macro$index  [expr {$gated - [mean_arrival [dict get $parts macros]]}]
+    set target [expr {[get_property [dict get $parts pin] arrival_max_rise] + $pchan_late}]
+    set top [concat [dict get $parts gated] [dict get $parts registers]]
+    dict set gaps cluster$index [expr {$target - [mean_arrival $top]}]
+  }
+  return $gaps
+}
+
+# Each chain is known by its load and the prefix of its cells
+proc cluster_chains {clusters} {
+  set chains [dict create]
+  dict for {index parts} $clusters {
+    dict set chains direct$index  [list [dict get $parts direct] log_direct$index]
+    dict set chains macro$index   [list [dict get $parts feed] log_macro$index]
+    dict set chains cluster$index [list [dict get $parts tap] log_cluster$index]
+  }
+  return $chains
+}

@@ -111,8 +111,34 @@ if {$mode eq "shift"} {
   repair_design
   repair_timing -setup -setup_margin 400 -repair_tns 100
   report_slacks "shift mode after setup repair"
+
+  # A hold buffer on a chain's last flop for one of its capture paths
+  # also delayed the flop's scan_out branch, which has a 400 ps budget in
+  # the functional mode (scan_out[23] at -106 ps at SS after the tree, run
+  # tile-route-4). The nets from each scan_out back to its chain's last
+  # flop are kept from hold repair, so that the capture branch alone is
+  # buffered.
+  set scan_out_nets {}
+  foreach port [get_ports scan_out*] {
+    set net [get_nets [get_full_name $port]]
+    while {1} {
+      lappend scan_out_nets $net
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    }
+  }
+  puts "Scan output nets kept from hold repair: [llength $scan_out_nets]"
+  set_dont_touch $scan_out_nets
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 6 -allow_setup_violations
+  unset_dont_touch $scan_out_nets
   report_slacks "shift mode after hold repair"
 }
 

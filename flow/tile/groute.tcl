@@ -55,8 +55,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Three rip-up rounds left two GCells one track over, on M4 among the
+# log cluster nets and on M6 (run tile-route-4), with the layers at 13%
+# use. More rounds cost a few minutes.
 utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 
 set overflow [route_overflow $route_log]
@@ -114,22 +117,6 @@ puts "Trunk nets that kept the clock_trunk rule: [llength $trunk_nets] ([join [l
 estimate_parasitics -global_routing
 unset_timing_derate
 report_worst_slack -max > /dev/null
-
-proc input_net {inst} {
-  return [[$inst findITerm A] getNet]
-}
-
-# Chain cells in front of a load, from the front, by walking back from
-# the load while the driver is one of the chain's own cells
-proc chain_cells {load prefix} {
-  set cells {}
-  set driver [net_driver [input_net $load]]
-  while {$driver ne "NULL" && [string match ${prefix}* [$driver getName]]} {
-    set cells [linsert $cells 0 $driver]
-    set driver [net_driver [input_net $driver]]
-  }
-  return $cells
-}
 
 # Clusters and their arrivals before levelling
 set pchan_late  [view_latency [pchan_lib $corner] max]
@@ -196,28 +183,7 @@ proc inst_location {inst} {
   return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
-# Gap of each chain in ps, positive where the chain must add delay
-proc chain_gaps {} {
-  global clusters pchan_late
-  set gaps [dict create]
-  dict for {index parts} $clusters {
-    set gated [mean_arrival [dict get $parts gated]]
-    dict set gaps direct$index [expr {$gated - [mean_arrival [dict get $parts registers]]}]
-    dict set gaps macro$index  [expr {$gated - [mean_arrival [dict get $parts macros]]}]
-    set target [expr {[get_property [dict get $parts pin] arrival_max_rise] + $pchan_late}]
-    set top [concat [dict get $parts gated] [dict get $parts registers]]
-    dict set gaps cluster$index [expr {$target - [mean_arrival $top]}]
-  }
-  return $gaps
-}
-
-# Each chain is known by its load and the prefix of its cells
-set chains [dict create]
-dict for {index parts} $clusters {
-  dict set chains direct$index  [list [dict get $parts direct] log_direct$index]
-  dict set chains macro$index   [list [dict get $parts feed] log_macro$index]
-  dict set chains cluster$index [list [dict get $parts tap] log_cluster$index]
-}
+set chains [cluster_chains $clusters]
 
 # One step of a hold cell's size moved a cluster by 13 to 17 ps in a
 # dry run, so a gap under half a step is left alone. Smaller limits
@@ -227,7 +193,7 @@ set scale     [dict create]
 dict for {key chain} $chains {
   dict set scale $key 1.0
 }
-set gaps [chain_gaps]
+set gaps [cluster_gaps]
 for {set round 0} {$round < 4} {incr round} {
   global_route -start_incremental
   set changed [dict create]
@@ -252,7 +218,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   estimate_parasitics -global_routing
   report_worst_slack -max > /dev/null
-  set gaps [chain_gaps]
+  set gaps [cluster_gaps]
   dict for {key change} $changed {
     lassign $change old new gap
     set model [expr {[chain_model $new] - [chain_model $old]}]

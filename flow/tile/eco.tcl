@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Tile's last misses closed by flavour swaps on the routed database
+# ----------------------------------------------------------------------
+
+source flow/common/tile_platform.tcl
+set_thread_count $thread_count
+
+set eco_input  $build_dir/clock_trim.odb
+set eco_output $build_dir/eco.odb
+set eco_sdc    $::env(TILE_SDC)
+set eco_window pc*_rd_*
+set eco_report $report_dir/eco_swap.txt
+set eco_spef   $report_dir/eco_swap.spef
+
+# The log macro has a typical model only, read at both corners
+proc eco_read_libs {corner} {
+  foreach lib [corner_libs $corner $::vt_list] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $::log_ram_lib
+  read_liberty -corner $corner [pchan_lib $corner]
+}
+
+source flow/common/eco_swap.tcl
