@@ -13,10 +13,11 @@ Gelada-HCI design review
 The plan was reviewed before design work by working concrete cases
 through it. Rows DR-1 to DR-11 come from the review of the first plan,
 rows R2-1 to R2-3 from the review of the revised plan, and rows RL-1 to
-RL-8 from the review of the read launch branch (specification 4.3), and
+RL-8 from the review of the read launch branch (specification 4.3),
 rows PB-1 to PB-5 from the review of the power grid and bump array
-(specification 10), each made from the requirements and the
-specification alone. Rows PB-1 to PB-5 are open until the tile is routed
+(specification 10), and rows RS-1 to RS-8 from the review of the split
+launch clock (specification 4.3), each made from the requirements and
+the specification alone. Rows PB-1 to PB-5 are open until the tile is routed
 on the new grid. Each row gives the
 failing case, its severity, the fix now in the specification or the
 interface specification, and the test or run that covers it.
@@ -106,7 +107,10 @@ interface specification, and the test or run that covers it.
        the tree stage, because each lane's gate drives its 72 registers
        on one net. Levelling by the bits' own flavours brings the lane
        report within -16.9 and -0.3 ps of the strobe at SS, and the
-       window with uncertainty and derates misses by up to 5.8 ps
+       window with uncertainty and derates misses by up to 5.8 ps. Run
+       route-5 splits each gate's net over three buffers: the launch
+       registers lie within 6.8 ps at SS and 6.6 ps at FF, and the
+       window misses by 0.2 ps at SS and 0.8 ps at FF
    * - DR-8
      - With 80 ps used inside a partition, 20 ps remain for the trunk,
        and two trunk branches of about 600 um drift about 16 ps between
@@ -120,7 +124,10 @@ interface specification, and the test or run that covers it.
        (``make measure-core-clock``), run tile-route-3. Still open after
        run tile-clock-1, where the trunk reached the partition pins
        64 ps apart at SS once routed, and the tile skew with the
-       partitions by their view was 127.4 ps at SS and 101.1 ps at FF
+       partitions by their view was 127.4 ps at SS and 101.1 ps at FF.
+       Closed in run tile-route-5: the partition pins lie within 25.6 ps
+       at SS, and the flat skew is 78.7 ps at SS and 60.9 ps at FF after
+       the clock trim
    * - DR-9
      - The register bus runs about 1,036 um from the APB slave to PC0.
        Buffered M4 at SS takes about 660 ps, more than the cycle leaves
@@ -191,7 +198,9 @@ interface specification, and the test or run that covers it.
        top register lies within 16 ps of the mean ``test_clk`` arrival
        at SS and FF, where the APB registers had been 152 ps early, and
        the worst shift hold ahead of repair went from -131.5 to
-       -65.4 ps. The routed tile is not yet judged
+       -65.4 ps. On the routed tile (run tile-route-5) shift-mode hold
+       misses by 25.9 ps at SS on APB-to-core capture paths and by
+       12.0 ps at FF on TSV status inputs, so the row stays open
    * - RL-1
      - The tile times a partition by its timing model, whose arcs from
        ``clk_core`` to ``rd_*`` and ``rdqs`` are derated whole from the
@@ -299,3 +308,70 @@ interface specification, and the test or run that covers it.
      - Low
      - Correct the text and keep the top's M5 outside the partitions.
      - Drop by region from the routed tile
+   * - RS-1
+     - The split shortens the launch clock path, so a delay chain
+       matched to the old path leaves every bit early against ``rdqs``
+       and fails the hold side.
+     - High
+     - The tree stage builds the chain after the split, stage by stage
+       against the window, and the trim stage sets its flavours on the
+       routed partition.
+     - Tree stage and trim reports of run route-5 (six stages, window
+       -0.2 ps setup and +1.0 ps hold at SS after the trim)
+   * - RS-2
+     - The window at the tile is not derived again for the split, and
+       the split does nothing for the FF side.
+     - High
+     - Section 11.3 takes the arcs of the views of run route-5. Their
+       spread fell from 10.0 to 6.8 ps at SS and from 18.8 to 7.0 ps at
+       FF, and the arcs alone leave +1.6 and +0.3 ps at SS.
+     - Tile sign-off timing func SS/FF (``pc*_rd_*``) on the views of
+       run route-5
+   * - RS-3
+     - The three groups of a lane can differ by a few picoseconds through
+       unequal wires from the gate.
+     - Medium
+     - The thirds are cut by x, so that each holds every tier. No limit
+       of its own is set on them; the trim levels each bit.
+     - Final clock report of run route-5 (launch registers within
+       6.8 ps at SS). Open: no per-group figure in the lane report
+   * - RS-4
+     - The trim does not reach the new buffers, and a gate sized to
+       level the lanes has little range on a light load.
+     - High
+     - Each lane's three buffers are one knob of the trim. The gates
+       keep the strongest size, so that the trim can level every lane
+       by slowing the early ones.
+     - Trim reports of runs route-5 (buffer knob) and route-6 (gates at
+       the strongest size)
+   * - RS-5
+     - ``rd_valid``'s clock is not stated.
+     - Medium
+     - Its register is clocked from ``read_launch_node`` through delay
+       buffers levelled to the mean of the launch registers, and it is
+       a group of the trim.
+     - Trim report of run route-5 (``valid`` row)
+   * - RS-6
+     - The launch registers clock earlier, which changes hold on their
+       scan links, and the gates must pass ``test_clk`` in shift mode.
+     - Medium
+     - Hold repair runs after the tree in both modes, the shift session
+       with 9 ps of margin, and the gates pass the clock mux output in
+       either mode.
+     - Partition sign-off func and shift of run route-5, and the scan
+       shift simulation of the final netlist
+   * - RS-7
+     - Flow-made buffers may be taken out or resized by repair, and a
+       script that finds port buffers by cell may pick them up.
+     - Medium
+     - They are made by name (``launch_split_<lane>_<k>``) on clock nets,
+       which design repair leaves alone, and the trim finds them by name.
+     - Open: no structural check of the 3 x 24 grouping is written
+   * - RS-8
+     - The documents do not follow the change, and the slew is quoted
+       at TT only.
+     - Low
+     - Sections 4.3 and 11.3 and the run record of run route-5 give the
+       split and its figures.
+     - Run record of run route-5
+

@@ -183,16 +183,22 @@ its columns side by side, so the columns stand in tiers and the bits'
 pin wires differ by tier. Every launch register drives the same load,
 since its scan link and any other load hang behind a buffer of their
 own. The strobe
-leaves through the data ports' buffer cell. Each lane's gate takes the
+leaves through the data ports' buffer cell. Each lane's gate drives
+three buffers of that cell, each over a third of the lane's columns,
+which drive 24 launch registers apiece. With the gate on all 72
+registers the clock slew at TT reached 89.6 ps against 60 ps, and the
+slower edge spread the registers' early and late arrivals further apart
+than the derates alone do (run route-4). Each lane's gate takes the
 drive strength that brings its registers level with the latest lane.
 
 The delay chain is built at the tree stage on placement parasitics and
 trimmed on the routed partition by a scripted stage. It measures, one
 corner a session on extracted parasitics, how each threshold flavour of
 each delay cell and gate moves each lane's window, and how each flavour
-of a bit's register, inverter and port buffer moves that bit. The gates
-and the chain take the flavours that give the largest worst slack at SS
-and FF with every lane levelled against its latest bit. Each bit then
+of a bit's register, inverter and port buffer moves that bit. The gates,
+each lane's three split buffers (which change together) and the chain
+take the flavours that give the largest worst slack at SS and FF with
+every lane levelled against its latest bit. Each bit then
 takes the flavours of its own three cells that leave it the most slack
 on both sides. The flavours of a cell share its footprint and pins, so
 the wires stay as routed.
@@ -790,32 +796,34 @@ the strobe. The two levels pay the derates on different lengths.
   come on top.
 
 The table gives the arcs of the model at 11.5 fF and the budget that
-follows at the tile (views of run route-4).
+follows at the tile, for the views of run route-4 and of run route-5,
+in which each launch gate drives three split buffers (section 4.3).
 
 .. table:: Read window at the tile from the partition's model
 
-   ==============================================  ===============  ===============
-   Item                                            SS               FF
-   ==============================================  ===============  ===============
-   Data arcs, earliest and latest bit              234.3, 244.3 ps  130.7, 149.5 ps
-   ``rdqs`` arc, rising                            247.7 ps         142.5 ps
-   Window less setup and hold uncertainty          55.3 ps          55.3 ps
-   Derates on both arcs, setup and hold checks     48.7 ps          28.4 ps
-   Left for the bits' spread                       6.6 ps           26.9 ps
-   Spread of the data arcs                         10.0 ps          18.8 ps
-   Setup and hold slack from the arcs alone        -2.9, -0.5 ps    -3.3, +11.6 ps
-   ==============================================  ===============  ===============
+   ==============================================  ===============  ===============  ===============  ===============
+   Item                                            SS, route-4      FF, route-4      SS, route-5      FF, route-5
+   ==============================================  ===============  ===============  ===============  ===============
+   Data arcs, earliest and latest bit              234.3, 244.3 ps  130.7, 149.5 ps  224.3, 231.1 ps  133.9, 141.0 ps
+   ``rdqs`` arc, rising                            247.7 ps         142.5 ps         237.9 ps         137.1 ps
+   Window less setup and hold uncertainty          55.3 ps          55.3 ps          55.3 ps          55.3 ps
+   Derates on both arcs, setup and hold checks     48.7 ps          28.4 ps          46.6 ps          27.5 ps
+   Left for the bits' spread                       6.6 ps           26.9 ps          8.7 ps           27.8 ps
+   Spread of the data arcs                         10.0 ps          18.8 ps          6.8 ps           7.0 ps
+   Setup and hold slack from the arcs alone        -2.9, -0.5 ps    -3.3, +11.6 ps   +1.6, +0.3 ps    +0.5, +20.3 ps
+   ==============================================  ===============  ===============  ===============  ===============
 
-With arcs of about 240 ps at SS, the derates take 48.7 ps of the 55.3 ps
-that the uncertainty leaves, so the tile cannot close the window at SS
-while the arcs keep this length. The partition's own check reads
--5.8 ps of setup and -3.4 ps of hold at SS and -5.6 ps of setup at FF
-after the trim (run route-4), about as the arcs alone predict, so the
-shared path earns the partition little credit in practice. The spread within a
-lane comes from the gate net of each lane, which reaches its 72
-registers 10 to 24 ps apart once routed, and from the rising and falling
-clock-to-output delays. The arcs would have to fall to about 120 ps at
-SS for the derates to leave room for that spread.
+With arcs of about 230 ps at SS, the derates take 46.6 ps of the 55.3 ps
+that the uncertainty leaves. In run route-4 each lane's gate reached its
+72 registers 10 to 24 ps apart once routed. With the split the launch
+registers lie within 6.8 ps at SS, the arcs' spread falls below what the
+derates leave, and the arcs alone meet the window at both corners. At
+the partition pins the window reads -0.2 ps of setup and +1.0 ps of
+hold at SS after the trim, and -0.8 ps of setup at FF (run route-5). At
+the tile pins the top's port buffers come on top, a BUFx4 on 10 fF in
+each path, and the window reads -5.2 ps of setup and -1.0 ps of hold at
+SS (run tile-route-5). The buffers' own derates and their falling and
+rising delays (42.5 and 35.8 ps) take the rest.
 
 11.4 Clock skew and insertion
 -----------------------------
@@ -843,9 +851,11 @@ split as below.
    =========================  =====================  =============  ==============================
 
 The trunk's 330 ps is the tile's 595 ps less the partition's 265 ps. The
-partition's core tree, without the read launch branch, reaches 223.9 to
-261.1 ps at SS (skew 37.2 ps) and 136.6 to 163.2 ps at FF (26.6 ps)
-after routing (run route-4). The first split gave the partition 350 ps
+partition's core tree, without the read launch branch, reaches 220.3 to
+255.3 ps at SS (skew 35.0 ps) and 135.4 to 160.5 ps at FF (25.1 ps)
+after routing (run route-5). Over the flat tile ``clk_core`` reaches
+every register within 464.2 to 542.9 ps at SS (skew 78.7 ps) and 303.8
+to 364.7 ps at FF (60.9 ps) (run tile-route-5). The first split gave the partition 350 ps
 and the trunk 245 ps. The partition then took 337 ps (run route-2) and
 the trunk 250 to 284 ps to the partition pins (run tile-route-3), so the
 tile missed its 595 ps.
@@ -1057,7 +1067,7 @@ scan flip-flops and routing layers.
 RTL freeze is declared on the RTL of commit 63cb6ff, which is unchanged
 by the first full pass of both levels to GDS and sign-off. Later RTL
 changes need a reason from a report, a review or a failing test, and
-none was made in runs route-3 and route-4. The outlines are among the
+none was made in runs route-3 to route-6 or tile-route-5. The outlines are among the
 locked limits, as goals on the die area (partition 4,934.4 um2, tile
 142,102 um2). Figures that rest on the
 macro's typical-only model are marked as estimates: the macro read time,

@@ -39,11 +39,15 @@ a stage that the run did not reach.
    tile-tree-1   tile       tree       +24.3     0         +15.6      -         -       -
    route-3       partition  routing    -29.3     -371      -5.0       0         0       -
    route-4       partition  sign-off   -5.8      -149      -3.4       0         0       3,256
+   route-5       partition  sign-off   -0.2      -0.3      +1.0       0         0       3,273
+   route-6       partition  sign-off   -0.2      -0.2      +0.5       0         -       -
+   tile-route-4  tile       groute     -106.1    -107      +17.2      2         -       -
+   tile-route-5  tile       sign-off   -13.2     -14       +1.9       0         -       -
    ============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
 paths (run tile-place-1, whose overflow is that of global routing), and
-for route-1, route-2 and route-4 the worst of sign-off's timing at SS,
+for route-1, route-2 and route-4 to route-6 the worst of sign-off's timing at SS,
 read window included (route-3: the route stage's own report, read window
 apart), with DRC the router's count (route-2: sign-off's DRC
 found no marker outside the rules that stock blocks break). The tile
@@ -54,10 +58,14 @@ tile-pdn-1, the tile placed on the rebuilt power grid with M5 on a
 1.8 um pitch. The read launch group (``rdqs``)
 reads between -102 and -104 ps in place-2 to place-5 with ideal clocks
 and is judged after the clock tree (place-2). Area is the cell area from synthesis, with scan
-flip-flops counted at placement, and for route-4 that of the final
+flip-flops counted at placement, and for route-4 and route-5 that of the final
 database. Run tile-scan-1 is read after the tree
 stage's repair, on placement parasitics, and so is run tile-tree-1, the
 tile flow with the scan and trunk changes together (the old grid), on the
 partition views of run route-2 (``runs/hci_tile_units.png`` shows its
 placement with the units in colours, and ``runs/hci_pchan_units.png``
-the partition of run route-4).
+the partition of run route-4). Run route-6 stopped after sign-off's timing checks (its DRC did not
+run). Run tile-route-4 stopped at global routing, and its figures are
+those of the tree stage with all paths counted. Run tile-route-5 gives
+sign-off's worst setup at SS over all paths but the read window, which
+misses by 5.2 ps at the tile pins, and its DRC stands in its record.

@@ -98,6 +98,16 @@ from   = ["u_pchan*.scan_out*"]
 to     = ["scan_out*", "u_pchan*.scan_in*"]
 reason = "scan links between partitions, read only in shift mode on test_clk"
 
+# In the functional mode scan_en is held low and the scan inputs' setup
+# is a false path, so the inputs into the partitions' chain heads read
+# as asynchronous. They carry data only in shift mode.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+to     = ["u_pchan*.scan_in*"]
+modes  = ["func"]
+reason = "scan inputs into the partitions' chains, read only in shift mode on test_clk"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]

@@ -92,6 +92,30 @@ if {$clocks eq "propagated"} {
   read_sdc $sdc
 }
 
+# The tile's constraints see each partition as a block and so carry none
+# of its own exceptions. Flat, the crossings between each copy's capture
+# lanes and clk_core are timed as the partition's constraints time them
+# (specification, section 11.5): one core period with no
+# clock latency, and no hold relation behind the synchronizers.
+set copy_exceptions 0
+if {$level eq "tile"} {
+  set core_period [get_property [get_clocks clk_core] period]
+  foreach copy $pchan_copies {
+    regexp {(\d)$} $copy -> pc
+    foreach lane {0 1 2 3} {
+      set lane_clock [get_clocks -quiet pc${pc}_wdqs$lane]
+      if {$lane_clock eq ""} {
+        continue
+      }
+      set_max_delay $core_period -ignore_clock_latency -from $lane_clock -to [get_clocks clk_core]
+      set_false_path -hold -from $lane_clock -to [get_clocks clk_core]
+      set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $lane_clock
+      set_false_path -hold -from [get_clocks clk_core] -to $lane_clock
+      incr copy_exceptions
+    }
+  }
+}
+
 # Drivers that no SPEF reached, for the report header. Clock tree dummy
 # loads and unused ports are expected among them.
 sta::redirect_string_begin
@@ -133,6 +157,7 @@ proc inputs_header {handle} {
     puts $handle "hci_tile netlist $tile_netlist"
     puts $handle "hci_tile parasitics [spef_origin $tile_spef]"
     puts $handle "Every copy of hci_pchan is linked as a module and timed flat with its own SPEF"
+    puts $handle "Lane and core crossing exceptions of the partition applied to $::copy_exceptions lane clocks"
   }
   puts $handle "Drivers without parasitics: $unannotated"
 }

@@ -10,22 +10,20 @@ when the stack reports a failure. Read bursts from the TSVs are steered, given
 a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
 holds the steering maps, thresholds and error counters.
 
-![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-3)](runs/hci_tile_final.png)
+![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-5)](runs/hci_tile_final.png)
 
 The design is **not signed off**. Both levels have been taken from RTL to
-GDS at full size, and both route with no router violation. The partition
-of this commit (run route-4) has been through a full `signoff run` in
-modes `func` and `shift`. Every check passes but slack, electrical and
-clocks: the read window misses its pins by up to 5.8 ps, six pins are
-over the slew limit, and the read launch gate nets are over the clock
-slew limit at TT. The tile was last signed off on run tile-route-2,
-where slack, clocks, electrical, sdc, IR and DRC failed by the classes
-listed in `signoff/pending`. Its flow has since been changed at the
-scan pins and trees (run tile-scan-1), the clock trunk (run
-tile-clock-1) and the power grid (run tile-pdn-1), each judged on its
-own stage, and has not yet been routed as a whole or on the partition
-views of run route-4. RTL freeze is declared on the RTL of commit
-63cb6ff.
+GDS at full size with no router violation, and the tile routes with the
+partition of run route-5 inside it. The partition (run route-5) has been
+through a full `signoff run` in modes `func` and `shift`, and every check
+passes but slack: the read window misses at its pins by 0.2 ps at SS
+and 0.8 ps at FF, on lane 1. The tile (run tile-route-5) was signed off
+in three parts side by side. Its setup misses by 13.2 ps on one register
+bus path, its read window by 5.2 ps at the tile pins, and shift-mode
+hold by 25.9 ps on APB-to-core paths; `signoff/pending` lists every
+miss with its figure. The flat clock, the capture lanes and the tile's
+own paths meet their limits. RTL freeze is declared on the RTL of
+commit 63cb6ff.
 
 ## Targets and results
 
@@ -40,27 +38,29 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Read throughput per partition (lowest) | 288 Gb/s | 288 Gb/s | bench `test=workload` |
 | Tile write and read throughput | 2,304 Gb/s | 2,304 Gb/s | bench `test=workload` |
 | Write pass-through | 11 cycles | 8 cycles | bench `test=workload` |
-| Partition setup and hold, all paths but the read window | 0 | setup met, hold -1.7 ps on one scan input in shift at FF | route-4 |
-| Partition read window at its pins, with uncertainty and derates | +-45 ps | setup -5.8 ps, hold -3.4 ps at SS; -5.6 / +11.9 ps at FF | route-4 |
-| Capture lane skew and insertion | 25 ps, 150 ps | 16.3 ps, 131.6 ps at SS; 14.5 ps, 84.0 ps at FF | route-4, `make measure-lanes` |
-| `clk_core` in the partition, skew and insertion (read launch branch apart) | 80 ps, 350 ps | 37.2 ps, 261.1 ps at SS; 26.6 ps, 163.2 ps at FF | route-4 |
-| Clock slew at TT | 60 ps | 89.6 ps on the read launch gate nets (72 registers each), 184 pins over | route-4 |
-| Partition DRC, LVS, IR drop | clean, 0.5% | clean (36 of 60 windows), clean, 0.32% | route-4 |
-| Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 70.9% routed, 18,768 placed cells | route-4 |
-| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 125.9 ps, 659.4 ps at SS; 79.4 ps, 429.4 ps at FF | tile-route-3, `make measure-core-clock` |
-| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.6 ps, insertion 156 to 165 ps at SS, within limits at FF | tile-route-3, `make measure-lanes` |
-| Tile read window, 32 lanes, nominal | +-45 ps | -21.0 to +42.6 ps at SS, -7.3 to +24.6 ps at FF; with uncertainty and derates it misses | tile-route-3, `make measure-lanes` |
-| Flat timing across the hierarchy | 0 | setup -380.1 ps, hold -413.1 ps at SS | tile-route-3, `make measure-flat-timing` |
-| Tile DRC, LVS, IR drop | clean, 2.5% | 1,414 markers in four width rules on 292 of 1,456 windows, clean, 12.15% on VDD | tile-route-2 |
-| Tile routing | no violations | none after ten (tile-route-2) and eight (tile-route-3) router iterations | tile-route-2, tile-route-3 |
-| Scan shift through every chain, final netlists | pass | 16 chains (partition), 24 chains (tile) pass | `make scan-sim SCAN_SIM_STAGE=final` |
+| Partition setup and hold, all paths but the read window | 0 | met in both modes at SS, TT and FF | route-5 |
+| Partition read window at its pins, with uncertainty and derates | +-45 ps | setup -0.2 ps, hold +1.0 ps at SS; -0.8 / +21.4 ps at FF | route-5 |
+| Capture lane skew and insertion, partition | 25 ps, 150 ps | 15.2 ps, 134.5 ps at SS; 13.5 ps, 84.0 ps at FF | route-5 |
+| `clk_core` in the partition, skew and insertion (read launch branch apart) | 80 ps, 350 ps | 35.0 ps, 255.3 ps at SS; 25.1 ps, 160.5 ps at FF | route-5 |
+| Clock slew at TT, partition | 60 ps | 57.8 ps | route-5 |
+| Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.32% | route-5 |
+| Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 71.7% routed, 19,145 placed cells | route-5 |
+| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 78.7 ps, 542.9 ps at SS; 60.9 ps, 364.7 ps at FF | tile-route-5, `make measure-core-clock` |
+| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.2 ps, insertion up to 137.6 ps at SS (85.5 ps at FF) | tile-route-5, `make measure-lanes` |
+| Tile read window, 32 lanes, nominal | +-45 ps | bits 3.2 to 14.6 ps ahead of `rdqs` at SS | tile-route-5, `make measure-lanes` |
+| Tile read window with uncertainty and derates | +-45 ps | setup -5.2 ps, hold -1.0 ps at SS; setup -3.1 ps at FF | tile-route-5 |
+| Tile setup and hold, all paths but the read window | 0 | setup -13.2 ps (register bus into `u_pchan0`); hold -4.3 ps at FF, -25.9 ps in shift at SS | tile-route-5 |
+| Flat timing across the hierarchy | 0 | see `runs/tile-route-5.rst` | tile-route-5, `make measure-flat-timing` |
+| Tile LVS, IR drop, DRC | clean, 2.5% | see `runs/tile-route-5.rst` | tile-route-5 |
+| Tile routing | no violations | none, no global route overflow | tile-route-5 |
+| Scan shift through every chain, final netlists | pass | 16 chains (partition), 24 chains (tile) pass | `make scan-sim SCAN_SIM_STAGE=final`, route-4 and tile-route-3 |
 | SLVT share, partition / top | 28% of cells | 5.6% / 0.1% | `make measure-slvt` |
 | Channels between partitions | 12 um | 9.72 um | `make measure-area` |
-| Placed cells, whole tile | about 190,000 first estimate; about 173,000 corrected plan at FIFO depth 6 | about 173,000 (8 x 18,714 + the top) | route-2, tile-route-2 |
+| Placed cells, whole tile | about 190,000 first estimate; about 173,000 corrected plan at FIFO depth 6 | about 176,000 (8 x 19,145 + the top) | route-5, tile-route-5 |
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
 | Coverage, lines and branches | 90% | 100%, 100% | `make ci` |
 | Four-state outputs after reset | none unknown | none unknown | `make measure-four-state` |
-| SIGNOFF PASS, both levels and modes | PASS | partition OPEN (slack, clocks, electrical); tile fails slack, clocks, electrical, sdc, IR and DRC, each listed in `signoff/pending` | route-4, tile-route-2 |
+| SIGNOFF PASS, both levels and modes | PASS | partition FAIL on slack alone (read window, 0.8 ps); tile FAIL, each miss in `signoff/pending` | route-5, tile-route-5 |
 
 ## Repository
 
@@ -115,32 +115,36 @@ reruns when the content of its inputs changes.
 Open items stand in `signoff/pending`, each with its figure and run. The
 main ones are these:
 
-* The read window misses at the partition pins by up to 5.8 ps after the
-  trim. A single bit's setup plus hold is only -1.2 to +5.6 ps at SS,
-  because uncertainty takes 34.7 ps of the 90 ps window and the derates
-  on the launch and strobe paths most of the rest. At the tile the
-  derates act on the whole arcs of the partition's model (about 240 ps
-  at SS), which leaves 6.6 ps for a 10 ps spread (specification 11.3).
-* Each lane's launch gate drives its 72 registers on one net, which
-  reads 90 ps of clock slew at TT against 60 ps and spreads the
-  registers by 10 to 24 ps once routed. Splitting that net is the next
-  partition change.
-* Six partition pins at SS are over the slew limit on one 60 um net that
-  placement repair read under its margin.
-* The tile's flow of this commit (scan trees and restitch, trunk rule
-  kept through global routing, rebuilt grid and bump array) has been
-  judged stage by stage but not routed as a whole. The committed tile
-  abstract and the tile rows of `signoff/pending` are those of runs
-  tile-route-2 and tile-route-3, and the abstract's supply pins move
-  with the new grid, so the tile's `rebuilt` check fails until the tile
-  is routed again.
-* In shift mode the partition's read launch ports take a 50 ps minimum
-  output delay, since the launch branch runs 50 to 90 ps ahead of the
-  mean arrival and the PHY reads nothing then. The tile's limits allow
-  no such minimum at its ports, so the tile's shift-mode hold on
-  `pc*_rd_*` may miss on its next run.
-* The review rows RL-1 to RL-8 and PB-1 to PB-5 of the design review
-  name the checks that the next tile run must show.
-* The tile places about 173,000 cells, the specification's corrected
-  plan at capture FIFO depth 6, against a first estimate of 190,000; no
-  function was added to reach a size.
+* The partition's read window misses by 0.2 ps at SS and 0.8 ps at FF
+  on lane 1, after four attempts (runs route-3 to route-6, specification
+  11.3). Splitting each launch gate's net over three buffers took the
+  launch registers from 27.7 to 6.8 ps apart and brought every lane's
+  setup plus hold above zero, but lane 1 comes out latest once routed
+  with all its cells at the fastest flavour. Keeping every gate at the
+  strongest size (run route-6) closed SS and left 0.6 ps at FF and two
+  slew misses.
+* At the tile pins the read window misses by 5.2 ps at SS. The
+  partition's arcs alone now meet it (+1.6 and +0.3 ps), and the top's
+  BUFx4 port buffers and their derates take the rest. Matched stronger
+  buffers and a trim of the top's read buffers on the routed tile are
+  the next step.
+* The register bus stage that serves the west partitions was placed
+  825 um from `u_pchan0`; after the ECO the path misses by 13.2 ps at SS
+  (70.3 ps in the flat timing). It needs a placement region by the
+  partitions it serves.
+* Shift-mode hold misses by 25.9 ps at SS on APB-to-core capture paths
+  (review R2-3), and functional hold by 4.3 ps at FF on TSV status
+  inputs into `u_pchan1`. The tile ECO stage times the functional mode
+  only.
+* The tile's sign-off ran its timing, layout and DRC checks in three
+  parts; `runs/tile-route-5.rst` gives what each part returned and what
+  did not finish before this commit. The tile's sign-off takes hours
+  because its constraint audit times every pair of its 42 functional
+  clocks (1,764 pairs); an early run with the write strobes as one
+  clock took 701 s against 1,061 s, but the plan names each strobe as
+  its own clock, so they stay apart.
+* The review rows RS-3 and RS-7 (split launch clock) are open, and
+  RL-1, RL-2 and PB-1 to PB-5 wait on the tile's full sign-off.
+* The tile places about 176,000 cells, against a first estimate of
+  190,000 and the corrected plan's 173,000; no function was added to
+  reach a size.
