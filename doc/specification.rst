@@ -176,7 +176,9 @@ insertion figures leave them out.
 The tile times a partition by its timing model, in which the arcs from
 ``clk_core`` to ``rd_*`` and to ``rdqs`` are derated whole, with no
 credit for the path they share. The branch keeps both arcs short and
-alike (section 11.3). Each launch bit's register, inverter and port
+alike (section 11.3). The tile adds no buffer of its own to the read
+outputs. Each tile pin stands 6 um below its partition pin, and the
+partition's port buffer drives it. Each launch bit's register, inverter and port
 buffer stand in a fixed column of three cells above its lane's pins,
 clear of the tap cells. A lane's pins span about 15 um, narrower than
 its columns side by side, so the columns stand in tiers and the bits'
@@ -429,7 +431,7 @@ coordinates from the southwest corner.
    Region                    Extent (um)                                 Contents
    ========================  ==========================================  ============================================
    Die                       1,033.992 x 137.430                         Bounding box of the L
-   South strip               x 0 to 1,034, y 0 to 6                      Port buffers of the PHY ports
+   South strip               x 0 to 1,034, y 0 to 6                      Port buffers of the PHY inputs
    Partition row             x 5.184 to 1,028.8, y 6 to 47.31            PC0 (west) to PC7, all R0, 9.72 um channels
    Channel under the notch   x 0 to 210, y 47.31 to 71.28                PC0's log buses, repeaters, TSV wiring
    North band                x 210 to 1,034, y 47.31 to 137.43           Log registers, log macros, register bus,
@@ -524,14 +526,19 @@ notch's south edge for PC0 and most of PC1. ``clk_core`` is at the
 middle of the north edge (x = 517 um) with the test and reset ports
 beside it. The APB
 ports, ``pclk`` and ``presetn`` are on the east edge. Every tile port
-has a buffer in the top except the ``wdqs`` clock ports, which go
-straight to their partition pins.
+has a buffer in the top except the ``wdqs`` clock ports and the read
+outputs (``rd_*`` and ``rdqs``), which are wired straight to their
+partition pins (section 4.3).
 
 The partitions route signals on M1 to M6 and the top on M1 to M7. M8 and
 M9 carry only power. The register bus runs about 1,000 um from the APB
 slave at the east end to PC0, and carries pipeline registers near the
 middle of the tile and at the notch's east edge. Its latency is free because the APB
-crossing waits for ``reg_ack``.
+crossing waits for ``reg_ack``. The registers at PC0's register bus
+pins, with the inverters between, are held 2 um above those pins during
+global placement. Left free, PC0's select register was placed at
+x = 830 um and its wire back to PC0 missed setup by 13.2 ps at SS (run
+tile-route-5).
 
 10 Power grid
 =============
@@ -730,7 +737,7 @@ inputs (25 ps) and the log read data (10 ps).
    Ports                                           Tile budget     Top's share                 Partition budget
    ==============================================  ==============  ==========================  ==================
    ``wr_lane<L>_*``                                60 / 380 ps     0 to 50 ps, data buffer     60 / 430 ps
-   ``rd_lane<L>_*``, ``rd_valid``                  +-45 ps         matched buffers             +-45 ps
+   ``rd_lane<L>_*``, ``rd_valid``                  +-45 ps         6 um of wire                +-45 ps
    ``tsv_wr_*``                                    Out 400 ps      150 ps                      Out 550 ps
    ``tsv_rd_*``, ``tsv_status_*``                  In 440 ps       150 ps                      In 590 ps
    ``alert``, ``throttle``                         Out 350 ps      50 ps                       Out 400 ps
@@ -749,8 +756,9 @@ The derivations are these:
   60 ps.
 * The read window of +-45 ps is specified at the partition pins, so the
   partition takes all of it. The top carries the read data and ``rdqs``
-  through matched buffers, and the tile's own check of the same window at
-  its pins shows their mismatch.
+  over 6 um of wire with no buffer, and the tile's own check of the same
+  window at its pins shows what that wire and the model's whole derates
+  cost.
 * The TSV ports reach the tile's north boundary through a buffer and
   90 um of wire across the north band, for which the top keeps 150 ps.
   The first tile placement (run tile-place-1) needed about 95 ps of the
@@ -776,6 +784,15 @@ The derivations are these:
   mean arrival at FF (run tile-route-3, at the first cell inside each
   partition pin), so the minimums are 25 ps and 10 ps. The flat timing
   script checks both in every partition copy.
+* The TSV inputs have a minimum of 0 against the mean arrival and are
+  captured inside the partitions, which the trunk reaches at its
+  extracted arrival only after routing. With 6 ps of hold margin at the
+  tree stage, PC1's status inputs missed hold by 4.3 ps at FF in
+  sign-off (run tile-route-5). Hold repair at the tile's tree stage
+  therefore keeps 15 ps more on them in the functional mode and 20 ps
+  more in shift mode, where the APB registers' paths into the core
+  registers keep 40 ps more for the drift of the ``test_clk`` branches
+  (-25.9 ps at SS in run tile-route-5).
 
 Sign-off does not check that the budgets of the two levels match, so the
 project's flat timing script checks the linked netlists across the
@@ -819,11 +836,12 @@ that the uncertainty leaves. In run route-4 each lane's gate reached its
 registers lie within 6.8 ps at SS, the arcs' spread falls below what the
 derates leave, and the arcs alone meet the window at both corners. At
 the partition pins the window reads -0.2 ps of setup and +1.0 ps of
-hold at SS after the trim, and -0.8 ps of setup at FF (run route-5). At
-the tile pins the top's port buffers come on top, a BUFx4 on 10 fF in
-each path, and the window reads -5.2 ps of setup and -1.0 ps of hold at
-SS (run tile-route-5). The buffers' own derates and their falling and
-rising delays (42.5 and 35.8 ps) take the rest.
+hold at SS after the trim, and -0.8 ps of setup at FF (run route-5). In run
+tile-route-5 the top's port buffers came on top, a BUFx4 on 10 fF in
+each path, and the window read -5.2 ps of setup and -1.0 ps of hold at
+the tile pins at SS. The buffers' own derates and their falling and
+rising delays (42.5 and 35.8 ps) took the rest, so the tile now drives
+its read pins straight from the partition's port buffers.
 
 11.4 Clock skew and insertion
 -----------------------------

@@ -27,6 +27,7 @@ read_db $build_dir/$input.odb
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $sdc
+source /opt/signoff/sdc.tcl
 
 # The read window is a forwarded clock against data through the same
 # partition. With two corners loaded, rdqs gets a latency mixed from
@@ -86,6 +87,15 @@ if {$mode eq "func"} {
 
   # Hold margin for the flat timing, where hold reads a few picoseconds
   # worse than through the partition's view
+  #
+  # The TSV inputs are captured inside the partitions, whose clock pins
+  # the trunk reaches at its extracted arrival only after routing. PC1's
+  # TSV status inputs read -4.3 ps of hold at FF in sign-off after 6 ps
+  # of margin here (run tile-route-5). This session alone gives those
+  # port paths 15 ps more, by a minimum input delay below the
+  # constraints' own.
+  set core [at_mean_arrival clk_core]
+  set_input_delay {*}$core -min -15 [get_ports {pc*_tsv_rd_* pc*_tsv_status_*}]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 6 -allow_setup_violations
   set_dont_use $hold_cells
@@ -107,8 +117,12 @@ if {$mode eq "shift"} {
   # it for slew and capacitance.
   # Routing added about 300 ps to the scan enable's buffer chain in
   # tile-route-2, so shift paths are repaired with that much margin.
+  # Scan links between the log lanes came out of routing at up to
+  # 0.344 ns of slew at SS against 0.32 (run tile-route-5), so wires are
+  # cut at 150 um and slews repaired with 20% margin, as in the
+  # functional session.
   set_dont_use $hold_cells
-  repair_design
+  repair_design -max_wire_length 150 -slew_margin 20
   repair_timing -setup -setup_margin 400 -repair_tns 100
   report_slacks "shift mode after setup repair"
 
@@ -135,6 +149,24 @@ if {$mode eq "shift"} {
     }
   }
   puts "Scan output nets kept from hold repair: [llength $scan_out_nets]"
+
+  # After routing, the APB registers' test_clk branch drifted about 32 ps
+  # against the core registers' from the balance set by the test clock
+  # stage, and hold from the APB registers into core capture registers
+  # (u_apb.request_addr_q to cmd_addr) read -25.9 ps at SS, as did the
+  # TSV status inputs into PC1 at -12.0 ps at FF (run tile-route-5).
+  # This session alone gives those paths 40 and 20 ps more margin: a
+  # minimum delay from the APB registers to every other register, and a
+  # minimum input delay on the TSV inputs below the constraints' own.
+  set core_registers {}
+  foreach cell [all_registers] {
+    if {![string match u_apb.* [get_full_name $cell]]} {
+      lappend core_registers $cell
+    }
+  }
+  set_min_delay 40 -from [get_cells u_apb.*] -to $core_registers
+  set test [at_mean_arrival test_clk]
+  set_input_delay {*}$test -min -20 [get_ports {pc*_tsv_rd_* pc*_tsv_status_*}]
   set_dont_touch $scan_out_nets
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 6 -allow_setup_violations

@@ -58,15 +58,22 @@ foreach inst [$block getInsts] {
 # Three rip-up rounds left two GCells one track over, on M4 among the
 # log cluster nets and on M6 (run tile-route-4), with the layers at 13%
 # use. More rounds cost a few minutes.
+file delete -force $report_dir/route_congestion.rpt
 utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 
+# The router writes its congestion report only where overflow remains
 set overflow [route_overflow $route_log]
 set outside 0
-set handle [open $report_dir/route_congestion.rpt r]
-set congestion [read $handle]
-close $handle
+set congestion ""
+if {[file exists $report_dir/route_congestion.rpt]} {
+  set handle [open $report_dir/route_congestion.rpt r]
+  set congestion [read $handle]
+  close $handle
+} elseif {$overflow > 0} {
+  error "global route overflow of $overflow and no congestion report"
+}
 foreach {match x1 y1 x2 y2} [regexp -all -inline \
     {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $congestion] {
   set in_row 0

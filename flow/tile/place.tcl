@@ -104,9 +104,98 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers inserted by name: $inserted"
 
+# The read launch outputs (rd_* and rdqs) take no buffer of the top's.
+# Each tile pin stands 6 um below its partition pin, whose own port
+# buffer (the same cell for data and strobe) drives it. A second buffer
+# here would add to both arcs a length that the read window pays derates
+# on, and its falling and rising delays differ by about 7 ps (run
+# tile-route-5, specification 11.3).
+set unbuffered 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^pc\d_(rd_|rdqs)} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set iterms   [$port_net getITerms]
+  if {[llength $iterms] != 1} {
+    error "[$bterm getName]: expected one port buffer on its net, found [llength $iterms] pins"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "[$bterm getName]: driven by [[$buffer getMaster] getName], not a port buffer"
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  if {[llength [$input_net getBTerms]] != 0} {
+    error "[$bterm getName]: the buffer's input net already has a port"
+  }
+  $bterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $port_net
+  $bterm connect $input_net
+  incr unbuffered
+}
+puts "Read launch outputs driven straight from the partition pins: $unbuffered"
+
 # ----------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------
+
+# PC0's register bus stage stands by its pins under the notch
+# (architecture: register bus). Left to global placement, its select
+# register went to x = 830 um beside PC6, and the wire back to PC0 took
+# six buffers and missed setup by 13.2 ps (run tile-route-5). The
+# registers that drive PC0's register bus pins or take its outputs, with
+# the inverters between, are held 2 um above those pins while the rest
+# is placed around them.
+proc pin_neighbours {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return $found
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq [$iterm getInst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $name]} {
+      lappend found $inst
+    } elseif {[regexp {^(INV|BUF)} $name]} {
+      lappend found $inst
+      set far [expr {[$other isInputSignal] ? [$inst findITerm Y] : [$inst findITerm A]}]
+      foreach deeper [[$far getNet] getITerms] {
+        set deep [$deeper getInst]
+        if {$deep ne $inst && [regexp {^(SDF|DFF)} [[$deep getMaster] getName]]} {
+          lappend found $deep
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set um       [expr {double([$block getDbUnitsPerMicron])}]
+set pc0      [$block findInst u_pchan0]
+set anchor_y [expr {[[$pc0 getBBox] yMax] + round(2.0 * $um)}]
+set anchored {}
+foreach iterm [$pc0 getITerms] {
+  if {![string match reg_* [[$iterm getMTerm] getName]]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  foreach inst [pin_neighbours $iterm] {
+    if {$inst ni $anchored} {
+      $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $anchor_y
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+    }
+  }
+}
+if {![llength $anchored]} {
+  error "no register found at PC0's register bus pins"
+}
+puts "Cells held by PC0's register bus pins: [llength $anchored]"
 
 # The top's cells are few for its area, so the density target keeps
 # them in clusters near their macros and pins instead of spreading them.
@@ -115,6 +204,11 @@ puts "Port buffers inserted by name: $inserted"
 # overflow.
 set place_density 0.60
 global_placement -timing_driven -routability_driven -density $place_density
+
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
+
 
 # ----------------------------------------------------------------------
 # Repair
