@@ -176,9 +176,9 @@ insertion figures leave them out.
 The tile times a partition by its timing model, in which the arcs from
 ``clk_core`` to ``rd_*`` and to ``rdqs`` are derated whole, with no
 credit for the path they share. The branch keeps both arcs short and
-alike (section 11.3). The tile adds no buffer of its own to the read
-outputs. Each tile pin stands 6 um below its partition pin, and the
-partition's port buffer drives it. Each launch bit's register, inverter and port
+alike (section 11.3). At the tile each read output passes one port
+buffer of the top, a BUFx12f in SLVT for data and strobe alike, the
+fastest cell with the closest rising and falling delays. Each launch bit's register, inverter and port
 buffer stand in a fixed column of three cells above its lane's pins,
 clear of the tap cells. A lane's pins span about 15 um, narrower than
 its columns side by side, so the columns stand in tiers and the bits'
@@ -431,7 +431,7 @@ coordinates from the southwest corner.
    Region                    Extent (um)                                 Contents
    ========================  ==========================================  ============================================
    Die                       1,033.992 x 137.430                         Bounding box of the L
-   South strip               x 0 to 1,034, y 0 to 6                      Port buffers of the PHY inputs
+   South strip               x 0 to 1,034, y 0 to 6                      Port buffers of the PHY ports
    Partition row             x 5.184 to 1,028.8, y 6 to 47.31            PC0 (west) to PC7, all R0, 9.72 um channels
    Channel under the notch   x 0 to 210, y 47.31 to 71.28                PC0's log buses, repeaters, TSV wiring
    North band                x 210 to 1,034, y 47.31 to 137.43           Log registers, log macros, register bus,
@@ -526,9 +526,8 @@ notch's south edge for PC0 and most of PC1. ``clk_core`` is at the
 middle of the north edge (x = 517 um) with the test and reset ports
 beside it. The APB
 ports, ``pclk`` and ``presetn`` are on the east edge. Every tile port
-has a buffer in the top except the ``wdqs`` clock ports and the read
-outputs (``rd_*`` and ``rdqs``), which are wired straight to their
-partition pins (section 4.3).
+has a buffer in the top except the ``wdqs`` clock ports, which go
+straight to their partition pins.
 
 The partitions route signals on M1 to M6 and the top on M1 to M7. M8 and
 M9 carry only power. The register bus runs about 1,000 um from the APB
@@ -737,7 +736,7 @@ inputs (25 ps) and the log read data (10 ps).
    Ports                                           Tile budget     Top's share                 Partition budget
    ==============================================  ==============  ==========================  ==================
    ``wr_lane<L>_*``                                60 / 380 ps     0 to 50 ps, data buffer     60 / 430 ps
-   ``rd_lane<L>_*``, ``rd_valid``                  +-45 ps         6 um of wire                +-45 ps
+   ``rd_lane<L>_*``, ``rd_valid``                  +-45 ps         matched buffers             +-45 ps
    ``tsv_wr_*``                                    Out 400 ps      150 ps                      Out 550 ps
    ``tsv_rd_*``, ``tsv_status_*``                  In 440 ps       150 ps                      In 590 ps
    ``alert``, ``throttle``                         Out 350 ps      50 ps                       Out 400 ps
@@ -756,9 +755,8 @@ The derivations are these:
   60 ps.
 * The read window of +-45 ps is specified at the partition pins, so the
   partition takes all of it. The top carries the read data and ``rdqs``
-  over 6 um of wire with no buffer, and the tile's own check of the same
-  window at its pins shows what that wire and the model's whole derates
-  cost.
+  through matched buffers, and the tile's own check of the same window at
+  its pins shows what the buffers and the model's whole derates cost.
 * The TSV ports reach the tile's north boundary through a buffer and
   90 um of wire across the north band, for which the top keeps 150 ps.
   The first tile placement (run tile-place-1) needed about 95 ps of the
@@ -836,12 +834,17 @@ that the uncertainty leaves. In run route-4 each lane's gate reached its
 registers lie within 6.8 ps at SS, the arcs' spread falls below what the
 derates leave, and the arcs alone meet the window at both corners. At
 the partition pins the window reads -0.2 ps of setup and +1.0 ps of
-hold at SS after the trim, and -0.8 ps of setup at FF (run route-5). In run
-tile-route-5 the top's port buffers came on top, a BUFx4 on 10 fF in
-each path, and the window read -5.2 ps of setup and -1.0 ps of hold at
-the tile pins at SS. The buffers' own derates and their falling and
-rising delays (42.5 and 35.8 ps) took the rest, so the tile now drives
-its read pins straight from the partition's port buffers.
+hold at SS after the trim, and -0.8 ps of setup at FF (run route-5). At the
+tile pins the top's port buffers come on top. Every port needs a buffer
+of the top's own, and a buffer of delay d with a falling delay f costs
+the setup check about 1.05 f - 0.95 d and the hold check about 0.1 d.
+With BUFx4 on 10 fF (42.5 ps falling data, 35.8 ps rising strobe) the
+window read -5.2 ps of setup and -1.0 ps of hold at SS (run
+tile-route-5). A BUFx12f in SLVT takes 19.9 and 21.7 ps at SS, about
+3.9 ps of setup. Without top buffers the window read -0.7 ps of setup
+and +1.8 ps of hold at SS at the tree stage (run tile-route-6), so the
+tile pins cannot meet the window with any buffer while the partition's
+own arcs leave so little.
 
 11.4 Clock skew and insertion
 -----------------------------

@@ -104,37 +104,27 @@ foreach bterm [$block getBTerms] {
 }
 puts "Port buffers inserted by name: $inserted"
 
-# The read launch outputs (rd_* and rdqs) take no buffer of the top's.
-# Each tile pin stands 6 um below its partition pin, whose own port
-# buffer (the same cell for data and strobe) drives it. A second buffer
-# here would add to both arcs a length that the read window pays derates
-# on, and its falling and rising delays differ by about 7 ps (run
-# tile-route-5, specification 11.3).
-set unbuffered 0
+# The read launch outputs (rd_* and rdqs) pay the derates on their port
+# buffers in the read window at the tile pins. The fastest buffer, with
+# the closest rising and falling delays, serves data and strobe alike.
+# With BUFx4 (42.5 ps falling data, 35.8 ps rising strobe) the window
+# read -5.2 ps at SS (run tile-route-5). Sign-off wants a buffer of the
+# top's at every port, so the buffers stay.
+set read_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set resized 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^pc\d_(rd_|rdqs)} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
     continue
   }
-  set port_net [$bterm getNet]
-  set iterms   [$port_net getITerms]
-  if {[llength $iterms] != 1} {
-    error "[$bterm getName]: expected one port buffer on its net, found [llength $iterms] pins"
-  }
+  set iterms [[$bterm getNet] getITerms]
   set buffer [[lindex $iterms 0] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    error "[$bterm getName]: driven by [[$buffer getMaster] getName], not a port buffer"
+  if {[llength $iterms] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "[$bterm getName] has no port buffer of its own"
   }
-  set input_net [[$buffer findITerm A] getNet]
-  if {[llength [$input_net getBTerms]] != 0} {
-    error "[$bterm getName]: the buffer's input net already has a port"
-  }
-  $bterm disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $port_net
-  $bterm connect $input_net
-  incr unbuffered
+  $buffer swapMaster $read_buffer
+  incr resized
 }
-puts "Read launch outputs driven straight from the partition pins: $unbuffered"
+puts "Read launch port buffers: $resized"
 
 # ----------------------------------------------------------------------
 # Global placement
