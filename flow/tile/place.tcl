@@ -135,8 +135,11 @@ puts "Read launch port buffers: $resized"
 # register went to x = 830 um beside PC6, and the wire back to PC0 took
 # six buffers and missed setup by 13.2 ps (run tile-route-5). The
 # registers that drive PC0's register bus pins or take its outputs, with
-# the inverters between, are held 2 um above those pins while the rest
-# is placed around them.
+# the inverters between, are held 2 um above the partition while the
+# rest is placed around them. PC0's clock pin stands at the east end of
+# those pins, and the held cells sat on its trunk feed there, whose
+# routed branch came out 25 ps late (run tile-route-6). They are held
+# 10 um west of their pins.
 proc pin_neighbours {iterm} {
   set found {}
   set net [$iterm getNet]
@@ -173,10 +176,10 @@ foreach iterm [$pc0 getITerms] {
   if {![string match reg_* [[$iterm getMTerm] getName]]} {
     continue
   }
-  set box [$iterm getBBox]
+  set anchor_x [expr {[[$iterm getBBox] xMin] - round(10.0 * $um)}]
   foreach inst [pin_neighbours $iterm] {
     if {$inst ni $anchored} {
-      $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $anchor_y
+      $inst setLocation $anchor_x $anchor_y
       $inst setPlacementStatus FIRM
       lappend anchored $inst
     }
