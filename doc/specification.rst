@@ -787,10 +787,12 @@ The derivations are these:
   extracted arrival only after routing. With 6 ps of hold margin at the
   tree stage, PC1's status inputs missed hold by 4.3 ps at FF in
   sign-off (run tile-route-5). Hold repair at the tile's tree stage
-  therefore keeps 15 ps more on them in the functional mode and 20 ps
-  more in shift mode, where the APB registers' paths into the core
-  registers keep 40 ps more for the drift of the ``test_clk`` branches
-  (-25.9 ps at SS in run tile-route-5).
+  therefore keeps 15 ps more on the status inputs in the functional mode
+  and 20 ps more in shift mode, where the APB registers' paths into the
+  core registers keep 40 ps more for the drift of the ``test_clk``
+  branches (-25.9 ps at SS in run tile-route-5). The same margin on the
+  TSV read data put 834 hold cells into the channels (run tile-route-6),
+  and those inputs had not missed.
 
 Sign-off does not check that the budgets of the two levels match, so the
 project's flat timing script checks the linked netlists across the

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # clock_trim.tcl
-# Log clusters levelled on the routed tile by their chains' flavours
+# Trunk feeds and log clusters levelled by flavour
 # ----------------------------------------------------------------------
 
 source flow/common/tile_platform.tcl
@@ -64,6 +64,51 @@ proc chain_gap {key} {
 }
 
 set swapped [dict create]
+
+# Partition feeds
+#
+# The trunk's branches route to different lengths around the channel
+# under the notch, and PC0 and PC1 came out 25 to 30 ps after the other
+# partitions once routed (run tile-route-6). Each earlier partition's
+# feed buffer takes the flavour that brings its clock pin nearest the
+# latest one, before the clusters are levelled against their partitions.
+proc pchan_arrival {index} {
+  sta::delays_invalid
+  return [get_property [get_pins u_pchan$index/clk_core] arrival_max_rise]
+}
+
+set feed_rows {}
+set latest -1e9
+for {set index 0} {$index < 8} {incr index} {
+  set latest [expr {max($latest, [pchan_arrival $index])}]
+}
+for {set index 0} {$index < 8} {incr index} {
+  set pin  [[[ord::get_db_block] findInst u_pchan$index] findITerm clk_core]
+  set feed [net_driver [$pin getNet]]
+  set original [[$feed getMaster] getName]
+  set best     $original
+  set before   [pchan_arrival $index]
+  set best_gap [expr {$latest - $before}]
+  foreach flavour $flavours {
+    set master [flavour_master $original $flavour]
+    if {$master eq $original || abs($best_gap) < $tolerance} {
+      continue
+    }
+    $feed swapMaster [$db findMaster $master]
+    set gap [expr {$latest - [pchan_arrival $index]}]
+    if {abs($gap) < abs($best_gap)} {
+      set best     $master
+      set best_gap $gap
+    }
+  }
+  $feed swapMaster [$db findMaster $best]
+  if {$best ne $original} {
+    dict set swapped [$feed getName] $best
+  }
+  lappend feed_rows [format "%-10s %-24s %10.1f %10.1f" u_pchan$index $best $before [pchan_arrival $index]]
+}
+
+# Log clusters
 foreach kind {cluster direct macro} {
   dict for {key chain} $chains {
     if {![string match ${kind}* $key]} {
@@ -108,6 +153,11 @@ set handle [open $report_dir/clock_trim.txt w]
 puts $handle "Log clusters on the routed tile at $corner, extracted, no derate (ps)"
 puts $handle ""
 puts $handle "Chain cells given another flavour: [dict size $swapped]"
+puts $handle ""
+puts $handle [format "%-10s %-24s %10s %10s" Partition "Feed" "Pin before" "Pin after"]
+foreach row $feed_rows {
+  puts $handle $row
+}
 puts $handle ""
 puts $handle [format "%-10s %10s %10s" Chain "Gap before" "Gap after"]
 dict for {key gap} $gaps_before {

@@ -88,14 +88,15 @@ if {$mode eq "func"} {
   # Hold margin for the flat timing, where hold reads a few picoseconds
   # worse than through the partition's view
   #
-  # The TSV inputs are captured inside the partitions, whose clock pins
-  # the trunk reaches at its extracted arrival only after routing. PC1's
-  # TSV status inputs read -4.3 ps of hold at FF in sign-off after 6 ps
-  # of margin here (run tile-route-5). This session alone gives those
-  # port paths 15 ps more, by a minimum input delay below the
-  # constraints' own.
+  # The TSV status inputs are captured inside the partitions, whose
+  # clock pins the trunk reaches at its extracted arrival only after
+  # routing. PC1's read -4.3 ps of hold at FF in sign-off after 6 ps of
+  # margin here (run tile-route-5). This session alone gives those port
+  # paths 15 ps more, by a minimum input delay below the constraints'
+  # own. The same margin on the TSV read data too put 834 hold cells
+  # into the channels along the partitions (run tile-route-6).
   set core [at_mean_arrival clk_core]
-  set_input_delay {*}$core -min -15 [get_ports {pc*_tsv_rd_* pc*_tsv_status_*}]
+  set_input_delay {*}$core -min -15 [get_ports pc*_tsv_status_*]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 6 -allow_setup_violations
   set_dont_use $hold_cells
@@ -153,8 +154,8 @@ if {$mode eq "shift"} {
   # After routing, the APB registers' test_clk branch drifted about 32 ps
   # against the core registers' from the balance set by the test clock
   # stage, and hold from the APB registers into core capture registers
-  # (u_apb.request_addr_q to cmd_addr) read -25.9 ps at SS, as did the
-  # TSV status inputs into PC1 at -12.0 ps at FF (run tile-route-5).
+  # (u_apb.request_addr_q to cmd_addr) read -25.9 ps at SS, and the TSV
+  # status inputs into PC1 -12.0 ps at FF (run tile-route-5).
   # This session alone gives those paths 40 and 20 ps more margin: a
   # minimum delay from the APB registers to every other register, and a
   # minimum input delay on the TSV inputs below the constraints' own.
@@ -166,7 +167,7 @@ if {$mode eq "shift"} {
   }
   set_min_delay 40 -from [get_cells u_apb.*] -to $core_registers
   set test [at_mean_arrival test_clk]
-  set_input_delay {*}$test -min -20 [get_ports {pc*_tsv_rd_* pc*_tsv_status_*}]
+  set_input_delay {*}$test -min -20 [get_ports pc*_tsv_status_*]
   set_dont_touch $scan_out_nets
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 6 -allow_setup_violations

@@ -200,7 +200,22 @@ set scale     [dict create]
 dict for {key chain} $chains {
   dict set scale $key 1.0
 }
-set gaps [cluster_gaps]
+# Each cluster is aimed 25 ps after its target. The clusters east of
+# the notch landed 25 to 40 ps early once routed (runs tile-clock-1,
+# tile-route-5 and tile-route-6), and the trim after routing can only
+# move them by their chain cells' flavours.
+set route_bias 25.0
+proc aimed_gaps {} {
+  set gaps [cluster_gaps]
+  dict for {key gap} $gaps {
+    if {[string match cluster* $key]} {
+      dict set gaps $key [expr {$gap + $::route_bias}]
+    }
+  }
+  return $gaps
+}
+
+set gaps [aimed_gaps]
 for {set round 0} {$round < 4} {incr round} {
   global_route -start_incremental
   set changed [dict create]
@@ -225,7 +240,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   estimate_parasitics -global_routing
   report_worst_slack -max > /dev/null
-  set gaps [cluster_gaps]
+  set gaps [aimed_gaps]
   dict for {key change} $changed {
     lassign $change old new gap
     set model [expr {[chain_model $new] - [chain_model $old]}]
