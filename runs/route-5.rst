@@ -98,3 +98,35 @@ electrical misses and the shift-mode hold were taken out. The lock check
 read N/A in this run, which ran from a second checkout without the
 locked files beside it; the recorded run of the partition is named in
 the sign-off record.
+
+Rebuild on a fresh machine
+==========================
+
+The run's build folder was lost with its machine, so ``make pchan-final``
+and ``make pchan-views`` ran again from the committed flow on a new
+machine, 4 threads a stage. The LEF and the three Liberty views came out
+byte for byte equal to those committed from the first run, and the whole
+flow took 77 minutes, 48 of them in detailed routing.
+
+.. table:: Stage times of the rebuild (s)
+
+   ==========  =====  ==========  =====  ==========  =====
+   Stage       Time   Stage       Time   Stage       Time
+   ==========  =====  ==========  =====  ==========  =====
+   synth       27     cts         244    trim        297
+   place       115    cts repair  123    eco         487
+   stitch      21     route       2,871  final, GDS  36
+   ==========  =====  ==========  =====  ==========  =====
+
+``signoff run signoff/hci_pchan.toml --record`` then ran in full from
+the main checkout (``-j 3``, 40 minutes). Lock, rebuilt views and every
+other check passed, and only the read window stands open, as listed:
+
+.. code-block:: text
+
+   OPEN  slack        28 of 30 items passed, 1011 s
+         fail output_setup/func/SS: -0.000194 ns (at least 0), rd_lane1_dq[5]_reg/QN to rd_lane1_dq[5]; 3 of 893 endpoints miss
+         fail output_setup/func/FF: -0.000806 ns (at least 0), rd_lane1_dq[3]_reg/QN to rd_lane1_dq[3]; 6 of 893 endpoints miss
+   SIGNOFF OPEN hci_pchan (not signed off): 27 passed; open: slack; not applicable: frozen, macros, antenna, levels, faults, record
+
+Its figures are those of ``runs/signoff.csv``.
