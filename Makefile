@@ -47,15 +47,19 @@ views: pchan-views
 
 # Both levels to GDS from the committed sources, the tile on the views of
 # the routed partition, then the full sign-off of each level and the
-# project's own measurements. Every step runs, and the target fails if
-# any of them failed. It takes hours and runs outside CI.
+# project's own measurements. The partition's sign-off runs beside the
+# tile's flow, on 3 cores against the router's 8. Every step runs, and
+# the target fails if any of them failed. It takes hours and runs
+# outside CI.
 signoff:
 	$(MAKE) pchan-final
 	$(MAKE) pchan-views PCHAN_VIEWS_INPUT=$(PCHAN_BUILD)/final.odb
-	$(MAKE) tile-final
-	$(MAKE) handoff
+	$(MAKE) handoff-copy-pchan
 	@status=0; \
-	signoff run signoff/hci_pchan.toml -j $(SIGNOFF_CORES) --out build/signoff/hci_pchan || status=1; \
+	signoff run signoff/hci_pchan.toml -j 3 --out build/signoff/hci_pchan > build/signoff_hci_pchan.log 2>&1 & pchan=$$!; \
+	{ $(MAKE) tile-final && $(MAKE) handoff; } || status=1; \
+	wait $$pchan || status=1; \
+	cat build/signoff_hci_pchan.log; \
 	signoff run signoff/hci_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/hci_tile || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) scan-sim SCAN_SIM_STAGE=final || status=1; \

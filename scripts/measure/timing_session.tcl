@@ -96,21 +96,39 @@ if {$clocks eq "propagated"} {
 # of its own exceptions. Flat, the crossings between each copy's capture
 # lanes and clk_core are timed as the partition's constraints time them
 # (specification, section 11.5): one core period with no
-# clock latency, and no hold relation behind the synchronizers.
+# clock latency, and no hold relation behind the synchronizers. Each
+# exception ends at the registers of its own copy. Paths that leave the
+# copy, such as the scan links into the next partition, keep the tile's
+# clock relation, as sign-off times them at the tile.
 set copy_exceptions 0
 if {$level eq "tile"} {
   set core_period [get_property [get_clocks clk_core] period]
   foreach copy $pchan_copies {
     regexp {(\d)$} $copy -> pc
+    set core_pins {}
+    foreach pin [all_registers -clock clk_core -data_pins] {
+      if {[string match $copy/* [get_full_name $pin]]} {
+        lappend core_pins $pin
+      }
+    }
     foreach lane {0 1 2 3} {
       set lane_clock [get_clocks -quiet pc${pc}_wdqs$lane]
       if {$lane_clock eq ""} {
         continue
       }
-      set_max_delay $core_period -ignore_clock_latency -from $lane_clock -to [get_clocks clk_core]
-      set_false_path -hold -from $lane_clock -to [get_clocks clk_core]
-      set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $lane_clock
-      set_false_path -hold -from [get_clocks clk_core] -to $lane_clock
+      set lane_pins {}
+      foreach pin [all_registers -clock $lane_clock -data_pins] {
+        if {[string match $copy/* [get_full_name $pin]]} {
+          lappend lane_pins $pin
+        }
+      }
+      if {![llength $core_pins] || ![llength $lane_pins]} {
+        error "$copy: no registers on clk_core or on [get_name $lane_clock]"
+      }
+      set_max_delay $core_period -ignore_clock_latency -from $lane_clock -to $core_pins
+      set_false_path -hold -from $lane_clock -to $core_pins
+      set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $lane_pins
+      set_false_path -hold -from [get_clocks clk_core] -to $lane_pins
       incr copy_exceptions
     }
   }
@@ -157,7 +175,7 @@ proc inputs_header {handle} {
     puts $handle "hci_tile netlist $tile_netlist"
     puts $handle "hci_tile parasitics [spef_origin $tile_spef]"
     puts $handle "Every copy of hci_pchan is linked as a module and timed flat with its own SPEF"
-    puts $handle "Lane and core crossing exceptions of the partition applied to $::copy_exceptions lane clocks"
+    puts $handle "Lane and core crossing exceptions of the partition applied to $::copy_exceptions lane clocks, each within its copy"
   }
   puts $handle "Drivers without parasitics: $unannotated"
 }
