@@ -843,8 +843,8 @@ the setup check about 1.05 f - 0.95 d and the hold check about 0.1 d.
 With BUFx4 on 10 fF (42.5 ps falling data, 35.8 ps rising strobe) the
 window read -5.2 ps of setup and -1.0 ps of hold at SS (run
 tile-route-5). A BUFx12f in SLVT takes 19.9 and 21.7 ps at SS, about
-3.9 ps of setup. Without top buffers the window read -0.7 ps of setup
-and +1.8 ps of hold at SS at the tree stage (run tile-route-6), so the
+3.9 ps of setup. Without top buffers the window read -1.2 ps of setup
+and +0.7 ps of hold at SS on the routed tile (run tile-route-6), so the
 tile pins cannot meet the window with any buffer while the partition's
 own arcs leave so little.
 
@@ -1090,7 +1090,7 @@ scan flip-flops and routing layers.
 RTL freeze is declared on the RTL of commit 63cb6ff, which is unchanged
 by the first full pass of both levels to GDS and sign-off. Later RTL
 changes need a reason from a report, a review or a failing test, and
-none was made in runs route-3 to route-6 or tile-route-5. The outlines are among the
+none was made in runs route-3 to route-6 or tile-route-5 to tile-route-7. The outlines are among the
 locked limits, as goals on the die area (partition 4,934.4 um2, tile
 142,102 um2). Figures that rest on the
 macro's typical-only model are marked as estimates: the macro read time,
