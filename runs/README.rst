@@ -43,6 +43,8 @@ a stage that the run did not reach.
    route-6       partition  sign-off   -0.2      -0.2      +0.5       0         -       -
    tile-route-4  tile       groute     -106.1    -107      +17.2      2         -       -
    tile-route-5  tile       sign-off   -13.2     -14       +1.9       0         -       -
+   tile-route-6  tile       sign-off   +0.6      0         +12.2      0         0       -
+   tile-route-7  tile       sign-off   +0.4      0         +14.8      0         0       -
    ============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -69,3 +71,7 @@ run). Run tile-route-4 stopped at global routing, and its figures are
 those of the tree stage with all paths counted. Run tile-route-5 gives
 sign-off's worst setup at SS over all paths but the read window, which
 misses by 5.2 ps at the tile pins, and its DRC stands in its record.
+Runs tile-route-6 and tile-route-7 give the final reports' worst
+``clk_core`` setup and hold at SS over all paths, read window apart.
+Both ran on a fresh machine with the partition of run route-5 rebuilt
+from the committed flow (``runs/route-5.rst``).

@@ -13,17 +13,21 @@ holds the steering maps, thresholds and error counters.
 ![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-5)](runs/hci_tile_final.png)
 
 The design is **not signed off**. Both levels have been taken from RTL to
-GDS at full size with no router violation, and the tile routes with the
-partition of run route-5 inside it. The partition (run route-5) has been
-through a full `signoff run` in modes `func` and `shift`, and every check
-passes but slack: the read window misses at its pins by 0.2 ps at SS
-and 0.8 ps at FF, on lane 1. The tile (run tile-route-5) was signed off
-in three parts side by side. Its setup misses by 13.2 ps on one register
-bus path, its read window by 5.2 ps at the tile pins, and shift-mode
-hold by 25.9 ps on APB-to-core paths; `signoff/pending` lists every
-miss with its figure. The flat clock, the capture lanes and the tile's
-own paths meet their limits. RTL freeze is declared on the RTL of
-commit 63cb6ff.
+GDS at full size with no router violation. The partition (run route-5,
+rebuilt from the committed flow with byte-equal views) has been through
+a full `signoff run` in modes `func` and `shift`: every check passes but
+slack, where the read window misses at its pins by 0.2 ps at SS and
+0.8 ps at FF on lane 1 after four attempts. The tile of the committed
+flow (run tile-route-7) routes clean on that partition. Its sign-off ran
+in parts: the read window at the tile pins misses by 2.5 ps at SS, hold
+by 26.8 ps at FF on one scan link into log cluster 0, whose clock
+branch reaches PC0's held register bus registers over a long wire, and
+the flat clock skew reads 109.9 ps at SS against 100 ps for the same
+reason. The static drop of the routed tile is 2.61% on VDD and 3.74% on
+VSS against 2.5% (run tile-route-6). The tile cannot pass before the
+partition does, since its `levels` check needs the partition's PASS.
+`signoff/pending` lists every miss with its figure. RTL freeze is
+declared on the RTL of commit 63cb6ff.
 
 ## Targets and results
 
@@ -45,14 +49,15 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Clock slew at TT, partition | 60 ps | 57.8 ps | route-5 |
 | Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.32% | route-5 |
 | Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 71.7% routed, 19,145 placed cells | route-5 |
-| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 78.7 ps, 542.9 ps at SS; 60.9 ps, 364.7 ps at FF | tile-route-5, `make measure-core-clock` |
-| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.2 ps, insertion up to 137.6 ps at SS (85.5 ps at FF) | tile-route-5, `make measure-lanes` |
-| Tile read window, 32 lanes, nominal | +-45 ps | bits 3.2 to 14.6 ps ahead of `rdqs` at SS | tile-route-5, `make measure-lanes` |
-| Tile read window with uncertainty and derates | +-45 ps | setup -5.2 ps, hold -1.0 ps at SS; setup -3.1 ps at FF | tile-route-5 |
-| Tile setup and hold, all paths but the read window | 0 | setup -13.2 ps (register bus into `u_pchan0`); hold -4.3 ps at FF, -25.9 ps in shift at SS | tile-route-5 |
-| Flat timing across the hierarchy | 0 | see `runs/tile-route-5.rst` | tile-route-5, `make measure-flat-timing` |
-| Tile LVS, IR drop, DRC | clean, 2.5% | see `runs/tile-route-5.rst` | tile-route-5 |
-| Tile routing | no violations | none, no global route overflow | tile-route-5 |
+| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 109.9 ps, 588.9 ps at SS; 97.0 ps, 410.7 ps at FF (78.7 ps at SS in tile-route-5) | tile-route-7, `make measure-core-clock` |
+| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.2 ps, insertion up to 137.5 ps at SS (85.4 ps at FF) | tile-route-7, `make measure-lanes` |
+| Tile read window, 32 lanes, nominal | +-45 ps | bits 3.6 to 14.0 ps ahead of `rdqs` at SS | tile-route-7, `make measure-lanes` |
+| Tile read window with uncertainty and derates | +-45 ps | setup -2.5 ps, hold +0.6 ps at SS; setup -2.1 ps at FF (final reports) | tile-route-7 |
+| Tile setup and hold, all paths but the read window | 0 | setup +0.4 ps, hold +14.8 ps at SS; hold -26.8 ps at FF on a scan link into log cluster 0 (final reports) | tile-route-7 |
+| Flat timing across the hierarchy | 0 | setup -45.0 ps at SS on TSV read inputs, hold -8.8 ps at FF (`runs/tile-route-6.rst`) | tile-route-6, `make measure-flat-timing` |
+| Tile IR drop | 2.5% | 2.61% VDD, 3.74% VSS | tile-route-6 |
+| Tile LVS and DRC | clean | not finished at this commit (`signoff/pending`) | tile-route-6 |
+| Tile routing | no violations | none, no global route overflow | tile-route-7 |
 | Scan shift through every chain, final netlists | pass | 16 chains (partition), 24 chains (tile) pass | `make scan-sim SCAN_SIM_STAGE=final`, route-4 and tile-route-3 |
 | SLVT share, partition / top | 28% of cells | 5.6% / 0.1% | `make measure-slvt` |
 | Channels between partitions | 12 um | 9.72 um | `make measure-area` |
@@ -60,7 +65,7 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
 | Coverage, lines and branches | 90% | 100%, 100% | `make ci` |
 | Four-state outputs after reset | none unknown | none unknown | `make measure-four-state` |
-| SIGNOFF PASS, both levels and modes | PASS | partition FAIL on slack alone (read window, 0.8 ps); tile FAIL, each miss in `signoff/pending` | route-5, tile-route-5 |
+| SIGNOFF PASS, both levels and modes | PASS | partition OPEN on slack alone (read window, 0.8 ps); tile not signed off, each miss in `signoff/pending` | route-5, tile-route-6 and tile-route-7 |
 
 ## Repository
 
@@ -123,26 +128,31 @@ main ones are these:
   with all its cells at the fastest flavour. Keeping every gate at the
   strongest size (run route-6) closed SS and left 0.6 ps at FF and two
   slew misses.
-* At the tile pins the read window misses by 5.2 ps at SS. The
-  partition's arcs alone now meet it (+1.6 and +0.3 ps), and the top's
-  BUFx4 port buffers and their derates take the rest. Matched stronger
-  buffers and a trim of the top's read buffers on the routed tile are
-  the next step.
-* The register bus stage that serves the west partitions was placed
-  825 um from `u_pchan0`; after the ECO the path misses by 13.2 ps at SS
-  (70.3 ps in the flat timing). It needs a placement region by the
-  partitions it serves.
-* Shift-mode hold misses by 25.9 ps at SS on APB-to-core capture paths
-  (review R2-3), and functional hold by 4.3 ps at FF on TSV status
-  inputs into `u_pchan1`. The tile ECO stage times the functional mode
-  only.
-* The tile's sign-off ran its timing, layout and DRC checks in three
-  parts; `runs/tile-route-5.rst` gives what each part returned and what
-  did not finish before this commit. The tile's sign-off takes hours
-  because its constraint audit times every pair of its 42 functional
-  clocks (1,764 pairs); an early run with the write strobes as one
-  clock took 701 s against 1,061 s, but the plan names each strobe as
-  its own clock, so they stay apart.
+* At the tile pins the read window misses by 2.5 ps at SS. Sign-off
+  wants a top buffer at every port, and with the fastest matched buffer
+  (BUFx12f in SLVT, run tile-route-7) the partition's own window cannot
+  pay the buffer's derates (specification 11.3). Without buffers it read
+  -1.2 ps (run tile-route-6), with BUFx4 -5.2 ps (run tile-route-5).
+* PC0's register bus registers are now held by its pins through global
+  placement, which closed the -13.2 ps setup path of tile-route-5. The
+  tree stage hangs them on log cluster 0's ungated tree over one long
+  wire, so they arrive 74 ps after the top's mean. That sets the flat
+  skew at 109.9 ps at SS and gives the -26.8 ps FF hold miss on a scan
+  link into log cluster 0. A leaf of their own, beside them, is the
+  next change; it has not been run.
+* The routed tile's static drop is 2.61% on VDD and 3.74% on VSS, at the
+  log macros beside the notch's east edge (run tile-route-6).
+* The tile's clocks, sdc, constrained and exceptions verdicts, its LVS
+  and its DRC over the 292 windows were still running at this commit
+  (runs tile-route-6 and tile-route-7).
+* The tile's sign-off takes hours because its constraint audit times
+  every pair of its 42 functional clocks (1,764 pairs); an early run
+  with the write strobes as one clock took 701 s against 1,061 s, but
+  the plan names each strobe as its own clock, so they stay apart.
+  `make signoff` runs the partition's sign-off beside the tile's flow;
+  from the stage times of runs route-5 and tile-route-7 it takes about
+  6.5 hours, which
+  has not been measured in one run.
 * The review rows RS-3 and RS-7 (split launch clock) are open, and
   RL-1, RL-2 and PB-1 to PB-5 wait on the tile's full sign-off.
 * The tile places about 176,000 cells, against a first estimate of
