@@ -21,7 +21,7 @@ structure and budgets in the specification.
 
 The tile is handed over as a hard block with the views of section 10.
 Its outline and pins are fixed by the committed outline and pin table
-(sections 2 and 3). The figures below come from the runs named beside them, route-2 for the partition and tile-route-3 for the
+(sections 2 and 3). The figures below come from the runs named beside them, route-5 for the partition and tile-route-7 for the
 tile unless stated. The design is not signed off, and the misses that
 concern an integrator are stated where they arise.
 
@@ -102,7 +102,8 @@ as ``handoff/hci_tile_pins.txt``. ``make pin-table`` writes it from the
 tile floorplan, and ``make check-pins`` fails on any pin of the built
 tile that is missing, extra or differs in edge, layer or rectangle, and
 on any change of the outline. The routed database of run tile-route-3
-matches the table exactly.
+matches the table exactly, and the outline and pins of runs tile-route-5
+to tile-route-7 are unchanged from it.
 
 4 Clocks and port timing
 ========================
@@ -119,16 +120,16 @@ the pin (design review DR-1). The stack's TSV interface and the PHY's
 ``clk_core`` aligned to that mean arrival, which means that the edge
 at the tile's ``clk_core`` pin leads their clock by the amounts below.
 
-.. table:: clk_core arrival from the tile pin (run tile-route-3, extracted, no derate)
+.. table:: clk_core arrival from the tile pin (run tile-route-7, extracted, no derate)
 
    ========================================  ==========  ==========  ==========
    Figure                                    SS          FF          Limit
    ========================================  ==========  ==========  ==========
-   Mean arrival at the top's registers       584.4 ps    375.5 ps
-   Arrival at the partition pins             250 to 284  189 to 220
-                                             ps          ps
-   Largest insertion over the flat tile      659.4 ps    429.4 ps    595 ps
-   Skew over the flat tile                   125.9 ps    79.4 ps     100 ps
+   Mean arrival at the top's registers       515.0 ps    327.0 ps
+   Arrival at the partition pins             275 to 285
+                                             ps
+   Largest insertion over the flat tile      588.9 ps    410.7 ps    595 ps
+   Skew over the flat tile                   109.9 ps    97.0 ps     100 ps
    ========================================  ==========  ==========  ==========
 
 The top's port registers are meant to sit within 30 ps of the mean
@@ -137,8 +138,9 @@ The top's port registers are meant to sit within 30 ps of the mean
 concerns the scan inputs alone. The written constraints of section 10
 name the register nearest the mean as the reference pin of every
 ``clk_core`` budget, so that an integrator's timer places the budgets
-where sign-off placed them. The insertion and skew limits are missed at
-SS and met at FF.
+where sign-off placed them. The skew limit is missed at SS, by the
+register bus registers held at PC0's pins, whose clock branch arrives
+74 ps after the mean (specification, section 9.4).
 
 4.2 Write strobes and read strobes
 ----------------------------------
@@ -148,28 +150,28 @@ without a buffer. Write data must change between 60 ps and 380 ps after
 the rising ``wdqs`` edge at the tile pin, and lane-to-lane ``wdqs`` skew
 at the pins must stay within K = 0.75 T (667 ps). ``pc<N>_rdqs`` is
 ``clk_core`` forwarded through a clock gate in the partition and a
-buffer in the top. The read window puts every read data, CRC and
+BUFx12f port buffer in the top, the same cell as each read data bit's. The read window puts every read data, CRC and
 ``rd_valid`` bit within +-45 ps of the strobe's rising edge at the pins.
 
-The table gives the lane figures of run tile-route-3 without derates,
+The table gives the lane figures of run tile-route-7 without derates,
 from the lane report (Gelada-HCI lane report), which lists every lane at
 SS and FF. A partition pin is read there at the cell that drives it.
 
-.. table:: Lane figures (run tile-route-3)
+.. table:: Lane figures (run tile-route-7)
 
    ==============================================  ===================  ===================  ==========
    Figure                                          SS                   FF                   Limit
    ==============================================  ===================  ===================  ==========
-   Capture insertion from the tile's ``wdqs`` pin  156.4 to 164.5 ps    89.9 to 95.8 ps      150 ps
-   Capture skew from the tile's ``wdqs`` pin       15.6 ps at most      11.7 ps at most      25 ps
-   Read launch offset at the partition pins        -22.9 to +38.6 ps    -7.3 to +24.3 ps     +-45 ps
-   Read launch offset at the tile pins             -21.0 to +42.7 ps    -7.3 to +25.1 ps     +-45 ps
+   Capture insertion from the tile's ``wdqs`` pin  137.5 ps at most     85.4 ps at most      150 ps
+   Capture skew from the tile's ``wdqs`` pin       15.2 ps at most      13.5 ps at most      25 ps
+   Read launch offset at the tile pins             -14.0 to -3.6 ps     -4.0 to +6.4 ps      +-45 ps
    ==============================================  ===================  ===================  ==========
 
 The read offsets are nominal. Sign-off checks the same window with the
-setup and hold uncertainty and the 5% derates, and misses it by 71.5 ps
-(setup) and 23.6 ps (hold) at SS (runs tile-route-2 and tile-route-3).
-The capture insertion misses its limit at SS by up to 14.5 ps.
+setup and hold uncertainty and the 5% derates. At the partition pins it
+misses by 0.2 ps at SS and 0.8 ps at FF (run route-5), and at the tile
+pins the final reports read -2.5 ps of setup at SS and -2.1 ps at FF
+(run tile-route-7). The capture lanes meet their limits.
 
 4.3 Port budgets
 ----------------
@@ -315,8 +317,8 @@ The drops of the two levels add, so the limit is shared out as below
    ================================  ===========  ==========  ==========================================
    Level                             Budget       At 0.7 V    Measured
    ================================  ===========  ==========  ==========================================
-   Tile, bumps to partition pins     2.5%         17.5 mV     2.46% on VDD, 2.52% on VSS (tile-pdn-1)
-   Partition, M6 pins to cells       0.5%         3.5 mV      0.36% (route-2)
+   Tile, bumps to partition pins     2.5%         17.5 mV     2.61% on VDD, 3.74% on VSS (tile-route-6)
+   Partition, M6 pins to cells       0.5%         3.5 mV      0.32% (route-5)
    Total                             3.0%         21.0 mV
    ================================  ===========  ==========  ==========================================
 
@@ -325,8 +327,10 @@ The macro has only a typical model, so this figure and the tile's drop
 are estimates. The tile's figure was estimated on the placed tile from
 the bump points above, and the partitions' pins see at most 2.2%. Four
 cells in the log registers beside the notch's east edge exceed the
-tile's share on VSS by up to 0.1 mV. The sign-off drop check has not
-yet run on a routed tile with this grid.
+tile's share on VSS by up to 0.1 mV. On the routed tile of run
+tile-route-6 the sign-off drop check read 2.61% on VDD and 3.74% on VSS,
+worst at the log macros beside the notch's east edge, so the tile's
+share is missed there.
 
 9 Conditions on the partners
 ============================

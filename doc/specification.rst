@@ -534,10 +534,13 @@ M9 carry only power. The register bus runs about 1,000 um from the APB
 slave at the east end to PC0, and carries pipeline registers near the
 middle of the tile and at the notch's east edge. Its latency is free because the APB
 crossing waits for ``reg_ack``. The registers at PC0's register bus
-pins, with the inverters between, are held 2 um above those pins during
-global placement. Left free, PC0's select register was placed at
-x = 830 um and its wire back to PC0 missed setup by 13.2 ps at SS (run
-tile-route-5).
+pins, with the inverters between, are held 2 um above the partition and
+10 um west of their pins during global placement, clear of PC0's clock
+pin at the east end of those pins. Left free, PC0's select register was
+placed at x = 830 um and its wire back to PC0 missed setup by 13.2 ps at
+SS (run tile-route-5). Held there, they hang on log cluster 0's ungated
+tree over one long wire and arrive 74 ps after the top's mean (run
+tile-route-7), so they need a clock leaf of their own beside them.
 
 10 Power grid
 =============

@@ -151,8 +151,7 @@ main ones are these:
   the plan names each strobe as its own clock, so they stay apart.
   `make signoff` runs the partition's sign-off beside the tile's flow;
   from the stage times of runs route-5 and tile-route-7 it takes about
-  6.5 hours, which
-  has not been measured in one run.
+  6.5 hours, which has not been measured in one run.
 * The review rows RS-3 and RS-7 (split launch clock) are open, and
   RL-1, RL-2 and PB-1 to PB-5 wait on the tile's full sign-off.
 * The tile places about 176,000 cells, against a first estimate of
