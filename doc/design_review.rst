@@ -127,7 +127,10 @@ interface specification, and the test or run that covers it.
        partitions by their view was 127.4 ps at SS and 101.1 ps at FF.
        Closed in run tile-route-5: the partition pins lie within 25.6 ps
        at SS, and the flat skew is 78.7 ps at SS and 60.9 ps at FF after
-       the clock trim
+       the clock trim. Open again in run tile-route-7 at 109.9 ps at SS
+       (97.0 ps at FF): the trunk pins lie within 10.3 ps after the
+       trim, but PC0's held register bus registers hang on a long branch
+       of log cluster 0's tree
    * - DR-9
      - The register bus runs about 1,036 um from the APB slave to PC0.
        Buffered M4 at SS takes about 660 ps, more than the cycle leaves
@@ -200,7 +203,10 @@ interface specification, and the test or run that covers it.
        the worst shift hold ahead of repair went from -131.5 to
        -65.4 ps. On the routed tile (run tile-route-5) shift-mode hold
        misses by 25.9 ps at SS on APB-to-core capture paths and by
-       12.0 ps at FF on TSV status inputs, so the row stays open
+       12.0 ps at FF on TSV status inputs. With wider margins on those
+       paths at the tree stage both pass in run tile-route-6, whose
+       shift-mode hold misses by 8.8 ps at FF on one scan link into log
+       cluster 0 only, so the row stays open on that link
    * - RL-1
      - The tile times a partition by its timing model, whose arcs from
        ``clk_core`` to ``rd_*`` and ``rdqs`` are derated whole from the

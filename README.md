@@ -52,8 +52,8 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 109.9 ps, 588.9 ps at SS; 97.0 ps, 410.7 ps at FF (78.7 ps at SS in tile-route-5) | tile-route-7, `make measure-core-clock` |
 | Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.2 ps, insertion up to 137.5 ps at SS (85.4 ps at FF) | tile-route-7, `make measure-lanes` |
 | Tile read window, 32 lanes, nominal | +-45 ps | bits 3.6 to 14.0 ps ahead of `rdqs` at SS | tile-route-7, `make measure-lanes` |
-| Tile read window with uncertainty and derates | +-45 ps | setup -2.5 ps, hold +0.6 ps at SS; setup -2.1 ps at FF (final reports) | tile-route-7 |
-| Tile setup and hold, all paths but the read window | 0 | setup +0.4 ps, hold +14.8 ps at SS; hold -26.8 ps at FF on a scan link into log cluster 0 (final reports) | tile-route-7 |
+| Tile read window with uncertainty and derates | +-45 ps | setup -2.5 ps at SS, -1.0 ps at TT, -2.1 ps at FF; hold met | tile-route-7 |
+| Tile setup and hold, all paths but the read window | 0 | setup met in both modes; hold -26.8 ps at FF in both modes on scan links into log cluster 0 | tile-route-7 |
 | Flat timing across the hierarchy | 0 | setup -45.0 ps at SS on TSV read inputs, hold -8.8 ps at FF (`runs/tile-route-6.rst`) | tile-route-6, `make measure-flat-timing` |
 | Tile IR drop | 2.5% | 2.61% VDD, 3.74% VSS | tile-route-6 |
 | Tile LVS and DRC | clean | not finished at this commit (`signoff/pending`) | tile-route-6 |
