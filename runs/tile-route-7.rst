@@ -59,3 +59,28 @@ hold at SS and -2.1 ps at FF, against -5.2 ps with BUFx4 buffers
 The held registers need a leaf of their own from the tree stage, placed
 beside them, so that log cluster 0 keeps its own branch short. That
 change has not been run.
+
+Sign-off
+========
+
+``signoff run signoff/hci_tile.toml --only timing`` (``-j 3``) gave
+these lines for the slack and electrical groups. Every port now has a
+top buffer, and setup outside the read window and the read window's
+hold pass in both modes:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 5 pins over; worst u_log0.u_lane1.write_data[35]_reg/SI 0.3373 ns (at most 0.32)
+   FAIL  slack        31 of 38 items passed
+         fail output_setup/func/SS: -0.002521 ns, u_pchan7/rd_lane1_dq[5] to pc7_rd_lane1_dq[5]; 256 of 4762 endpoints miss
+         fail output_setup/func/TT: -0.001009 ns; 13 of 4762 endpoints miss
+         fail output_setup/func/FF: -0.002137 ns; 144 of 4762 endpoints miss
+         fail hold/func/FF: -0.026754 ns, u_log1.u_lane0.write_enable_reg/QN to u_log0.u_lane0.write_enable_reg/SI; 2 of 18127 endpoints miss
+         fail hold/shift/FF: -0.026754 ns, same path; 22 of 20112 endpoints miss
+
+The clocks, sdc, constrained and exceptions verdicts of this run, its
+layout checks and its DRC had not returned at the time of this record.
+``make measure`` gave PASS for the lanes at SS and FF and FAIL for the
+flat clock skew at SS (109.9 ps, 97.0 ps at FF); its flat timing and
+the scan shift simulation of the final netlists had not finished.
