@@ -65,6 +65,36 @@ proc chain_gap {key} {
 
 set swapped [dict create]
 
+# The flavour of inst that brings the gap, which the script measures in
+# the caller's scope, nearest zero. Returns 1 when the gap was already
+# within tolerance and nothing was tried.
+proc level_flavour {inst gap_script} {
+  global db flavours tolerance swapped
+  set original [[$inst getMaster] getName]
+  set best     $original
+  set best_gap [uplevel 1 $gap_script]
+  if {abs($best_gap) < $tolerance} {
+    return 1
+  }
+  foreach flavour $flavours {
+    set master [flavour_master $original $flavour]
+    if {$master eq $original} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $master]
+    set gap [uplevel 1 $gap_script]
+    if {abs($gap) < abs($best_gap)} {
+      set best     $master
+      set best_gap $gap
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  if {$best ne $original} {
+    dict set swapped [$inst getName] $best
+  }
+  return 0
+}
+
 # Partition feeds
 #
 # The trunk's branches route to different lengths around the channel
@@ -83,29 +113,12 @@ for {set index 0} {$index < 8} {incr index} {
   set latest [expr {max($latest, [pchan_arrival $index])}]
 }
 for {set index 0} {$index < 8} {incr index} {
-  set pin  [[[ord::get_db_block] findInst u_pchan$index] findITerm clk_core]
-  set feed [net_driver [$pin getNet]]
-  set original [[$feed getMaster] getName]
-  set best     $original
-  set before   [pchan_arrival $index]
-  set best_gap [expr {$latest - $before}]
-  foreach flavour $flavours {
-    set master [flavour_master $original $flavour]
-    if {$master eq $original || abs($best_gap) < $tolerance} {
-      continue
-    }
-    $feed swapMaster [$db findMaster $master]
-    set gap [expr {$latest - [pchan_arrival $index]}]
-    if {abs($gap) < abs($best_gap)} {
-      set best     $master
-      set best_gap $gap
-    }
-  }
-  $feed swapMaster [$db findMaster $best]
-  if {$best ne $original} {
-    dict set swapped [$feed getName] $best
-  }
-  lappend feed_rows [format "%-10s %-24s %10.1f %10.1f" u_pchan$index $best $before [pchan_arrival $index]]
+  set pin    [[[ord::get_db_block] findInst u_pchan$index] findITerm clk_core]
+  set feed   [net_driver [$pin getNet]]
+  set before [pchan_arrival $index]
+  level_flavour $feed {expr {$latest - [pchan_arrival $index]}}
+  lappend feed_rows [format "%-10s %-24s %10.1f %10.1f" u_pchan$index [[$feed getMaster] getName] \
+    $before [pchan_arrival $index]]
 }
 
 # Log clusters
@@ -116,27 +129,8 @@ foreach kind {cluster direct macro} {
     }
     lassign $chain load prefix
     foreach cell [chain_cells $load $prefix] {
-      set original [[$cell getMaster] getName]
-      set best     $original
-      set best_gap [chain_gap $key]
-      if {abs($best_gap) < $tolerance} {
+      if {[level_flavour $cell [list chain_gap $key]]} {
         break
-      }
-      foreach flavour $flavours {
-        set master [flavour_master $original $flavour]
-        if {$master eq $original} {
-          continue
-        }
-        $cell swapMaster [$db findMaster $master]
-        set gap [chain_gap $key]
-        if {abs($gap) < abs($best_gap)} {
-          set best     $master
-          set best_gap $gap
-        }
-      }
-      $cell swapMaster [$db findMaster $best]
-      if {$best ne $original} {
-        dict set swapped [$cell getName] $best
       }
     }
   }
