@@ -84,3 +84,10 @@ layout checks and its DRC had not returned at the time of this record.
 ``make measure`` gave PASS for the lanes at SS and FF and FAIL for the
 flat clock skew at SS (109.9 ps, 97.0 ps at FF); its flat timing and
 the scan shift simulation of the final netlists had not finished.
+
+``make measure-flat-timing`` with each copy's exceptions ending at its
+own registers read, at SS, -61.0 ps of setup from ``reg_sel[1]_reg``
+into ``u_pchan1``'s access select register and down to -26.0 ps on the
+TSV status inputs, which carry the tree stage's extra hold cells, and
+-0.9 ps of hold on read window bits at the tile pins. Its FF session had
+not finished.

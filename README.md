@@ -54,7 +54,7 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Tile read window, 32 lanes, nominal | +-45 ps | bits 3.6 to 14.0 ps ahead of `rdqs` at SS | tile-route-7, `make measure-lanes` |
 | Tile read window with uncertainty and derates | +-45 ps | setup -2.5 ps at SS, -1.0 ps at TT, -2.1 ps at FF; hold met | tile-route-7 |
 | Tile setup and hold, all paths but the read window | 0 | setup met in both modes; hold -26.8 ps at FF in both modes on scan links into log cluster 0 | tile-route-7 |
-| Flat timing across the hierarchy | 0 | setup -45.0 ps at SS on TSV read inputs, hold -8.8 ps at FF (`runs/tile-route-6.rst`) | tile-route-6, `make measure-flat-timing` |
+| Flat timing across the hierarchy | 0 | setup -61.0 ps at SS (register bus into `u_pchan1`, TSV status inputs), hold -0.9 ps at SS on read window bits; FF not read | tile-route-7, `make measure-flat-timing` |
 | Tile IR drop | 2.5% | 2.61% VDD, 3.74% VSS | tile-route-6 |
 | Tile DRC | no rule beyond a stock block's | none beyond the stock rules in 292 windows | tile-route-6 |
 | Tile LVS | clean | not finished at this commit | tile-route-6 |
