@@ -295,8 +295,12 @@ tile's southwest corner.
    Pad                            16 um square, wholly over the tile
    Notch                          No pad over the notch, so the four top-row
                                   bumps west of x = 218 um are absent
-   Count                          30 VDD and 29 VSS
-   Current                        516 mA on each rail, about 17.5 mA a bump
+   Notch edge                     VSS at (245, 110) um and VDD at (245, 85) um,
+                                  off the grid, 25 um from their nearest
+                                  neighbours centre to centre (9 um
+                                  between pads)
+   Count                          31 VDD and 30 VSS
+   Current                        516 mA on each rail, about 17 mA a bump
    =============================  ==============================================
 
 Each pad must connect to the tile's M9 straps of its own rail that lie

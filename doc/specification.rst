@@ -180,7 +180,12 @@ alike (section 11.3). At the tile each read output passes one port
 buffer of the top, a BUFx12f in SLVT for data and strobe alike, the
 fastest cell with the closest rising and falling delays. Each launch bit's register, inverter and port
 buffer stand in a fixed column of three cells above its lane's pins,
-clear of the tap cells. A lane's pins span about 15 um, narrower than
+clear of the tap cells. Every launch register, ``rd_valid``'s included, is an SDFHx4, whose
+clock-to-output is about 20 ps shorter than an SDFHx2's at SS and 8 ps
+at FF, and the strobe chain shrinks with it, so the derates act on
+about 40 ps less of the two paths. On the routed partition of run
+route-5 that swap alone, with the chain's first two cells made faster,
+widened lane 1's window at SS from 1.1 to 6.8 ps. A lane's pins span about 15 um, narrower than
 its columns side by side, so the columns stand in tiers and the bits'
 pin wires differ by tier. Every launch register drives the same load,
 since its scan link and any other load hang behind a buffer of their
@@ -611,7 +616,13 @@ section 8).
   the diagonal.
 * Each pad is 16 um square and lies wholly over the tile. No pad stands
   over the notch, so the four bumps of the top row west of x = 218 um
-  are left out, which leaves 30 VDD and 29 VSS bumps.
+  are left out.
+* Two more bumps stand half a pitch east of the first column clear of
+  the notch (x = 245 um): VSS in the top row (y = 110 um) and VDD half a
+  pitch lower (y = 85 um). The array then holds 31 VDD and 30 VSS
+  bumps. These two stand off the grid, 25 um from their nearest
+  neighbours centre to centre, with 9 um between pads, so the base die
+  must allow a bump pitch of 25 um there.
 * Each pad feeds the M9 straps of its own rail that lie wholly under it,
   two or three straps. The feed points of the drop analysis lie only
   there, at 2 um steps along each strap, and none lies over the notch.
@@ -619,6 +630,13 @@ section 8).
 The lowest row stands 10 um above the south edge so that the middle row
 (pads from y = 52 to 68 um) stays clear of the notch's south edge at
 71.28 um and feeds the channel under the notch.
+
+The notch leaves the log macros beside its east edge fed from the east
+and the south only, and on the plain grid the drop there reached 2.61%
+on VDD and 3.74% on VSS against the tile's 2.5% (run tile-route-6). Of
+the places tried for one more bump of each rail, those above gave the
+least drop: 2.11% on VSS and 2.01% on VDD, against 2.88% for VSS half a
+pitch lower and 2.40% for VDD one column further east (run tile-ir-1).
 
 10.3 Drop
 ---------

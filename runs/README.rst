@@ -45,6 +45,7 @@ a stage that the run did not reach.
    tile-route-5  tile       sign-off   -13.2     -14       +1.9       0         -       -
    tile-route-6  tile       sign-off   +0.6      0         +12.2      0         0       -
    tile-route-7  tile       sign-off   +0.4      0         +14.8      0         0       -
+   tile-ir-1     tile       drop       -         -         -          -         -       -
    ============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -74,4 +75,6 @@ misses by 5.2 ps at the tile pins, and its DRC stands in its record.
 Runs tile-route-6 and tile-route-7 give the final reports' worst
 ``clk_core`` setup and hold at SS over all paths, read window apart.
 Both ran on a fresh machine with the partition of run route-5 rebuilt
-from the committed flow (``runs/route-5.rst``).
+from the committed flow (``runs/route-5.rst``). Run tile-ir-1 tried
+more bumps beside the notch on the routed tile of tile-route-7 and
+gives static drop only.

@@ -173,6 +173,30 @@ foreach net {VDD VSS} {
   }
 }
 
+# Feed points of one bump on the M9 straps of its rail under its pad
+proc add_bump {net x y} {
+  global m9_straps sources feed_steps half bumps
+  set points 0
+  foreach strap [dict get $m9_straps $net] {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sx0 < $x - $half || $sx1 > $x + $half} {
+      continue
+    }
+    set sx [expr {($sx0 + $sx1) / 2.0}]
+    foreach step $feed_steps {
+      set py [expr {$y + $step}]
+      if {$py > $sy0 && $py < $sy1} {
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $sx $py]
+        incr points
+      }
+    }
+  }
+  if {$points == 0} {
+    error "bump at $x $y has no $net strap under it"
+  }
+  puts $bumps [format "%s,%.3f,%.3f,%d" $net $x $y $points]
+}
+
 set bumps   [open $build_dir/bumps.csv w]
 set sources [dict create VDD {} VSS {}]
 puts $bumps "net,x_um,y_um,feed_points"
@@ -185,27 +209,24 @@ for {set column 0} {$bump_x0 + $column * $bump_pitch + $half <= $die_width} {inc
     if {$x - $half < $notch_x && $y + $half > $notch_y} {
       continue
     }
-    set points 0
-    foreach strap [dict get $m9_straps $net] {
-      lassign $strap sx0 sy0 sx1 sy1
-      if {$sx0 < $x - $half || $sx1 > $x + $half} {
-        continue
-      }
-      set sx [expr {($sx0 + $sx1) / 2.0}]
-      foreach step $feed_steps {
-        set py [expr {$y + $step}]
-        if {$py > $sy0 && $py < $sy1} {
-          dict lappend sources $net [format {["M9", %.3f, %.3f]} $sx $py]
-          incr points
-        }
-      }
-    }
-    if {$points == 0} {
-      error "bump at $x $y has no $net strap under it"
-    }
-    puts $bumps [format "%s,%.3f,%.3f,%d" $net $x $y $points]
+    add_bump $net $x $y
   }
 }
+
+# The notch takes the top row's bumps west of it, so the log macros
+# beside its east edge are fed from the east and the south alone. Two
+# more bumps stand half a pitch east of the first column clear of the
+# notch: the other rail's in the top row and the column's own rail's
+# half a pitch lower. Without them the drop there was 3.74% on VSS and
+# 2.61% on VDD (run tile-route-6).
+set column  [expr {int(ceil(($notch_x + $half - $bump_x0) / $bump_pitch))}]
+set top_row [expr {int(floor(($die_height - $half - $bump_y0) / $bump_pitch))}]
+set x       [expr {$bump_x0 + ($column + 0.5) * $bump_pitch}]
+set y       [expr {$bump_y0 + $top_row * $bump_pitch}]
+set own     [expr {($column + $top_row) % 2 ? "VSS" : "VDD"}]
+set other   [expr {$own eq "VDD" ? "VSS" : "VDD"}]
+add_bump $other $x $y
+add_bump $own   $x [expr {$y - $bump_pitch / 2.0}]
 close $bumps
 
 set toml [open $build_dir/power_sources.toml w]
