@@ -180,12 +180,7 @@ alike (section 11.3). At the tile each read output passes one port
 buffer of the top, a BUFx12f in SLVT for data and strobe alike, the
 fastest cell with the closest rising and falling delays. Each launch bit's register, inverter and port
 buffer stand in a fixed column of three cells above its lane's pins,
-clear of the tap cells. Every launch register, ``rd_valid``'s included, is an SDFHx4, whose
-clock-to-output is about 20 ps shorter than an SDFHx2's at SS and 8 ps
-at FF, and the strobe chain shrinks with it, so the derates act on
-about 40 ps less of the two paths. On the routed partition of run
-route-5 that swap alone, with the chain's first two cells made faster,
-widened lane 1's window at SS from 1.1 to 6.8 ps. A lane's pins span about 15 um, narrower than
+clear of the tap cells. A lane's pins span about 15 um, narrower than
 its columns side by side, so the columns stand in tiers and the bits'
 pin wires differ by tier. Every launch register drives the same load,
 since its scan link and any other load hang behind a buffer of their
@@ -543,9 +538,14 @@ pins, with the inverters between, are held 2 um above the partition and
 10 um west of their pins during global placement, clear of PC0's clock
 pin at the east end of those pins. Left free, PC0's select register was
 placed at x = 830 um and its wire back to PC0 missed setup by 13.2 ps at
-SS (run tile-route-5). Held there, they hang on log cluster 0's ungated
-tree over one long wire and arrive 74 ps after the top's mean (run
-tile-route-7), so they need a clock leaf of their own beside them.
+SS (run tile-route-5). Held there, they hung on log cluster 0's ungated
+tree over one long wire and arrived 74 ps after the top's mean (run
+tile-route-7). The tree stage therefore gives every register more than
+40 um from each log cluster's centre a far group of its own: a buffer
+at the group's centre, fed from the cluster's tap, with a delay chain
+levelled to the cluster's gated registers. A group spans at most 30 um,
+the tree builder's leaf diameter, so PC0's register bus registers form
+one group of 40 and five more groups lie along the partition row.
 
 10 Power grid
 =============

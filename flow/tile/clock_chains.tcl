@@ -134,6 +134,20 @@ proc gated_pins {tap} {
   return $pins
 }
 
+# Buffers of a cluster's far groups, which the tree stage gives to
+# registers far from every cluster, by group number
+proc far_parts {index} {
+  set parts [dict create]
+  foreach cell [get_cells -quiet log${index}_far*] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp "^log${index}_far(\\d+)_" [$inst getName] -> group]} {
+      error "[$inst getName] is not a far group buffer of log cluster $index"
+    }
+    dict set parts $group $inst
+  }
+  return $parts
+}
+
 # Parts, clock pins and partition pin of every log cluster, found by the
 # names that the tree stage gave them
 proc log_clusters {} {
@@ -142,10 +156,16 @@ proc log_clusters {} {
     set tap    [find_part log${index}_tap*]
     set direct [find_part log${index}_direct*]
     set feed   [find_part log${index}_macro_feed*]
+    set far    [far_parts $index]
+    set far_registers {}
+    dict for {group buffer} $far {
+      set far_registers [concat $far_registers [register_clock_pins [output_net $buffer]]]
+    }
     dict set clusters $index [dict create \
-      tap $tap direct $direct feed $feed \
+      tap $tap direct $direct feed $feed far $far \
       gated     [gated_pins $tap] \
       registers [register_clock_pins [output_net $direct]] \
+      far_registers $far_registers \
       macros    [macro_pins $feed] \
       pin       [get_pins u_pchan$index/clk_core]]
   }
@@ -157,12 +177,17 @@ proc arrival_range {pins} {
   return [list [tcl::mathfunc::min {*}$values] [mean_arrival $pins] [tcl::mathfunc::max {*}$values]]
 }
 
+# Clock pins of every register of a cluster
+proc cluster_registers {parts} {
+  return [concat [dict get $parts gated] [dict get $parts registers] [dict get $parts far_registers]]
+}
+
 # Arrivals of every cluster against its partition pin plus the view's
 # latency, as report rows
 proc cluster_rows {clusters latency} {
   set rows {}
   dict for {index parts} $clusters {
-    set top [concat [dict get $parts gated] [dict get $parts registers]]
+    set top [cluster_registers $parts]
     lassign [arrival_range $top] least mean largest
     set target [expr {[get_property [dict get $parts pin] arrival_max_rise] + $latency}]
     lappend rows [format "%-8s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" log$index [llength $top] \
@@ -202,8 +227,11 @@ proc cluster_gaps {} {
     set gated [mean_arrival [dict get $parts gated]]
     dict set gaps direct$index [expr {$gated - [mean_arrival [dict get $parts registers]]}]
     dict set gaps macro$index  [expr {$gated - [mean_arrival [dict get $parts macros]]}]
+    dict for {group buffer} [dict get $parts far] {
+      dict set gaps far${index}_$group [expr {$gated - [mean_arrival [register_clock_pins [output_net $buffer]]]}]
+    }
     set target [expr {[get_property [dict get $parts pin] arrival_max_rise] + $pchan_late}]
-    set top [concat [dict get $parts gated] [dict get $parts registers]]
+    set top [cluster_registers $parts]
     dict set gaps cluster$index [expr {$target - [mean_arrival $top]}]
   }
   return $gaps
@@ -215,6 +243,9 @@ proc cluster_chains {clusters} {
   dict for {index parts} $clusters {
     dict set chains direct$index  [list [dict get $parts direct] log_direct$index]
     dict set chains macro$index   [list [dict get $parts feed] log_macro$index]
+    dict for {group buffer} [dict get $parts far] {
+      dict set chains far${index}_$group [list $buffer log_far${index}_$group]
+    }
     dict set chains cluster$index [list [dict get $parts tap] log_cluster$index]
   }
   return $chains

@@ -122,7 +122,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # Log clusters
-foreach kind {cluster direct macro} {
+foreach kind {cluster direct far macro} {
   dict for {key chain} $chains {
     if {![string match ${kind}* $key]} {
       continue

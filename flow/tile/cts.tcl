@@ -233,6 +233,14 @@ for {set index 0} {$index < 8} {incr index} {
   dict set cluster_center $index [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+# Registers that stand far from every cluster, such as PC0's register
+# bus stage held beside its pins, form a far group of their nearest
+# cluster with a buffer of their own at their centre. On the cluster's
+# direct buffer they hung on one 44.7 fF wire from the cluster, 74 ps
+# after the mean at SS (tile-route-7), which set the tile's flat skew
+# and a 26.8 ps hold miss at FF on scan links into the cluster.
+set far_distance [expr {round(40 * $dbu)}]
+set cluster_far  [dict create]
 foreach iterm $other_direct {
   lassign [inst_center [$iterm getInst]] x y
   set nearest 0
@@ -244,7 +252,11 @@ foreach iterm $other_direct {
       set nearest_distance $distance
     }
   }
-  dict lappend cluster_direct $nearest $iterm
+  if {$nearest_distance > $far_distance} {
+    dict lappend cluster_far $nearest $iterm
+  } else {
+    dict lappend cluster_direct $nearest $iterm
+  }
 }
 
 # Each cluster's ungated registers hang on a direct buffer, whose delay
@@ -255,6 +267,38 @@ set cell_macro  BUFx12f_ASAP7_75t_L
 set cell_tap    BUFx8_ASAP7_75t_L
 set cell_direct BUFx10_ASAP7_75t_L
 set direct_buffer [dict create]
+set far_buffer    [dict create]
+
+# Far registers in groups by place, from west to east: each joins the
+# first group that stays within far_diameter (width plus height) with
+# it. Returns a list of {box iterms}.
+set far_diameter [expr {round(30 * $dbu)}]
+proc far_groups {iterms} {
+  set placed {}
+  foreach iterm $iterms {
+    lappend placed [list {*}[inst_center [$iterm getInst]] $iterm]
+  }
+  set groups {}
+  foreach item [lsort -integer -index 0 $placed] {
+    lassign $item x y iterm
+    set joined 0
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [lindex $groups $k] box members
+      lassign $box x0 y0 x1 y1
+      set grown [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      lassign $grown x0 y0 x1 y1
+      if {$x1 - $x0 + $y1 - $y0 <= $::far_diameter} {
+        lset groups $k [list $grown [concat $members [list $iterm]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list [list $x $y $x $y] [list $iterm]]
+    }
+  }
+  return $groups
+}
 set macro_buffers  [dict create]
 set log_tap       [dict create]
 for {set index 0} {$index < 8} {incr index} {
@@ -265,6 +309,26 @@ for {set index 0} {$index < 8} {incr index} {
   }
   dict set direct_buffer $index [add_buffer $cell_direct $direct_pins $x $y log${index}_direct]
   set loads [list [get_pins [dict get $direct_buffer $index]/A]]
+
+  # Each far group's buffer stands at the group's centre, and the tap
+  # drives the wire to it. The registers are grouped by place, no group
+  # wider than the tree builder's leaf diameter, so that no group brings
+  # back the long leaf that it replaces.
+  dict set far_buffer $index {}
+  foreach group [far_groups [expr {[dict exists $cluster_far $index] ? [dict get $cluster_far $index] : {}}]] {
+    lassign $group box iterms
+    lassign $box far_x0 far_y0 far_x1 far_y1
+    set far_pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set k [dict size [dict get $far_buffer $index]]
+    set far_x [expr {($far_x0 + $far_x1) / 2}]
+    set far_y [expr {($far_y0 + $far_y1) / 2}]
+    set buffer [add_buffer $cell_direct $far_pins $far_x $far_y log${index}_far${k}_]
+    dict set far_buffer $index $k $buffer
+    lappend loads [get_pins $buffer/A]
+    puts [format "Log cluster %d: far group %d of %d registers within %.1f x %.1f um around %.1f %.1f um" \
+      $index $k [llength $far_pins] [microns [expr {$far_x1 - $far_x0}]] [microns [expr {$far_y1 - $far_y0}]] \
+      [microns $far_x] [microns $far_y]]
+  }
 
   # Each macro's two clock pins take a strong buffer beside them in the
   # register channel. A clock pin loads 25 fF, so one buffer for a pair
@@ -421,6 +485,9 @@ detailed_placement
 set tree_nets [list pclk_root]
 for {set index 0} {$index < 8} {incr index} {
   lappend tree_nets [get_full_name [get_nets -of_objects [get_pins [dict get $direct_buffer $index]/Y]]]
+  dict for {k buffer} [dict get $far_buffer $index] {
+    lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
+  }
   foreach iterm [dict get $cluster_gates $index] {
     lappend tree_nets [[output_net [$iterm getInst]] getName]
   }
@@ -523,8 +590,21 @@ proc direct_pins {index} {
   return [register_clock_pins [sta::sta_to_db_net $net]]
 }
 
+proc far_group_pins {buffer} {
+  set net [get_nets -of_objects [get_pins $buffer/Y]]
+  return [register_clock_pins [sta::sta_to_db_net $net]]
+}
+
+proc far_pins {index} {
+  set pins {}
+  dict for {k buffer} [dict get $::far_buffer $index] {
+    set pins [concat $pins [far_group_pins $buffer]]
+  }
+  return $pins
+}
+
 proc cluster_pins {index} {
-  return [concat [gated_pins $index] [direct_pins $index]]
+  return [concat [gated_pins $index] [direct_pins $index] [far_pins $index]]
 }
 
 proc chain_gaps {targets references} {
@@ -610,8 +690,8 @@ proc level_chains {name targets references} {
 # Direct registers level with the gated ones
 # ----------------------------------------------------------------------
 
-# The direct buffer and the macro clock buffers each take a chain of
-# their own, brought to the gated registers' mean. The macro buffers
+# The direct buffer, the far group's buffer and the macro clock buffers
+# each take a chain of their own, brought to the gated registers' mean. The macro buffers
 # stand apart around the cluster, so that their chain ends in a plain
 # buffer at their centre, since a hold cell there gave over 100 ps.
 proc macro_pins {index} {
@@ -629,6 +709,10 @@ for {set index 0} {$index < 8} {incr index} {
   set point [inst_center [$block findInst [dict get $direct_buffer $index]]]
   dict set chains  direct$index [list [get_pins [dict get $direct_buffer $index]/A] $point]
   dict set targets direct$index [direct_pins $index]
+  dict for {k buffer} [dict get $far_buffer $index] {
+    dict set chains  far${index}_$k [list [get_pins $buffer/A] [inst_center [$block findInst $buffer]]]
+    dict set targets far${index}_$k [far_group_pins $buffer]
+  }
 
   set loads {}
   set sum_x 0
@@ -649,6 +733,9 @@ estimate_parasitics -placement
 for {set index 0} {$index < 8} {incr index} {
   set gated [mean_arrival [gated_pins $index]]
   dict set references direct$index $gated
+  dict for {k buffer} [dict get $far_buffer $index] {
+    dict set references far${index}_$k $gated
+  }
   dict set references macro$index  $gated
 }
 set results      [level_chains log_ $targets $references]

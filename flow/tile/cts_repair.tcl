@@ -11,6 +11,9 @@ set sdc    $::env(TILE_SDC)
 set input  $::env(TILE_REPAIR_INPUT)
 set output $::env(TILE_REPAIR_OUTPUT)
 
+# Longest wire that design repair leaves unbuffered, in um
+set max_wire_length 100
+
 # Both corners are loaded for repair. The log macro has a typical view
 # only, which serves both corners under the SDC's derate on it.
 suppress_message STA 1212
@@ -78,10 +81,12 @@ if {$mode eq "func"} {
 
   # Nets along the partitions' north edges came out of routing with up to
   # 1.6 times the slew estimated here (0.47 ns at the far repeater of a
-  # 191 um register bus net in run tile-route-3), so wires are cut at
-  # 150 um and slews repaired with 20% margin. The test nets stay held
-  # for this pass, so that the test clock balance is kept.
-  repair_design -max_wire_length 150 -slew_margin 20
+  # 191 um register bus net in run tile-route-3), so wires are cut and
+  # slews repaired with 20% margin. At 150 um, five scan links of 120 to
+  # 140 um from a flop's output still came out at up to 0.337 ns against
+  # 0.32 (run tile-route-7), so the cut is at 100 um. The test nets stay
+  # held for this pass, so that the test clock balance is kept.
+  repair_design -max_wire_length $max_wire_length -slew_margin 20
   repair_timing -setup -setup_margin 5 -repair_tns 100
   report_slacks "after setup repair"
 
@@ -120,10 +125,9 @@ if {$mode eq "shift"} {
   # tile-route-2, so shift paths are repaired with that much margin.
   # Scan links between the log lanes came out of routing at up to
   # 0.344 ns of slew at SS against 0.32 (run tile-route-5), so wires are
-  # cut at 150 um and slews repaired with 20% margin, as in the
-  # functional session.
+  # cut and slews repaired with 20% margin, as in the functional session.
   set_dont_use $hold_cells
-  repair_design -max_wire_length 150 -slew_margin 20
+  repair_design -max_wire_length $max_wire_length -slew_margin 20
   repair_timing -setup -setup_margin 400 -repair_tns 100
   report_slacks "shift mode after setup repair"
 

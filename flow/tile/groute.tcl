@@ -283,7 +283,7 @@ foreach label {"Before levelling" "After levelling"} rows [list $rows_before [cl
 }
 set top {}
 dict for {index parts} $clusters {
-  set top [concat $top [dict get $parts gated] [dict get $parts registers]]
+  set top [concat $top [cluster_registers $parts]]
 }
 lassign [arrival_range $top] least mean largest
 puts $handle ""
