@@ -656,7 +656,31 @@ sources.VDD = [
   ["M9", 1012.964, 111.000],
   ["M9", 1012.964, 113.000],
   ["M9", 1012.964, 115.000],
-  ["M9", 1012.964, 117.000]
+  ["M9", 1012.964, 117.000],
+  ["M9", 248.720, 78.000],
+  ["M9", 248.720, 80.000],
+  ["M9", 248.720, 82.000],
+  ["M9", 248.720, 84.000],
+  ["M9", 248.720, 86.000],
+  ["M9", 248.720, 88.000],
+  ["M9", 248.720, 90.000],
+  ["M9", 248.720, 92.000],
+  ["M9", 243.338, 78.000],
+  ["M9", 243.338, 80.000],
+  ["M9", 243.338, 82.000],
+  ["M9", 243.338, 84.000],
+  ["M9", 243.338, 86.000],
+  ["M9", 243.338, 88.000],
+  ["M9", 243.338, 90.000],
+  ["M9", 243.338, 92.000],
+  ["M9", 237.956, 78.000],
+  ["M9", 237.956, 80.000],
+  ["M9", 237.956, 82.000],
+  ["M9", 237.956, 84.000],
+  ["M9", 237.956, 86.000],
+  ["M9", 237.956, 88.000],
+  ["M9", 237.956, 90.000],
+  ["M9", 237.956, 92.000]
 ]
 sources.VSS = [
   ["M9", 25.367, 53.000],
@@ -1266,5 +1290,29 @@ sources.VSS = [
   ["M9", 1015.655, 61.000],
   ["M9", 1015.655, 63.000],
   ["M9", 1015.655, 65.000],
-  ["M9", 1015.655, 67.000]
+  ["M9", 1015.655, 67.000],
+  ["M9", 251.411, 103.000],
+  ["M9", 251.411, 105.000],
+  ["M9", 251.411, 107.000],
+  ["M9", 251.411, 109.000],
+  ["M9", 251.411, 111.000],
+  ["M9", 251.411, 113.000],
+  ["M9", 251.411, 115.000],
+  ["M9", 251.411, 117.000],
+  ["M9", 246.029, 103.000],
+  ["M9", 246.029, 105.000],
+  ["M9", 246.029, 107.000],
+  ["M9", 246.029, 109.000],
+  ["M9", 246.029, 111.000],
+  ["M9", 246.029, 113.000],
+  ["M9", 246.029, 115.000],
+  ["M9", 246.029, 117.000],
+  ["M9", 240.647, 103.000],
+  ["M9", 240.647, 105.000],
+  ["M9", 240.647, 107.000],
+  ["M9", 240.647, 109.000],
+  ["M9", 240.647, 111.000],
+  ["M9", 240.647, 113.000],
+  ["M9", 240.647, 115.000],
+  ["M9", 240.647, 117.000]
 ]
