@@ -15,8 +15,10 @@ through it. Rows DR-1 to DR-11 come from the review of the first plan,
 rows R2-1 to R2-3 from the review of the revised plan, and rows RL-1 to
 RL-8 from the review of the read launch branch (specification 4.3),
 rows PB-1 to PB-5 from the review of the power grid and bump array
-(specification 10), and rows RS-1 to RS-8 from the review of the split
-launch clock (specification 4.3), each made from the requirements and
+(specification 10), rows RS-1 to RS-8 from the review of the split
+launch clock (specification 4.3), and rows LB-1 to LB-6 from the review
+of SDFHx4 launch registers and of the two bumps beside the notch
+(specification 4.3 and 10.2), each made from the requirements and
 the specification alone. Rows PB-1 to PB-5 are open until the tile is routed
 on the new grid. Each row gives the
 failing case, its severity, the fix now in the specification or the
@@ -380,4 +382,56 @@ interface specification, and the test or run that covers it.
      - Sections 4.3 and 11.3 and the run record of run route-5 give the
        split and its figures.
      - Run record of run route-5
-
+   * - LB-1
+     - SDFHx4 launch registers save about 20 ps at SS but 8 ps at FF, so
+       a strobe chain cut to recentre SS leaves the data late at FF:
+       about -3.3 ps of setup at FF, and no single cut meets both
+       corners.
+     - High
+     - Confirmed on the routed partition (-4.9 ps at FF after the trim),
+       and the SDFHx4 was not kept. The strobe chain is made of BUFx4
+       in SLVT instead, which keeps a larger part of its SS delay at FF
+       than BUFx2 does (specification 4.3).
+     - Trim report of run route-7; run route-8
+   * - LB-2
+     - Shorter model arcs gain about 2 ps a check at SS, which leaves
+       the tile pins near -3.1 ps of setup with the BUFx12f port
+       buffers.
+     - High
+     - Open: the tile pins are judged on the views of the partition
+       that signs off.
+     - Open: tile sign-off timing on the views of a partition that
+       signs off has not run
+   * - LB-3
+     - ``rd_valid``'s register must take the same cell and load as the
+       data bits, or it loses about 19 ps of setup at SS.
+     - Medium
+     - ``rd_valid``'s register stands in the launch columns and takes
+       the same cell as the data bits, and the trim levels it as a
+       group of its own. Moot since the SDFHx4 was not kept.
+     - Trim report of run route-8 (``valid`` row)
+   * - LB-4
+     - The two new pads stand off the 50 um grid, 25 um from their
+       neighbours with 9 um between pads, and the rail pitch stated in
+       section 10.2 no longer holds near them.
+     - High
+     - Section 10.2 and the integration notes state the 25 um pitch as
+       a condition on the base die, beside the grid's.
+     - Integration notes, section 8
+   * - LB-5
+     - The placed-tile estimate of section 10.3 still has four VSS cells
+       over 17.5 mV at x = 200 to 250 um, y = 48 to 80 um, which more
+       bumps may not reach.
+     - Medium
+     - The estimate is replaced by the sign-off drop check on the
+       routed tile.
+     - Drop trials of run tile-ir-1; the sign-off drop check on the
+       routed tile with the two bumps has not run (open)
+   * - LB-6
+     - The die's northeast and southwest corners stand 63 to 70 um from
+       a bump of each rail, beyond the 50 um that section 10.3 sizes
+       the spreading for.
+     - Low
+     - The sign-off drop map covers the corners.
+     - Open: the sign-off drop check on the routed tile with the two
+       bumps has not run
