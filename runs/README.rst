@@ -41,11 +41,14 @@ a stage that the run did not reach.
    route-4       partition  sign-off   -5.8      -149      -3.4       0         0       3,256
    route-5       partition  sign-off   -0.2      -0.3      +1.0       0         0       3,273
    route-6       partition  sign-off   -0.2      -0.2      +0.5       0         -       -
+   route-7       partition  trim       -4.9      -         +22.6      0         -       -
+   route-8       partition  trim       -1.3      -         +2.6       0         -       -
    tile-route-4  tile       groute     -106.1    -107      +17.2      2         -       -
    tile-route-5  tile       sign-off   -13.2     -14       +1.9       0         -       -
    tile-route-6  tile       sign-off   +0.6      0         +12.2      0         0       -
    tile-route-7  tile       sign-off   +0.4      0         +14.8      0         0       -
    tile-ir-1     tile       drop       -         -         -          -         -       -
+   tile-route-8  tile       routing    +26.9     -         +2.0       0         0       -
    ============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -78,3 +81,8 @@ Both ran on a fresh machine with the partition of run route-5 rebuilt
 from the committed flow (``runs/route-5.rst``). Run tile-ir-1 tried
 more bumps beside the notch on the routed tile of tile-route-7 and
 gives static drop only.
+Runs route-7 and route-8 give the worst trimmed slack of the read window
+from the trim report at SS or FF, whichever is lower, and the hold of the
+same lane. Run tile-route-8 gives ``clk_core``'s own worst setup and hold
+at SS from the final reports before the clock trim
+(``runs/tile-route-8.rst``).

@@ -17,9 +17,12 @@ GDS at full size with no router violation. The partition (run route-5,
 rebuilt from the committed flow with byte-equal views) has been through
 a full `signoff run` in modes `func` and `shift`: every check passes but
 slack, where the read window misses at its pins by 0.2 ps at SS and
-0.8 ps at FF on lane 1 after four attempts. The tile of the committed
-flow (run tile-route-7) routes clean on that partition. Its sign-off ran
-in parts: the read window at the tile pins misses by 2.5 ps at SS, hold
+0.8 ps at FF on lane 1 after six attempts. The tile of run tile-route-7,
+the committed flow before the far groups of the clock tree and the two
+bumps beside the notch, routes clean on that partition; the committed
+flow routed clean once (run tile-route-8) but has not been signed off,
+and rebuilt on a new machine it stops in global routing (EST-0104).
+Tile-route-7's sign-off ran in parts: the read window at the tile pins misses by 2.5 ps at SS, hold
 by 26.8 ps at FF on one scan link into log cluster 0, whose clock
 branch reaches PC0's held register bus registers over a long wire, and
 the flat clock skew reads 109.9 ps at SS against 100 ps for the same
@@ -122,13 +125,16 @@ Open items stand in `signoff/pending`, each with its figure and run. The
 main ones are these:
 
 * The partition's read window misses by 0.2 ps at SS and 0.8 ps at FF
-  on lane 1, after four attempts (runs route-3 to route-6, specification
+  on lane 1, after six attempts (runs route-3 to route-8, specification
   11.3). Splitting each launch gate's net over three buffers took the
   launch registers from 27.7 to 6.8 ps apart and brought every lane's
   setup plus hold above zero, but lane 1 comes out latest once routed
   with all its cells at the fastest flavour. Keeping every gate at the
   strongest size (run route-6) closed SS and left 0.6 ps at FF and two
-  slew misses.
+  slew misses. SDFHx4 launch registers (run route-7) lost 4.9 ps at
+  FF; a BUFx4 SLVT strobe chain (run route-8) passed at FF and left
+  1.3 ps at SS with smaller gates. Both changes together have not been
+  run to the trim.
 * At the tile pins the read window misses by 2.5 ps at SS. Sign-off
   wants a top buffer at every port, and with the fastest matched buffer
   (BUFx12f in SLVT, run tile-route-7) the partition's own window cannot
@@ -139,10 +145,21 @@ main ones are these:
   tree stage hangs them on log cluster 0's ungated tree over one long
   wire, so they arrive 74 ps after the top's mean. That sets the flat
   skew at 109.9 ps at SS and gives the -26.8 ps FF hold miss on a scan
-  link into log cluster 0. A leaf of their own, beside them, is the
-  next change; it has not been run.
+  link into log cluster 0. The committed flow gives registers far from
+  every log cluster a levelled branch of their own (far groups): in run
+  tile-route-8 the top registers' routed spread fell from 130.6 to
+  83.4 ps at SS, but that run's sign-off did not run before its machine
+  was replaced. Rebuilt from the committed sources on the new machine,
+  the tile flow stops in global routing's levelling loop with
+  `[ERROR EST-0104] inconsistent parasitics state` after a clean global
+  route; the cause is not found (`runs/tile-route-8.rst`), so
+  `make tile-final` does not complete at this commit.
 * The routed tile's static drop is 2.61% on VDD and 3.74% on VSS, at the
-  log macros beside the notch's east edge (run tile-route-6).
+  log macros beside the notch's east edge (run tile-route-6). Two more
+  bumps beside that edge, now in the committed grid, brought a trial on
+  tile-route-7's routed grid to 2.01% on VDD and 2.11% on VSS (run
+  tile-ir-1); the sign-off drop check on a tile routed with them has
+  not run.
 * The tile's DRC found no rule beyond a stock block's in 292 windows of
   run tile-route-6; that of tile-route-7 has not run. The clocks, sdc,
   constrained and exceptions verdicts and the LVS of both runs were
