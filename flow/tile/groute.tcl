@@ -173,6 +173,13 @@ proc chain_resize {load prefix sizes} {
   set front [expr {[llength $cells] ? [lindex $cells 0] : $load}]
   lassign [inst_location $front] x y
   for {set cell [llength $cells]} {$cell < [llength $sizes]} {incr cell} {
+    # A cell inserted after another chain's cells were resized stops on
+    # EST-0104 (inconsistent parasitics state), and one inserted while
+    # the parasitics come from the global routes stops the placer with a
+    # floating point exception (both seen with the installed OpenROAD).
+    # Placement parasitics are loaded first; the loop reads the global
+    # routes' parasitics again after each round.
+    estimate_parasitics -placement
     set name [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] \
       -load_pins [get_pins [$front getName]/A] -location [list $x $y] \
       -buffer_name ${prefix}_delay -net_name ${prefix}_delay_clk]]
