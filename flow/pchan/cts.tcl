@@ -527,9 +527,11 @@ move_inst $node [expr {$gate_x / 4}] [expr {$node_y + $row}]
 detailed_placement
 check_placement -verbose
 
-# The gates nearer the node clock their lanes earlier. Each lane takes
-# the gate size that brings its registers nearest the latest lane, and
-# the routed partition levels what remains by the gates' flavour.
+# Every launch gate keeps the strongest cell set above, so that the four
+# lanes' arcs from the clock pin pass the same kind of gate; sizing the
+# gates apart to level the lanes left lane 1 late once routed (runs
+# route-5 to route-8), and the routed partition levels the lanes by the
+# gates' flavour.
 proc lane_arrival {lane} {
   estimate_parasitics -placement
   set total 0.0
@@ -539,24 +541,9 @@ proc lane_arrival {lane} {
   }
   return [expr {$total / [llength $pins]}]
 }
-set latest 0.0
 foreach lane {0 1 2 3} {
-  set latest [expr {max($latest, [lane_arrival $lane])}]
-}
-foreach lane {0 1 2 3} {
-  set gate [lindex $launch_gates $lane]
-  set best_master ""
-  foreach master {ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL
-                  ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL} {
-    swap_master $gate $master
-    set gap [expr {abs($latest - [lane_arrival $lane])}]
-    if {$best_master eq "" || $gap < $best_gap} {
-      set best_master $master
-      set best_gap $gap
-    }
-  }
-  swap_master $gate $best_master
-  puts [format "Launch gate %d: %s, %.1f ps from the latest lane" $lane $best_master $best_gap]
+  puts [format "Launch gate %d: %s, mean launch clock arrival %.1f ps" $lane \
+    [[[lindex $launch_gates $lane] getMaster] getName] [lane_arrival $lane]]
 }
 detailed_placement
 
@@ -682,14 +669,17 @@ proc window_slacks {} {
 # slacks of the window, then the last one is chosen among a few sizes and
 # flavours for the best centring.
 set strobe_net   [get_full_name [get_nets -of_objects [get_pins u_read_path.u_rdqs_gate.u_icg/GCLK]]]
-set delay_cells  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL
-                  BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+# The chain is built of strong SLVT buffers, so that its delay varies
+# with the corner as the launch registers' own clock-to-output does
+set chain_cell   BUFx4_ASAP7_75t_SL
+set delay_cells  {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
+                  BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
 set stage 0
 lassign [window_slacks] setup hold
 puts [format "rdqs match start: setup %.1f ps, hold %.1f ps" $setup $hold]
 while {$stage < 24} {
   set gap [expr {$hold - $setup}]
-  set delay_buffer [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $strobe_net \
+  set delay_buffer [get_full_name [insert_buffer -buffer_cell $chain_cell -net $strobe_net \
     -location [list [microns $strobe_x] [microns [expr {$node_y + ($stage + 1) * round($row_height * $dbu)}]]] \
     -buffer_name rdqs_delay_$stage -net_name rdqs_delay_net_$stage]]
   detailed_placement
