@@ -54,6 +54,12 @@ set block [ord::get_db_block]
 # its own check and leaves the other one at or above the margin.
 set margin 2.0
 
+# Setup is repaired up to an aim above zero: the ECO's own extraction
+# read an output budget path of the partition at +0.2 ps that sign-off
+# read at -0.45 ps (run route-9), so swaps go on while setup is under
+# the aim. Hold is repaired to zero.
+set aim [dict create setup 1.5 hold 0.0]
+
 # Worst slack over the paths found, one for each path group
 proc least_slack {paths} {
   set least 1e9
@@ -117,7 +123,8 @@ foreach {check delay other other_delay corner other_corner table} \
     # Endpoints and cells are taken by name first, since a swap leaves
     # the timer's path objects stale
     set misses {}
-    foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 \
+    set check_aim [dict get $aim $check]
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $check_aim \
                     -group_path_count 200 -endpoint_path_count 1] {
       lappend misses [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
     }
@@ -133,7 +140,7 @@ foreach {check delay other other_delay corner other_corner table} \
       }
       foreach inst $insts {
         set before [slack_at $endpoint $delay $corner]
-        if {$before >= 0} {
+        if {$before >= $check_aim} {
           break
         }
         set master [$inst getMaster]
