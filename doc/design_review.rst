@@ -16,9 +16,11 @@ rows R2-1 to R2-3 from the review of the revised plan, and rows RL-1 to
 RL-8 from the review of the read launch branch (specification 4.3),
 rows PB-1 to PB-5 from the review of the power grid and bump array
 (specification 10), rows RS-1 to RS-8 from the review of the split
-launch clock (specification 4.3), and rows LB-1 to LB-6 from the review
+launch clock (specification 4.3), rows LB-1 to LB-6 from the review
 of SDFHx4 launch registers and of the two bumps beside the notch
-(specification 4.3 and 10.2), each made from the requirements and
+(specification 4.3 and 10.2), and rows EG-1 to EG-6 from the review of
+equal launch gates with a BUFx4 SLVT strobe chain (specification 4.3),
+each made from the requirements and
 the specification alone. Rows PB-1 to PB-5 are open until the tile is routed
 on the new grid. Each row gives the
 failing case, its severity, the fix now in the specification or the
@@ -435,3 +437,60 @@ interface specification, and the test or run that covers it.
      - The sign-off drop map covers the corners.
      - Open: the sign-off drop check on the routed tile with the two
        bumps has not run
+   * - EG-1
+     - The tile times the partition by its model, whose whole arcs of
+       about 230 ps at SS are derated on both sides, so the window at
+       the tile pins may not close with any gate or chain cell. With no
+       top buffer it read -1.2 ps of setup at SS (run tile-route-6).
+     - High
+     - Open. The partition's window now leaves 4.6 ps of setup plus
+       hold at SS against 0.8 ps in run route-5, which the tile's
+       matched port buffers must not use up.
+     - Tile sign-off read window on the views of run route-9
+   * - EG-2
+     - One chain cannot centre both corners unless the strobe arc
+       scales between corners like the data arcs, and slower flavours
+       in the last stage or the trim lose the tracking that BUFx4 in
+       SLVT was chosen for.
+     - High
+     - The trim takes the flavours that give the largest worst slack
+       over SS and FF together (section 4.3), so it centres on the
+       worse corner. The window passes at both.
+     - Sign-off of run route-9: +2.1 and +2.5 ps at SS, +6.1 and
+       +13.3 ps at FF
+   * - EG-3
+     - The 15 ps skew target of the ``rdqs`` group exceeds what the
+       window leaves for the bits' spread (8.7 ps at SS in route-5),
+       and the trim may slow some gates, so the gates do not stay
+       alike.
+     - Medium
+     - Section 11.4 states that the window at the partition pins binds
+       the group, and section 4.3 that the gates start alike and the
+       trim may slow the gates of the earlier lanes.
+     - Sign-off read window of run route-9; trim report of run route-9
+   * - EG-4
+     - ``rd_valid`` is inside the window but has no stated clock driver,
+       and a launch register on a split buffer would unbalance its
+       load.
+     - Medium
+     - ``rd_valid``'s register is clocked from the launch node through
+       delay buffers that bring it level with the launch registers, and
+       the trim levels it as a group of its own (section 4.3).
+     - Trim report of run route-9 (``valid`` row: +2.8 and +8.0 ps at
+       SS)
+   * - EG-5
+     - The trim picks flavours from SS and FF slack alone, and a slower
+       flavour on a split buffer raises the clock slew at TT, which
+       reached 89.6 ps on an unsplit gate net (run route-4).
+     - Medium
+     - Sign-off's clock slew check runs on the trimmed database.
+     - Sign-off clocks and electrical checks of run route-9 pass
+   * - EG-6
+     - The model-arc figures of section 11.3 (route-5) show more slack
+       than the partition pins did, so the model may be built at
+       another load than the pins' constraints and be optimistic.
+     - Medium
+     - Open. The table is not yet redone on the views of run route-9,
+       at the load of the pins' constraints.
+     - Tile sign-off read window against the partition's, on the
+       views of run route-9

@@ -190,8 +190,23 @@ three buffers of that cell, each over a third of the lane's columns,
 which drive 24 launch registers apiece. With the gate on all 72
 registers the clock slew at TT reached 89.6 ps against 60 ps, and the
 slower edge spread the registers' early and late arrivals further apart
-than the derates alone do (run route-4). Each lane's gate takes the
-drive strength that brings its registers level with the latest lane.
+than the derates alone do (run route-4). The four launch gates and
+the ``rdqs`` gate are all ICGx8DC in SLVT, so that every arc from the
+clock pin passes the same kind of gate, and the trim may slow the gates
+of the earlier lanes by flavour only. Sizing each lane's gate to
+bring its registers level with the latest lane on placement estimates
+left lane 1 latest once routed, with no faster flavour left for the
+trim (runs route-5 and route-8), so the gates are not sized apart.
+
+The delay chain is made of BUFx4 in SLVT, whose delay keeps a larger
+share of its SS value at FF than that of BUFx2 in a slower flavour, as
+the launch registers' clock-to-output does. Buffers are added while
+half a stage still narrows the gap between the window's setup and hold
+slacks, and the last stage takes the one among six buffer cells
+(BUFx4, BUFx3 and BUFx2, SLVT and slower flavours) that centres the
+window best. ``rd_valid``'s register has no gate. Delay buffers on its
+clock pin bring it level with the launch registers, and the trim levels
+it as a group of its own.
 
 The delay chain is built at the tree stage on placement parasitics and
 trimmed on the routed partition by a scripted stage. It measures, one
@@ -857,7 +872,10 @@ that the uncertainty leaves. In run route-4 each lane's gate reached its
 registers lie within 6.8 ps at SS, the arcs' spread falls below what the
 derates leave, and the arcs alone meet the window at both corners. At
 the partition pins the window reads -0.2 ps of setup and +1.0 ps of
-hold at SS after the trim, and -0.8 ps of setup at FF (run route-5). At the
+hold at SS after the trim, and -0.8 ps of setup at FF (run route-5).
+With equal launch gates and the BUFx4 chain it reads +2.1 ps of setup
+and +2.5 ps of hold at SS, and +6.1 and +13.3 ps at FF, in sign-off
+(run route-9). At the
 tile pins the top's port buffers come on top. Every port needs a buffer
 of the top's own, and a buffer of delay d with a falling delay f costs
 the setup check about 1.05 f - 0.95 d and the hold check about 0.1 d.
@@ -893,6 +911,10 @@ split as below.
    ``rdqs`` skew group                               15 ps          Share of the read window
    Lane tree                  150 ps from ``wdqs``   25 ps          25 ps skew, 150 ps insertion
    =========================  =====================  =============  ==============================
+
+The ``rdqs`` group's 15 ps is a target for the tree stage only. Once
+routed, the read window at the partition pins binds the group, since it
+leaves the bits about 9 ps of spread at SS (section 11.3).
 
 The trunk's 330 ps is the tile's 595 ps less the partition's 265 ps. The
 partition's core tree, without the read launch branch, reaches 220.3 to

@@ -43,6 +43,7 @@ a stage that the run did not reach.
    route-6       partition  sign-off   -0.2      -0.2      +0.5       0         -       -
    route-7       partition  trim       -4.9      -         +22.6      0         -       -
    route-8       partition  trim       -1.3      -         +2.6       0         -       -
+   route-9       partition  sign-off   +1.0      0         +2.5       0         0       3,275
    tile-route-4  tile       groute     -106.1    -107      +17.2      2         -       -
    tile-route-5  tile       sign-off   -13.2     -14       +1.9       0         -       -
    tile-route-6  tile       sign-off   +0.6      0         +12.2      0         0       -
@@ -81,6 +82,8 @@ Both ran on a fresh machine with the partition of run route-5 rebuilt
 from the committed flow (``runs/route-5.rst``). Run tile-ir-1 tried
 more bumps beside the notch on the routed tile of tile-route-7 and
 gives static drop only.
+Run route-9 gives sign-off's worst setup and hold at SS over all paths,
+read window included, and signs the partition off (``runs/route-9.rst``).
 Runs route-7 and route-8 give the worst trimmed slack of the read window
 from the trim report at SS or FF, whichever is lower, and the hold of the
 same lane. Run tile-route-8 gives ``clk_core``'s own worst setup and hold

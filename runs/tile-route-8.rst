@@ -56,3 +56,18 @@ cells are inserted did not change it (same error, second try). The
 cause is not found: the same script passed this stage on the first
 machine. Until it is, the committed tile flow stops at global routing,
 and no tile figure of this commit comes from a rebuild.
+
+Cause and fix
+=============
+
+The error was reproduced on the partition's database in a short
+session: with the installed OpenROAD, ``insert_buffer`` stops on
+EST-0104 when another cell's master was swapped before it in the same
+session, whether or not an incremental global route is open, and an
+``insert_buffer`` while the parasitics come from the global routes
+stops the detailed placer with a floating point exception. Loading
+placement parasitics (``estimate_parasitics -placement``) just before
+the insert cleared both. The levelling loop now does that before each
+chain cell it inserts, and reads the global routes' parasitics again
+after each round (commit 2241cba). On the tile of route-5's views the
+stage then ran three rounds and ended in 436 s.

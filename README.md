@@ -12,25 +12,22 @@ holds the steering maps, thresholds and error counters.
 
 ![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-5)](runs/hci_tile_final.png)
 
-The design is **not signed off**. Both levels have been taken from RTL to
-GDS at full size with no router violation. The partition (run route-5,
-rebuilt from the committed flow with byte-equal views) has been through
-a full `signoff run` in modes `func` and `shift`: every check passes but
-slack, where the read window misses at its pins by 0.2 ps at SS and
-0.8 ps at FF on lane 1 after six attempts. The tile of run tile-route-7,
-the committed flow before the far groups of the clock tree and the two
-bumps beside the notch, routes clean on that partition; the committed
-flow routed clean once (run tile-route-8) but has not been signed off,
-and rebuilt on a new machine it stops in global routing (EST-0104).
-Tile-route-7's sign-off ran in parts: the read window at the tile pins misses by 2.5 ps at SS, hold
-by 26.8 ps at FF on one scan link into log cluster 0, whose clock
-branch reaches PC0's held register bus registers over a long wire, and
-the flat clock skew reads 109.9 ps at SS against 100 ps for the same
-reason. The static drop of the routed tile is 2.61% on VDD and 3.74% on
-VSS against 2.5% (run tile-route-6). The tile cannot pass before the
-partition does, since its `levels` check needs the partition's PASS.
-`signoff/pending` lists every miss with its figure. RTL freeze is
-declared on the RTL of commit 63cb6ff.
+The design is **not signed off** as a whole. The partition `hci_pchan`
+is signed off: run route-9, from the committed flow, gives SIGNOFF PASS in
+modes `func` and `shift` at SS, TT and FF, its read window meeting the
++-45 ps at its pins with +2.1 ps of setup and +2.5 ps of hold at SS. The
+tile `hci_tile` has been taken from RTL to GDS at full size with no
+router violation on earlier partitions (runs tile-route-7 and
+tile-route-8), but has no sign-off on the views of route-9 at this
+commit. Tile-route-7's sign-off ran in parts: the read window at the
+tile pins missed by 2.5 ps at SS on the partition of route-5, hold by
+26.8 ps at FF on one scan link into log cluster 0, whose clock branch
+reached PC0's held register bus registers over a long wire, and the
+flat clock skew read 109.9 ps at SS against 100 ps for the same reason.
+The static drop of the routed tile was 2.61% on VDD and 3.74% on VSS
+against 2.5% (run tile-route-6), before two bumps were added beside the
+notch. `signoff/pending` lists every open miss with its figure. RTL
+freeze is declared on the RTL of commit 63cb6ff.
 
 ## Targets and results
 
@@ -45,12 +42,12 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Read throughput per partition (lowest) | 288 Gb/s | 288 Gb/s | bench `test=workload` |
 | Tile write and read throughput | 2,304 Gb/s | 2,304 Gb/s | bench `test=workload` |
 | Write pass-through | 11 cycles | 8 cycles | bench `test=workload` |
-| Partition setup and hold, all paths but the read window | 0 | met in both modes at SS, TT and FF | route-5 |
-| Partition read window at its pins, with uncertainty and derates | +-45 ps | setup -0.2 ps, hold +1.0 ps at SS; -0.8 / +21.4 ps at FF | route-5 |
+| Partition setup and hold, all paths but the read window | 0 | met in both modes at SS, TT and FF; worst setup +1.0 ps at SS, worst hold +0.1 ps at FF | route-9 |
+| Partition read window at its pins, with uncertainty and derates | +-45 ps | setup +2.1 ps, hold +2.5 ps at SS; +6.1 / +13.3 ps at FF | route-9 |
 | Capture lane skew and insertion, partition | 25 ps, 150 ps | 15.2 ps, 134.5 ps at SS; 13.5 ps, 84.0 ps at FF | route-5 |
 | `clk_core` in the partition, skew and insertion (read launch branch apart) | 80 ps, 350 ps | 35.0 ps, 255.3 ps at SS; 25.1 ps, 160.5 ps at FF | route-5 |
-| Clock slew at TT, partition | 60 ps | 57.8 ps | route-5 |
-| Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.32% | route-5 |
+| Clock slew at TT, partition | 60 ps | 46.0 ps | route-9 |
+| Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.32% | route-9 |
 | Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 71.7% routed, 19,145 placed cells | route-5 |
 | Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 109.9 ps, 588.9 ps at SS; 97.0 ps, 410.7 ps at FF (78.7 ps at SS in tile-route-5) | tile-route-7, `make measure-core-clock` |
 | Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.2 ps, insertion up to 137.5 ps at SS (85.4 ps at FF) | tile-route-7, `make measure-lanes` |
@@ -69,7 +66,7 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
 | Coverage, lines and branches | 90% | 100%, 100% | `make ci` |
 | Four-state outputs after reset | none unknown | none unknown | `make measure-four-state` |
-| SIGNOFF PASS, both levels and modes | PASS | partition OPEN on slack alone (read window, 0.8 ps); tile not signed off, each miss in `signoff/pending` | route-5, tile-route-6 and tile-route-7 |
+| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile not signed off, each miss in `signoff/pending` | route-9, tile-route-7 |
 
 ## Repository
 
@@ -124,17 +121,9 @@ reruns when the content of its inputs changes.
 Open items stand in `signoff/pending`, each with its figure and run. The
 main ones are these:
 
-* The partition's read window misses by 0.2 ps at SS and 0.8 ps at FF
-  on lane 1, after six attempts (runs route-3 to route-8, specification
-  11.3). Splitting each launch gate's net over three buffers took the
-  launch registers from 27.7 to 6.8 ps apart and brought every lane's
-  setup plus hold above zero, but lane 1 comes out latest once routed
-  with all its cells at the fastest flavour. Keeping every gate at the
-  strongest size (run route-6) closed SS and left 0.6 ps at FF and two
-  slew misses. SDFHx4 launch registers (run route-7) lost 4.9 ps at
-  FF; a BUFx4 SLVT strobe chain (run route-8) passed at FF and left
-  1.3 ps at SS with smaller gates. Both changes together have not been
-  run to the trim.
+* The partition is signed off (run route-9). Its worst hold at FF is
+  +0.1 ps, short of the 5 ps margin that flat timing across the tile may
+  need, and the flat timing script has not run on it.
 * At the tile pins the read window misses by 2.5 ps at SS. Sign-off
   wants a top buffer at every port, and with the fastest matched buffer
   (BUFx12f in SLVT, run tile-route-7) the partition's own window cannot
@@ -149,11 +138,11 @@ main ones are these:
   every log cluster a levelled branch of their own (far groups): in run
   tile-route-8 the top registers' routed spread fell from 130.6 to
   83.4 ps at SS, but that run's sign-off did not run before its machine
-  was replaced. Rebuilt from the committed sources on the new machine,
-  the tile flow stops in global routing's levelling loop with
-  `[ERROR EST-0104] inconsistent parasitics state` after a clean global
-  route; the cause is not found (`runs/tile-route-8.rst`), so
-  `make tile-final` does not complete at this commit.
+  was replaced. Rebuilt on a new machine, the flow stopped in global
+  routing's levelling loop on `[ERROR EST-0104] inconsistent parasitics
+  state`, when a chain cell was inserted after another chain's cells
+  had been resized; placement parasitics are now loaded before each
+  insert, and the stage completes (`runs/tile-route-8.rst`).
 * The routed tile's static drop is 2.61% on VDD and 3.74% on VSS, at the
   log macros beside the notch's east edge (run tile-route-6). Two more
   bumps beside that edge, now in the committed grid, brought a trial on
