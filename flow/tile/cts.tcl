@@ -310,11 +310,12 @@ for {set index 0} {$index < 8} {incr index} {
   dict set direct_buffer $index [add_buffer $cell_direct $direct_pins $x $y log${index}_direct]
   set loads [list [get_pins [dict get $direct_buffer $index]/A]]
 
-  # Each far group's buffer stands at the group's centre, and the tap
-  # drives the wire to it. The registers are grouped by place, no group
-  # wider than the tree builder's leaf diameter, so that no group brings
-  # back the long leaf that it replaces.
+  # Each far group's buffer stands at the group's centre. The registers
+  # are grouped by place, no group wider than the tree builder's leaf
+  # diameter, so that no group brings back the long leaf that it
+  # replaces.
   dict set far_buffer $index {}
+  set far_loads {}
   foreach group [far_groups [expr {[dict exists $cluster_far $index] ? [dict get $cluster_far $index] : {}}]] {
     lassign $group box iterms
     lassign $box far_x0 far_y0 far_x1 far_y1
@@ -324,10 +325,18 @@ for {set index 0} {$index < 8} {incr index} {
     set far_y [expr {($far_y0 + $far_y1) / 2}]
     set buffer [add_buffer $cell_direct $far_pins $far_x $far_y log${index}_far${k}_]
     dict set far_buffer $index $k $buffer
-    lappend loads [get_pins $buffer/A]
+    lappend far_loads [get_pins $buffer/A]
     puts [format "Log cluster %d: far group %d of %d registers within %.1f x %.1f um around %.1f %.1f um" \
       $index $k [llength $far_pins] [microns [expr {$far_x1 - $far_x0}]] [microns [expr {$far_y1 - $far_y0}]] \
       [microns $far_x] [microns $far_y]]
+  }
+
+  # The wires to the far groups hang on a feed buffer beside the tap.
+  # On the tap itself, PC0's register bus group 157 um away gave the tap
+  # net 56 fF and 91 ps of slew at SS, which slowed both of log cluster
+  # 0's gates and left the cluster 47 ps after its target (tile-route-9).
+  if {[llength $far_loads]} {
+    lappend loads [get_pins [add_buffer BUFx12f_ASAP7_75t_SL $far_loads $x $y log${index}_remote_feed]/A]
   }
 
   # Each macro's two clock pins take a strong buffer beside them in the
