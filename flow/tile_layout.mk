@@ -17,7 +17,7 @@ TILE_KLAYOUT        := klayout -zz
 TILE_KIT            := $(FLOW_HOME)/platforms/asap7
 TILE_VIEW_INPUTS     = $(TILE_PCHAN)/hci_pchan.lef $(foreach corner,SS FF,$(TILE_PCHAN)/hci_pchan_$(corner).lib)
 
-.PHONY: tile-cts tile-groute tile-groute-selftest tile-route tile-clock-trim tile-eco tile-final tile-gds
+.PHONY: tile-cts tile-groute tile-groute-selftest tile-route tile-clock-trim tile-read-trim tile-eco tile-final tile-gds
 
 # Figures of one stage at each corner, one session a corner
 # Arguments: stage, parasitics (placement or extract)
@@ -105,14 +105,32 @@ tile-clock-trim: tile-route
 	  "$(TILE_BUILD)/clock_trim.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/clock_trim.tcl
 
-# The last setup, hold and slew misses of the functional mode take faster
-# or slower flavours of their own cells, with no change to the wires
-tile-eco: tile-clock-trim
-	@$(TILE_STAGE) eco $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/clock_trim.odb \
+# The read window at the tile pins centred by the flavours of the read
+# ports' buffers, with no change to the wires
+tile-read-trim: tile-clock-trim
+	@$(TILE_STAGE) read_trim $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/tile/read_trim.tcl \
+	   $(TILE_BUILD)/clock_trim.odb $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/read_trim.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/read_trim.tcl
+
+# The last setup, hold and slew misses take faster or slower flavours of
+# their own cells, with no change to the wires: the functional mode
+# first, then shift mode, whose hold at FF on the TSV read inputs missed
+# by 2.5 ps after the functional round alone (tile-route-10)
+tile-eco: tile-read-trim
+	@$(TILE_STAGE) eco_func $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/read_trim.odb \
 	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/eco_func.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_ECO_MODE=func TILE_ECO_INPUT=read_trim TILE_ECO_OUTPUT=eco_func \
+	  $(TILE_OPENROAD) flow/tile/eco.tcl
+	@$(TILE_STAGE) eco $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/eco_func.odb \
+	   $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/eco.odb" \
-	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/eco.tcl
+	  $(TILE_ENV) TILE_SDC=$(TILE_SHIFT_SDC) TILE_ECO_MODE=shift TILE_ECO_INPUT=eco_func TILE_ECO_OUTPUT=eco \
+	  $(TILE_OPENROAD) flow/tile/eco.tcl
 
 tile-final: tile-eco
 	@$(TILE_STAGE) final $(TILE_BUILD) \

@@ -6,12 +6,13 @@
 source flow/common/tile_platform.tcl
 set_thread_count $thread_count
 
-set eco_input  $build_dir/clock_trim.odb
-set eco_output $build_dir/eco.odb
+set eco_mode   $::env(TILE_ECO_MODE)
+set eco_input  $build_dir/$::env(TILE_ECO_INPUT).odb
+set eco_output $build_dir/$::env(TILE_ECO_OUTPUT).odb
 set eco_sdc    $::env(TILE_SDC)
 set eco_window pc*_rd_*
-set eco_report $report_dir/eco_swap.txt
-set eco_spef   $report_dir/eco_swap.spef
+set eco_report $report_dir/eco_swap_$eco_mode.txt
+set eco_spef   $report_dir/eco_swap_$eco_mode.spef
 
 # The log macro has a typical model only, read at both corners
 proc eco_read_libs {corner} {
