@@ -20,7 +20,9 @@ launch clock (specification 4.3), rows LB-1 to LB-6 from the review
 of SDFHx4 launch registers and of the two bumps beside the notch
 (specification 4.3 and 10.2), and rows EG-1 to EG-6 from the review of
 equal launch gates with a BUFx4 SLVT strobe chain (specification 4.3),
-each made from the requirements and
+and rows RT-1 to RT-6 from the review of the far groups' feed buffer and
+the read trim at the tile pins (specification 4.3, 9.4 and 11.3), each
+made from the requirements and
 the specification alone. Rows PB-1 to PB-5 are open until the tile is routed
 on the new grid. Each row gives the
 failing case, its severity, the fix now in the specification or the
@@ -494,3 +496,56 @@ interface specification, and the test or run that covers it.
        at the load of the pins' constraints.
      - Tile sign-off read window against the partition's, on the
        views of run route-9
+   * - RT-1
+     - The read trim chooses the port buffers' flavours at SS alone, and
+       a strobe and a bit in different flavours need not shift alike at
+       FF or TT.
+     - High
+     - Open. The final reports and sign-off read both corners after the
+       trim. A trim that weighs SS and FF together, as the partition's
+       does, has not been written.
+     - Sign-off read window at the tile pins at SS, TT and FF, run
+       tile-route-11
+   * - RT-2
+     - Each flavour's shift is measured on four bits of a partition and
+       taken for all 289, though the bits' wires differ, and the worst
+       bit keeps only 4.0 ps of setup plus hold at SS.
+     - Medium
+     - The stage times every bit again after the swaps and reports the
+       expected and timed worst slack of each partition, which agreed
+       within 0.1 ps (run tile-route-11). Measuring every bit costs
+       about 2 s of timer time a swap, and was not done.
+     - Read trim report of run tile-route-11
+   * - RT-3
+     - A base die that times the tile's model sees whole arcs of about
+       500 ps from ``clk_core`` to ``rd_*`` and ``rdqs``, whose derates
+       take more than the window leaves.
+     - High
+     - The integration notes state that the read window is timed
+       against ``rdqs`` with credit for the shared clock path, or on
+       the flat tile, and never from the model's whole arcs, and that
+       the views are written after the trim.
+     - Integration notes, section 4.2
+   * - RT-4
+     - The feed buffer's load and slews are not given, and the last
+       routed figure was log cluster 0's 47 ps miss.
+     - Medium
+     - Section 9.4 gives the cause and the fix. The routed tile's clock
+       report lists every cluster against its target.
+     - Clock reports of runs tile-route-10 and tile-route-11; sign-off
+       clocks check
+   * - RT-5
+     - A far group is levelled to its cluster at SS only, and the skew
+       between them at FF falls on scan links and on PC0's register bus
+       inputs.
+     - Medium
+     - Sign-off times hold at FF in both modes on every link, and the
+       flat timing script checks the register bus minimum.
+     - Sign-off hold of run tile-route-11; flat timing not run on it
+       (open)
+   * - RT-6
+     - The specification calls the top's read buffers matched while the
+       trim gives strobe and data different flavours.
+     - Low
+     - Sections 4.3 and 11.3 describe the trimmed buffers.
+     - Specification 4.3 and 11.3

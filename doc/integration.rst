@@ -150,8 +150,18 @@ without a buffer. Write data must change between 60 ps and 380 ps after
 the rising ``wdqs`` edge at the tile pin, and lane-to-lane ``wdqs`` skew
 at the pins must stay within K = 0.75 T (667 ps). ``pc<N>_rdqs`` is
 ``clk_core`` forwarded through a clock gate in the partition and a
-BUFx12f port buffer in the top, the same cell as each read data bit's. The read window puts every read data, CRC and
-``rd_valid`` bit within +-45 ps of the strobe's rising edge at the pins.
+BUFx12f port buffer in the top, the same cell as each read data bit's.
+The read window puts every read data, CRC and ``rd_valid`` bit within
++-45 ps of the strobe's rising edge at the pins. The buffers' threshold
+flavours are trimmed on the routed tile to centre each partition's
+window, so the tile's timing views hold only for that database and are
+written after the trim.
+
+The tile's timing model gives arcs from ``clk_core`` to ``pc<N>_rd_*``
+and to ``pc<N>_rdqs`` of about 500 ps at SS, most of them on a shared
+clock path. A base die that derates these whole arcs against each other
+takes more than the window leaves, so the read window must be timed
+against ``rdqs`` with credit for the shared path, or on the flat tile.
 
 The table gives the lane figures of run tile-route-7 without derates,
 from the lane report (Gelada-HCI lane report), which lists every lane at

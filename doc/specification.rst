@@ -177,8 +177,10 @@ The tile times a partition by its timing model, in which the arcs from
 ``clk_core`` to ``rd_*`` and to ``rdqs`` are derated whole, with no
 credit for the path they share. The branch keeps both arcs short and
 alike (section 11.3). At the tile each read output passes one port
-buffer of the top, a BUFx12f in SLVT for data and strobe alike, the
-fastest cell with the closest rising and falling delays. Each launch bit's register, inverter and port
+buffer of the top, a BUFx12f for data and strobe alike, the fastest
+cell with the closest rising and falling delays. The buffers start in
+SLVT. A scripted stage on the routed tile then centres each partition's
+window at the tile pins by the buffers' flavours (section 11.3). Each launch bit's register, inverter and port
 buffer stand in a fixed column of three cells above its lane's pins,
 clear of the tap cells. A lane's pins span about 15 um, narrower than
 its columns side by side, so the columns stand in tiers and the bits'
@@ -557,10 +559,15 @@ SS (run tile-route-5). Held there, they hung on log cluster 0's ungated
 tree over one long wire and arrived 74 ps after the top's mean (run
 tile-route-7). The tree stage therefore gives every register more than
 40 um from each log cluster's centre a far group of its own: a buffer
-at the group's centre, fed from the cluster's tap, with a delay chain
-levelled to the cluster's gated registers. A group spans at most 30 um,
-the tree builder's leaf diameter, so PC0's register bus registers form
-one group of 40 and five more groups lie along the partition row.
+at the group's centre with a delay chain levelled to the cluster's
+gated registers. A group spans at most 30 um, the tree builder's leaf
+diameter, so PC0's register bus registers form one group of 40 and five
+more groups lie along the partition row. The wires to a cluster's far
+groups hang on a feed buffer (BUFx12f in SLVT) beside the cluster's tap.
+Fed from the tap itself, the 157 um wire to PC0's group gave the tap
+56 fF and 91 ps of slew at SS, which slowed log cluster 0's clock gates
+and left the cluster 47 ps after its target once routed (run
+tile-route-9).
 
 10 Power grid
 =============
@@ -886,6 +893,17 @@ tile-route-5). A BUFx12f in SLVT takes 19.9 and 21.7 ps at SS, about
 and +0.7 ps of hold at SS on the routed tile (run tile-route-6), so the
 tile pins cannot meet the window with any buffer while the partition's
 own arcs leave so little.
+
+With the partition of run route-9, every bit keeps at least 4.0 ps of
+setup plus hold at the tile pins at SS, but its latest bits missed
+setup by up to 3.0 ps while its earliest kept 3 ps of hold (run
+tile-route-9). A flavour of a bit's port buffer moves that bit alone,
+and a flavour of the strobe's buffer moves every bit of the partition
+the other way. At SS an RVT BUFx12f makes a bit about 9 ps later than
+the SLVT one, and an LVT lies between. The read trim stage measures these shifts on
+the extracted tile at SS, on four bits of each partition, then gives the
+strobe the flavour, and each bit the flavour under it, that leave the
+partition's ports the largest worst slack.
 
 11.4 Clock skew and insertion
 -----------------------------
