@@ -26,6 +26,13 @@ module hci_tile_tb;
   localparam logic [15:0] DROP_TARGET = 16'h2040;
   localparam int      OPEN_LIMIT     = 16;
 
+  typedef struct {
+    bit          write;
+    int          partition;
+    int          lane;
+    logic [15:0] map;
+  } steering_case_t;
+
   // --------------------------------------------------------------------
   // Run settings
   // --------------------------------------------------------------------
@@ -1484,54 +1491,65 @@ module hci_tile_tb;
     // ------------------------------------------------------------------
 
     task test_steering(input bit write_side, input bit read_side);
-      logic [15:0] write_cases [$];
-      logic [15:0] read_cases [$];
-      logic [16:0] cases [$];
-      logic [15:0] value;
-      logic [15:0] field;
-      logic [5:0]  address;
-      bit          write_case;
-      int          n;
-      int          l;
+      logic [15:0]    write_maps [$];
+      logic [15:0]    read_maps [$];
+      steering_case_t write_cases [$];
+      steering_case_t read_cases [$];
+      steering_case_t cases [$];
+      steering_case_t item;
+      logic [15:0]    value;
+      logic [15:0]    field;
+      logic [5:0]     address;
+      int             n;
+      int             l;
 
       startup();
-      if (write_side) begin
-        for (int m = 0; m < 72; m++)
-          write_cases.push_back(MAP_REPAIR | 16'(m));
-        write_cases.push_back(16'h0000);
-        write_cases.push_back(16'h0005);
-        write_cases.push_back(MAP_REPAIR | 16'd72);
-        write_cases.push_back(MAP_REPAIR | 16'd127);
-      end
-      if (read_side) begin
-        for (int m = 0; m < 64; m++)
-          read_cases.push_back(MAP_REPAIR | 16'(m));
-        read_cases.push_back(16'h0000);
-        read_cases.push_back(16'h0021);
-      end
+
+      // Map values
+      for (int m = 0; m < 73; m++)
+        write_maps.push_back(MAP_REPAIR | 16'(m));
+      write_maps.push_back(16'h0000);
+      write_maps.push_back(16'h0005);
+      write_maps.push_back(MAP_REPAIR | 16'd127);
+      for (int m = 0; m < 64; m++)
+        read_maps.push_back(MAP_REPAIR | 16'(m));
+      read_maps.push_back(16'h0000);
+      read_maps.push_back(16'h0021);
+
+      // Write values on every lane index, partitions in turn
+      if (write_side)
+        for (int lane = 0; lane < LANES; lane++)
+          foreach (write_maps[i])
+            write_cases.push_back('{1'b1, (i + lane) % PARTITIONS, lane, write_maps[i]});
+
+      // Read values on odd partitions, one lane each
+      if (read_side)
+        foreach (read_maps[i])
+          read_cases.push_back('{1'b0, 2 * (i % 4) + 1, (i / 4) % LANES, read_maps[i]});
+
       while (write_cases.size() > 0 || read_cases.size() > 0) begin
         if (write_cases.size() > 0)
-          cases.push_back({1'b1, write_cases.pop_front()});
+          cases.push_back(write_cases.pop_front());
         if (read_cases.size() > 0)
-          cases.push_back({1'b0, read_cases.pop_front()});
+          cases.push_back(read_cases.pop_front());
       end
 
       for (int k = 0; k < cases.size(); k++) begin
-        n = k % PARTITIONS;
-        l = (k / PARTITIONS) % LANES;
-        write_case = cases[k][16];
+        item = cases[k];
+        n = item.partition;
+        l = item.lane;
         wait_quiet(n);
-        if (write_case) begin
-          value = cases[k][15:0] | junk_bits(16'h7F80);
+        if (item.write) begin
+          value = item.map | junk_bits(16'h7F80);
           field = wr_map_field(value);
           address = REG_WR_MAP + 6'(l);
         end else begin
-          value = cases[k][15:0] | junk_bits(16'h7FC0);
+          value = item.map | junk_bits(16'h7FC0);
           field = rd_map_field(value);
           address = REG_RD_MAP + 6'(l);
         end
         reg_write(n, address, value);
-        if (write_case) begin
+        if (item.write) begin
           stack[n].decode_map[l] = field;
           stack[n].broken[l] = (field[15] && field[6:0] <= 7'd71) ? int'(field[6:0]) : -1;
         end else begin

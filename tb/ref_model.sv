@@ -145,6 +145,12 @@ package ref_model;
     return d;
   endfunction
 
+  function automatic int unused_write_tsv(input logic [15:0] map);
+    if (!map[15] || map[6:0] > 7'd71)
+      return 72;
+    return int'(map[6:0]);
+  endfunction
+
   function automatic logic [72:0] tsv_write_lane(input logic [63:0] dq, input logic [15:0] map);
     return steer_write({crc8(dq), dq}, map);
   endfunction

@@ -172,6 +172,14 @@ package tsv_stack_pkg;
       end
       receptions++;
 
+      // Check the TSV that the map leaves unused here, because the
+      // decode never reads it
+      if (crc_good)
+        for (int l = 0; l < LANES; l++)
+          if (lanes[l][unused_write_tsv(decode_map[l])] != 1'b0)
+            bench_error($sformatf("stack %0d: burst %0d drives TSV %0d of lane %0d high, unused under map %h",
+                                  index, seq, unused_write_tsv(decode_map[l]), l, decode_map[l]));
+
       fail = 0;
       if (!crc_good) begin
         natural_fails++;
