@@ -429,16 +429,16 @@ interface specification, and the test or run that covers it.
      - Medium
      - The estimate is replaced by the sign-off drop check on the
        routed tile.
-     - Drop trials of run tile-ir-1; the sign-off drop check on the
-       routed tile with the two bumps has not run (open)
+     - Drop trials of run tile-ir-1; the sign-off drop check of run
+       tile-route-11 reads 2.02% on VDD and 2.11% on VSS against 2.5%
    * - LB-6
      - The die's northeast and southwest corners stand 63 to 70 um from
        a bump of each rail, beyond the 50 um that section 10.3 sizes
        the spreading for.
      - Low
      - The sign-off drop map covers the corners.
-     - Open: the sign-off drop check on the routed tile with the two
-       bumps has not run
+     - Sign-off drop check of run tile-route-11 passes (2.02% on VDD,
+       2.11% on VSS)
    * - EG-1
      - The tile times the partition by its model, whose whole arcs of
        about 230 ps at SS are derated on both sides, so the window at

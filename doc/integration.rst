@@ -21,8 +21,9 @@ structure and budgets in the specification.
 
 The tile is handed over as a hard block with the views of section 10.
 Its outline and pins are fixed by the committed outline and pin table
-(sections 2 and 3). The figures below come from the runs named beside them, route-5 for the partition and tile-route-7 for the
-tile unless stated. The design is not signed off, and the misses that
+(sections 2 and 3). The figures below come from the runs named beside
+them, route-9 for the partition and tile-route-11 for the tile unless
+stated. The design is not signed off, and the misses that
 concern an integrator are stated where they arise.
 
 2 Outline and notch
@@ -120,27 +121,25 @@ the pin (design review DR-1). The stack's TSV interface and the PHY's
 ``clk_core`` aligned to that mean arrival, which means that the edge
 at the tile's ``clk_core`` pin leads their clock by the amounts below.
 
-.. table:: clk_core arrival from the tile pin (run tile-route-7, extracted, no derate)
+.. table:: clk_core arrival from the tile pin (run tile-route-11, extracted, no derate)
 
    ========================================  ==========  ==========  ==========
    Figure                                    SS          FF          Limit
    ========================================  ==========  ==========  ==========
-   Mean arrival at the top's registers       515.0 ps    327.0 ps
-   Arrival at the partition pins             275 to 285
-                                             ps
-   Largest insertion over the flat tile      588.9 ps    410.7 ps    595 ps
-   Skew over the flat tile                   109.9 ps    97.0 ps     100 ps
+   Mean arrival at the top's registers       514.9 ps    327.8 ps
+   Arrival at the partition pins             278.0 to    196.4 to
+                                             284.6 ps    207.8 ps
+   Largest insertion over the flat tile      555.5 ps    385.8 ps    595 ps
+   Skew over the flat tile                   71.5 ps     68.6 ps     100 ps
    ========================================  ==========  ==========  ==========
 
 The top's port registers are meant to sit within 30 ps of the mean
-(specification, section 11.2). Sign-off found the log lane registers on
-``scan_in[16]``'s path 87 ps from it at SS (run tile-route-2), which
-concerns the scan inputs alone. The written constraints of section 10
+(specification, section 11.2). The written constraints of section 10
 name the register nearest the mean as the reference pin of every
 ``clk_core`` budget, so that an integrator's timer places the budgets
-where sign-off placed them. The skew limit is missed at SS, by the
-register bus registers held at PC0's pins, whose clock branch arrives
-74 ps after the mean (specification, section 9.4).
+where sign-off placed them. The register bus registers held at PC0's
+pins have a clock branch of their own, a far group of log cluster 0
+(specification, section 9.4).
 
 4.2 Write strobes and read strobes
 ----------------------------------
@@ -163,25 +162,27 @@ clock path. A base die that derates these whole arcs against each other
 takes more than the window leaves, so the read window must be timed
 against ``rdqs`` with credit for the shared path, or on the flat tile.
 
-The table gives the lane figures of run tile-route-7 without derates,
+The table gives the lane figures of run tile-route-11 without derates,
 from the lane report (Gelada-HCI lane report), which lists every lane at
 SS and FF. A partition pin is read there at the cell that drives it.
 
-.. table:: Lane figures (run tile-route-7)
+.. table:: Lane figures (run tile-route-11)
 
    ==============================================  ===================  ===================  ==========
    Figure                                          SS                   FF                   Limit
    ==============================================  ===================  ===================  ==========
-   Capture insertion from the tile's ``wdqs`` pin  137.5 ps at most     85.4 ps at most      150 ps
-   Capture skew from the tile's ``wdqs`` pin       15.2 ps at most      13.5 ps at most      25 ps
-   Read launch offset at the tile pins             -14.0 to -3.6 ps     -4.0 to +6.4 ps      +-45 ps
+   Capture insertion from the tile's ``wdqs`` pin  136.8 ps at most     85.3 ps at most      150 ps
+   Capture skew from the tile's ``wdqs`` pin       15.9 ps at most      13.4 ps at most      25 ps
+   Read launch offset at the tile pins             -18.9 to -5.4 ps     -13.7 to -1.9 ps     +-45 ps
    ==============================================  ===================  ===================  ==========
 
 The read offsets are nominal. Sign-off checks the same window with the
 setup and hold uncertainty and the 5% derates. At the partition pins it
-misses by 0.2 ps at SS and 0.8 ps at FF (run route-5), and at the tile
-pins the final reports read -2.5 ps of setup at SS and -2.1 ps at FF
-(run tile-route-7). The capture lanes meet their limits.
+passes with +2.1 ps of setup and +2.5 ps of hold at SS (run route-9). At
+the tile pins, on the partition's model, it misses by 0.2 ps of setup at
+SS on 4 of 4,762 endpoints, and the final report reads +5.1 ps of setup
+and +10.8 ps of hold at FF (run tile-route-11). The capture lanes meet
+their limits.
 
 4.3 Port budgets
 ----------------
@@ -331,8 +332,8 @@ The drops of the two levels add, so the limit is shared out as below
    ================================  ===========  ==========  ==========================================
    Level                             Budget       At 0.7 V    Measured
    ================================  ===========  ==========  ==========================================
-   Tile, bumps to partition pins     2.5%         17.5 mV     2.61% on VDD, 3.74% on VSS (tile-route-6)
-   Partition, M6 pins to cells       0.5%         3.5 mV      0.32% (route-5)
+   Tile, bumps to partition pins     2.5%         17.5 mV     2.02% on VDD, 2.11% on VSS (tile-route-11)
+   Partition, M6 pins to cells       0.5%         3.5 mV      0.32% (route-9)
    Total                             3.0%         21.0 mV
    ================================  ===========  ==========  ==========================================
 

@@ -13,44 +13,47 @@ a stage that the run did not reach.
 
 .. table:: Runs
 
-   ============  =========  =========  ========  ========  =========  ========  ======  ===============
-   Run           Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Cell area (um2)
-   ============  =========  =========  ========  ========  =========  ========  ======  ===============
-   synth-1       partition  synthesis  -         -         -          -         -       2,024
-   place-1       partition  placement  -74.2     -4,778    +14.0      -         -       2,305
-   synth-2       partition  synthesis  -         -         -          -         -       2,336
-   place-2       partition  placement  +31.3     0         +13.6      -         -       2,662
-   place-3       partition  placement  +37.4     0         +12.6      -         -       2,662
-   place-4       partition  placement  +4.1      0         +13.8      -         -       2,662
-   place-5       partition  placement  +36.2     0         +14.3      -         -       2,662
-   synth-3       partition  synthesis  -         -         -          -         -       2,347
-   place-6       partition  placement  +38.0     0         +14.3      -         -       2,674
-   tile-place-1  tile       placement  +83.1     0         -          0         -       -
-   tile-place-2  tile       placement  +118.5    0         -          -         -       -
-   route-1       partition  routing    -57.3     -5,155    -32.1      0         15,356  3,336
-   route-2       partition  sign-off   -113.0    -3,338    -17.7      0         0       3,243
-   tile-place-3  tile       placement  +55.4     0         -          0         -       -
-   tile-route-1  tile       routing    -25.6     -36       -7.6       127       455     -
-   tile-route-2  tile       sign-off   -27.7     -40       -9.4       127       0       -
-   tile-route-3  tile       routing    -24.3     -24       -27.6      90        0       -
-   tile-scan-1   tile       tree       +20.2     0         +18.1      -         -       -
-   tile-clock-1  tile       routing    -4.5      -5        -23.4      1         0       -
-   tile-pdn-1    tile       placement  +58.6     0         -          0         -       -
-   tile-tree-1   tile       tree       +24.3     0         +15.6      -         -       -
-   route-3       partition  routing    -29.3     -371      -5.0       0         0       -
-   route-4       partition  sign-off   -5.8      -149      -3.4       0         0       3,256
-   route-5       partition  sign-off   -0.2      -0.3      +1.0       0         0       3,273
-   route-6       partition  sign-off   -0.2      -0.2      +0.5       0         -       -
-   route-7       partition  trim       -4.9      -         +22.6      0         -       -
-   route-8       partition  trim       -1.3      -         +2.6       0         -       -
-   route-9       partition  sign-off   +1.0      0         +2.5       0         0       3,275
-   tile-route-4  tile       groute     -106.1    -107      +17.2      2         -       -
-   tile-route-5  tile       sign-off   -13.2     -14       +1.9       0         -       -
-   tile-route-6  tile       sign-off   +0.6      0         +12.2      0         0       -
-   tile-route-7  tile       sign-off   +0.4      0         +14.8      0         0       -
-   tile-ir-1     tile       drop       -         -         -          -         -       -
-   tile-route-8  tile       routing    +26.9     -         +2.0       0         0       -
-   ============  =========  =========  ========  ========  =========  ========  ======  ===============
+   =============  =========  =========  ========  ========  =========  ========  ======  ===============
+   Run            Level      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Cell area (um2)
+   =============  =========  =========  ========  ========  =========  ========  ======  ===============
+   synth-1        partition  synthesis  -         -         -          -         -       2,024
+   place-1        partition  placement  -74.2     -4,778    +14.0      -         -       2,305
+   synth-2        partition  synthesis  -         -         -          -         -       2,336
+   place-2        partition  placement  +31.3     0         +13.6      -         -       2,662
+   place-3        partition  placement  +37.4     0         +12.6      -         -       2,662
+   place-4        partition  placement  +4.1      0         +13.8      -         -       2,662
+   place-5        partition  placement  +36.2     0         +14.3      -         -       2,662
+   synth-3        partition  synthesis  -         -         -          -         -       2,347
+   place-6        partition  placement  +38.0     0         +14.3      -         -       2,674
+   tile-place-1   tile       placement  +83.1     0         -          0         -       -
+   tile-place-2   tile       placement  +118.5    0         -          -         -       -
+   route-1        partition  routing    -57.3     -5,155    -32.1      0         15,356  3,336
+   route-2        partition  sign-off   -113.0    -3,338    -17.7      0         0       3,243
+   tile-place-3   tile       placement  +55.4     0         -          0         -       -
+   tile-route-1   tile       routing    -25.6     -36       -7.6       127       455     -
+   tile-route-2   tile       sign-off   -27.7     -40       -9.4       127       0       -
+   tile-route-3   tile       routing    -24.3     -24       -27.6      90        0       -
+   tile-scan-1    tile       tree       +20.2     0         +18.1      -         -       -
+   tile-clock-1   tile       routing    -4.5      -5        -23.4      1         0       -
+   tile-pdn-1     tile       placement  +58.6     0         -          0         -       -
+   tile-tree-1    tile       tree       +24.3     0         +15.6      -         -       -
+   route-3        partition  routing    -29.3     -371      -5.0       0         0       -
+   route-4        partition  sign-off   -5.8      -149      -3.4       0         0       3,256
+   route-5        partition  sign-off   -0.2      -0.3      +1.0       0         0       3,273
+   route-6        partition  sign-off   -0.2      -0.2      +0.5       0         -       -
+   route-7        partition  trim       -4.9      -         +22.6      0         -       -
+   route-8        partition  trim       -1.3      -         +2.6       0         -       -
+   route-9        partition  sign-off   +1.0      0         +2.5       0         0       3,275
+   tile-route-4   tile       groute     -106.1    -107      +17.2      2         -       -
+   tile-route-5   tile       sign-off   -13.2     -14       +1.9       0         -       -
+   tile-route-6   tile       sign-off   +0.6      0         +12.2      0         0       -
+   tile-route-7   tile       sign-off   +0.4      0         +14.8      0         0       -
+   tile-ir-1      tile       drop       -         -         -          -         -       -
+   tile-route-8   tile       routing    +26.9     -         +2.0       0         0       -
+   tile-route-9   tile       routing    +11.8     0         +0.1       0         0       -
+   tile-route-10  tile       sign-off   +9.4      0         +10.4      0         0       -
+   tile-route-11  tile       sign-off   +9.4      0         +10.4      0         0       -
+   =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
 paths (run tile-place-1, whose overflow is that of global routing), and
@@ -88,4 +91,7 @@ Runs route-7 and route-8 give the worst trimmed slack of the read window
 from the trim report at SS or FF, whichever is lower, and the hold of the
 same lane. Run tile-route-8 gives ``clk_core``'s own worst setup and hold
 at SS from the final reports before the clock trim
-(``runs/tile-route-8.rst``).
+(``runs/tile-route-8.rst``). Runs tile-route-9 to tile-route-11 give
+``clk_core``'s own worst setup and hold at SS from the final reports, on
+the partition of run route-9; their sign-off figures and the read window
+stand in their records.

@@ -10,24 +10,26 @@ when the stack reports a failure. Read bursts from the TSVs are steered, given
 a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
 holds the steering maps, thresholds and error counters.
 
-![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-5)](runs/hci_tile_final.png)
+![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-11)](runs/hci_tile_final.png)
 
 The design is **not signed off** as a whole. The partition `hci_pchan`
 is signed off: run route-9, from the committed flow, gives SIGNOFF PASS in
 modes `func` and `shift` at SS, TT and FF, its read window meeting the
-+-45 ps at its pins with +2.1 ps of setup and +2.5 ps of hold at SS. The
-tile `hci_tile` has been taken from RTL to GDS at full size with no
-router violation on earlier partitions (runs tile-route-7 and
-tile-route-8), but has no sign-off on the views of route-9 at this
-commit. Tile-route-7's sign-off ran in parts: the read window at the
-tile pins missed by 2.5 ps at SS on the partition of route-5, hold by
-26.8 ps at FF on one scan link into log cluster 0, whose clock branch
-reached PC0's held register bus registers over a long wire, and the
-flat clock skew read 109.9 ps at SS against 100 ps for the same reason.
-The static drop of the routed tile was 2.61% on VDD and 3.74% on VSS
-against 2.5% (run tile-route-6), before two bumps were added beside the
-notch. `signoff/pending` lists every open miss with its figure. RTL
-freeze is declared on the RTL of commit 63cb6ff.
++-45 ps at its pins with +2.1 ps of setup and +2.5 ps of hold at SS.
+The tile `hci_tile` (run tile-route-11, on the partition of route-9)
+routes clean. Its sign-off passed lock, rebuilt, size, structure,
+design, rtl, equiv, bench, coverage, gatesim, mutants, grid, crossings,
+placement, macros, power, lvs, parasitics, electrical, corners, ir
+(2.02% on VDD, 2.11% on VSS) and drc; its clocks, sdc, constrained,
+exceptions and levels checks were still in their constraint audit at
+this commit and have not reported. Of the checks that reported, it
+misses on slack alone, by two items: the read window at the tile pins by 0.2 ps
+of setup at SS on 4 of 4,762 endpoints, after four attempts, and hold at
+FF in shift mode by 0.4 ps on 3 TSV read inputs of PC1. The project's
+flat timing script also misses (setup -33.8 ps at SS on TSV status
+inputs, hold -3.0 ps at SS on read window bits). `signoff/pending` lists
+every open miss with its figure. RTL freeze is declared on the RTL of
+commit 63cb6ff.
 
 ## Targets and results
 
@@ -49,24 +51,24 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Clock slew at TT, partition | 60 ps | 46.0 ps | route-9 |
 | Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.32% | route-9 |
 | Partition size and utilization | 58% at the start | 119.448 x 41.310 um, 71.7% routed, 19,145 placed cells | route-5 |
-| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 109.9 ps, 588.9 ps at SS; 97.0 ps, 410.7 ps at FF (78.7 ps at SS in tile-route-5) | tile-route-7, `make measure-core-clock` |
-| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.2 ps, insertion up to 137.5 ps at SS (85.4 ps at FF) | tile-route-7, `make measure-lanes` |
-| Tile read window, 32 lanes, nominal | +-45 ps | bits 3.6 to 14.0 ps ahead of `rdqs` at SS | tile-route-7, `make measure-lanes` |
-| Tile read window with uncertainty and derates | +-45 ps | setup -2.5 ps at SS, -1.0 ps at TT, -2.1 ps at FF; hold met | tile-route-7 |
-| Tile setup and hold, all paths but the read window | 0 | setup met in both modes; hold -26.8 ps at FF in both modes on scan links into log cluster 0 | tile-route-7 |
-| Flat timing across the hierarchy | 0 | setup -61.0 ps at SS (register bus into `u_pchan1`, TSV status inputs), hold -0.9 ps at SS on read window bits; FF not read | tile-route-7, `make measure-flat-timing` |
-| Tile IR drop | 2.5% | 2.61% VDD, 3.74% VSS | tile-route-6 |
-| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in 292 windows | tile-route-6 |
-| Tile LVS | clean | not finished at this commit | tile-route-6 |
-| Tile routing | no violations | none, no global route overflow | tile-route-7 |
+| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 71.5 ps, 555.5 ps at SS; 68.6 ps, 385.8 ps at FF | tile-route-11, `make measure-core-clock` |
+| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.8 ps at SS (85.3 ps at FF) | tile-route-11, `make measure-lanes` |
+| Tile read window, 32 lanes, nominal | +-45 ps | bits 5.4 to 18.9 ps ahead of `rdqs` at SS, 1.9 to 13.7 ps at FF | tile-route-11, `make measure-lanes` |
+| Tile read window with uncertainty and derates | +-45 ps | setup -0.2 ps at SS (4 of 4,762 endpoints), hold met; +5.1 / +10.8 ps at FF in the final report | tile-route-11 |
+| Tile setup and hold, all paths but the read window | 0 | setup met in both modes; hold met in the functional mode, -0.4 ps at FF in shift mode on 3 TSV read inputs of PC1 | tile-route-11 |
+| Flat timing across the hierarchy | 0 | setup -33.8 ps at SS (TSV status inputs into the partitions, register bus into `u_pchan1`); hold -3.0 ps at SS on read window bits, -5.1 ps at FF on the register bus | tile-route-11, `make measure-flat-timing` |
+| Tile IR drop | 2.5% | 2.02% VDD, 2.11% VSS | tile-route-11 |
+| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in 292 of 1,456 windows | tile-route-10 |
+| Tile LVS | clean | clean (metal traced to the cells' pins, as the kit has no deck) | tile-route-11 |
+| Tile routing | no violations | none, no global route overflow | tile-route-11 |
 | Scan shift through every chain, final netlists | pass | 16 chains (partition), 24 chains (tile) pass | `make scan-sim SCAN_SIM_STAGE=final`, route-4 and tile-route-3 |
-| SLVT share, partition / top | 28% of cells | 5.6% / 0.1% | `make measure-slvt` |
+| SLVT share, partition / top | 28% of cells | 11.5% / 6.1% | `make measure-slvt`, route-9 and tile-route-11 |
 | Channels between partitions | 12 um | 9.72 um | `make measure-area` |
-| Placed cells, whole tile | about 190,000 first estimate; about 173,000 corrected plan at FIFO depth 6 | about 176,000 (8 x 19,145 + the top) | route-5, tile-route-5 |
-| Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 29/30, 19/20 | `make ci` |
+| Placed cells, whole tile | about 190,000 first estimate; about 173,000 corrected plan at FIFO depth 6 | 195,443 (8 x 19,733 + 37,579 of the top) | route-9, tile-route-11, `make measure-slvt` |
+| Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 30/30, 19/20 | sign-off, route-9 and tile-route-11 |
 | Coverage, lines and branches | 90% | 100%, 100% | `make ci` |
 | Four-state outputs after reset | none unknown | none unknown | `make measure-four-state` |
-| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile not signed off, each miss in `signoff/pending` | route-9, tile-route-7 |
+| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile misses on slack (read window -0.2 ps at SS, shift hold -0.4 ps at FF), its clocks, sdc and levels checks not reported | route-9, tile-route-11 |
 
 ## Repository
 
@@ -121,47 +123,32 @@ reruns when the content of its inputs changes.
 Open items stand in `signoff/pending`, each with its figure and run. The
 main ones are these:
 
-* The partition is signed off (run route-9). Its worst hold at FF is
-  +0.1 ps, short of the 5 ps margin that flat timing across the tile may
-  need, and the flat timing script has not run on it.
-* At the tile pins the read window misses by 2.5 ps at SS. Sign-off
-  wants a top buffer at every port, and with the fastest matched buffer
-  (BUFx12f in SLVT, run tile-route-7) the partition's own window cannot
-  pay the buffer's derates (specification 11.3). Without buffers it read
-  -1.2 ps (run tile-route-6), with BUFx4 -5.2 ps (run tile-route-5).
-* PC0's register bus registers are now held by its pins through global
-  placement, which closed the -13.2 ps setup path of tile-route-5. The
-  tree stage hangs them on log cluster 0's ungated tree over one long
-  wire, so they arrive 74 ps after the top's mean. That sets the flat
-  skew at 109.9 ps at SS and gives the -26.8 ps FF hold miss on a scan
-  link into log cluster 0. The committed flow gives registers far from
-  every log cluster a levelled branch of their own (far groups): in run
-  tile-route-8 the top registers' routed spread fell from 130.6 to
-  83.4 ps at SS, but that run's sign-off did not run before its machine
-  was replaced. Rebuilt on a new machine, the flow stopped in global
-  routing's levelling loop on `[ERROR EST-0104] inconsistent parasitics
-  state`, when a chain cell was inserted after another chain's cells
-  had been resized; placement parasitics are now loaded before each
-  insert, and the stage completes (`runs/tile-route-8.rst`).
-* The routed tile's static drop is 2.61% on VDD and 3.74% on VSS, at the
-  log macros beside the notch's east edge (run tile-route-6). Two more
-  bumps beside that edge, now in the committed grid, brought a trial on
-  tile-route-7's routed grid to 2.01% on VDD and 2.11% on VSS (run
-  tile-ir-1); the sign-off drop check on a tile routed with them has
-  not run.
-* The tile's DRC found no rule beyond a stock block's in 292 windows of
-  run tile-route-6; that of tile-route-7 has not run. The clocks, sdc,
-  constrained and exceptions verdicts and the LVS of both runs were
-  still running at this commit.
-* The tile's sign-off takes hours because its constraint audit times
-  every pair of its 42 functional clocks (1,764 pairs); an early run
-  with the write strobes as one clock took 701 s against 1,061 s, but
-  the plan names each strobe as its own clock, so they stay apart.
-  `make signoff` runs the partition's sign-off beside the tile's flow;
-  from the stage times of runs route-5 and tile-route-7 it takes about
-  6.5 hours, which has not been measured in one run.
-* The review rows RS-3 and RS-7 (split launch clock) are open, and
-  RL-1, RL-2 and PB-1 to PB-5 wait on the tile's full sign-off.
-* The tile places about 176,000 cells, against a first estimate of
-  190,000 and the corrected plan's 173,000; no function was added to
-  reach a size.
+* The read window at the tile pins misses by 0.2 ps of setup at SS
+  (run tile-route-11). The tile times each partition by its model, whose
+  arcs from `clk_core` to the read ports are derated whole, so every bit
+  keeps only 4.0 ps of setup plus hold there. The read trim centres each
+  partition by the port buffers' flavours, but a flavour step (about
+  4.5 ps) is coarser than what is left. Four attempts are recorded
+  (tile-route-5, -6, -7 and -11, specification 11.3).
+* Hold at FF in shift mode misses by 0.4 ps on three of PC1's TSV read
+  inputs (run tile-route-11). The tile's ECO stops at zero hold while
+  its extraction reads about 0.5 ps away from sign-off's. A hold aim
+  above zero, as setup already has, has not been run.
+* Flat timing (`make measure-flat-timing`, run tile-route-11) reads setup
+  -33.8 ps at SS on the TSV status inputs into the partitions, whose hold
+  margin puts hold cells ahead of them, and -18.4 ps on the register bus
+  into `u_pchan1`; hold -3.0 ps at SS on read window bits, which the read
+  trim centred on the partition's model and not on the flat netlist, and
+  -5.1 ps at FF on the register bus. Sign-off does not judge flat timing.
+* The partition's worst hold at FF is +0.1 ps, short of the 5 ps margin
+  that flat timing across the tile may need.
+* The log port's read valid reset value is a surviving mutant that no
+  tile output shows (`tb/README.rst`).
+* `make signoff` from a clean checkout has not been run in one piece on
+  this machine. From the stage times of runs route-9 to tile-route-11 it
+  takes about 3 hours (partition to GDS 25 minutes, its sign-off
+  11 minutes beside the tile's flow of about 75 minutes, the tile's
+  sign-off over 60 minutes, most of it in the single-threaded constraint
+  audit of each mode at SS, `make measure` 20 minutes).
+* Review rows EG-1, EG-6, RT-1, RT-2 and RT-5 are open, and
+  the release 1.0 is not cut, since the tile is not signed off.
