@@ -65,3 +65,36 @@ Result
    ``clk_core`` hold, FF                       +0.1           +0.1
    Top registers' spread, SS / FF              53.0 / 68.6    53.0 / 68.6
    ==========================================  =============  =============
+
+Sign-off
+========
+
+``signoff run`` on the tile (8 jobs, on commit 3d51384's pending list)
+passed lock, rebuilt, size, structure, design, rtl, equiv, bench,
+coverage, gatesim, mutants, grid, crossings, placement, macros, power,
+lvs, parasitics, electrical, corners, ir and drc. Slack failed on two
+items::
+
+   fail hold/shift/FF: -0.000405 ns (at least 0), pc1_tsv_rd_lane1[31] to
+        u_pchan1/tsv_rd_lane1[31]; 3 of 20112 endpoints miss
+   fail output_setup/func/SS: -0.000245 ns (at least 0), u_pchan4/rd_lane0_dq[19]
+        to pc4_rd_lane0_dq[19]; 4 of 4762 endpoints miss
+
+The static drop read 2.02% on VDD and 2.11% on VSS against 2.5%, with
+the two bumps beside the notch, and the DRC found no marker beyond the
+rules that stock blocks break in 292 of the die's 1,456 windows. The
+shift-mode ECO had read +0.1 ps of hold in its own session, about
+0.5 ps from sign-off's figure. Its clocks, sdc, constrained, exceptions
+and levels checks were still in the single-threaded constraint audit,
+about an hour into the run, when the record was written, and have not
+reported.
+
+``make measure`` on this run passed the lane, core clock (flat skew
+71.5 ps at SS, 68.6 ps at FF), area, SLVT, pass-through and four-state
+checks, and failed flat timing at SS and FF (``signoff/pending``).
+
+Not run
+=======
+
+The scan shift simulation of the final netlists and the lane report of
+the hand-off were not run on this database.
