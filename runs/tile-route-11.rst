@@ -93,8 +93,11 @@ reported.
 71.5 ps at SS, 68.6 ps at FF), area, SLVT, pass-through and four-state
 checks, and failed flat timing at SS and FF (``signoff/pending``).
 
+``make scan-sim SCAN_SIM_STAGE=final`` shifted every chain of the final
+netlists (``scan_shift_sim: PASS 24 chains of hci_tile``, with the
+partition's chains in each of the eight copies).
+
 Not run
 =======
 
-The scan shift simulation of the final netlists and the lane report of
-the hand-off were not run on this database.
+The lane report of the hand-off was not run on this database.

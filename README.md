@@ -61,7 +61,7 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Tile DRC | no rule beyond a stock block's | none beyond the stock rules in 292 of 1,456 windows | tile-route-10 |
 | Tile LVS | clean | clean (metal traced to the cells' pins, as the kit has no deck) | tile-route-11 |
 | Tile routing | no violations | none, no global route overflow | tile-route-11 |
-| Scan shift through every chain, final netlists | pass | 16 chains (partition), 24 chains (tile) pass | `make scan-sim SCAN_SIM_STAGE=final`, route-4 and tile-route-3 |
+| Scan shift through every chain, final netlists | pass | 24 chains of the tile, with the partition's chains in each copy, pass | `make scan-sim SCAN_SIM_STAGE=final`, tile-route-11 |
 | SLVT share, partition / top | 28% of cells | 11.5% / 6.1% | `make measure-slvt`, route-9 and tile-route-11 |
 | Channels between partitions | 12 um | 9.72 um | `make measure-area` |
 | Placed cells, whole tile | about 190,000 first estimate; about 173,000 corrected plan at FIFO depth 6 | 195,443 (8 x 19,733 + 37,579 of the top) | route-9, tile-route-11, `make measure-slvt` |
