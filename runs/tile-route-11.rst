@@ -84,10 +84,11 @@ The static drop read 2.02% on VDD and 2.11% on VSS against 2.5%, with
 the two bumps beside the notch, and the DRC found no marker beyond the
 rules that stock blocks break in 292 of the die's 1,456 windows. The
 shift-mode ECO had read +0.1 ps of hold in its own session, about
-0.5 ps from sign-off's figure. Its clocks, sdc, constrained, exceptions
-and levels checks were still in the single-threaded constraint audit,
-about an hour into the run, when the record was written, and have not
-reported.
+0.5 ps from sign-off's figure. After the single-threaded constraint
+audits of each mode at SS (about 23 minutes each), the clocks (13 of
+13), exceptions, constrained and sdc (56 of 56) checks passed at
+5,607 s. The levels check had not reported when the record was
+written.
 
 ``make measure`` on this run passed the lane, core clock (flat skew
 71.5 ps at SS, 68.6 ps at FF), area, SLVT, pass-through and four-state

@@ -20,10 +20,10 @@ The tile `hci_tile` (run tile-route-11, on the partition of route-9)
 routes clean. Its sign-off passed lock, rebuilt, size, structure,
 design, rtl, equiv, bench, coverage, gatesim, mutants, grid, crossings,
 placement, macros, power, lvs, parasitics, electrical, corners, ir
-(2.02% on VDD, 2.11% on VSS) and drc; its clocks, sdc, constrained,
-exceptions and levels checks were still in their constraint audit at
-this commit and have not reported. Of the checks that reported, it
-misses on slack alone, by two items: the read window at the tile pins by 0.2 ps
+(2.02% on VDD, 2.11% on VSS), drc, clocks, exceptions, constrained and
+sdc; its levels check had not reported at this commit, after 95
+minutes. Of the checks that reported, it misses on slack alone, by two
+items: the read window at the tile pins by 0.2 ps
 of setup at SS on 4 of 4,762 endpoints, after four attempts, and hold at
 FF in shift mode by 0.4 ps on 3 TSV read inputs of PC1. The project's
 flat timing script also misses (setup -33.8 ps at SS on TSV status
@@ -68,7 +68,7 @@ at SS (0.63 V, 100 C) unless stated. Sign-off figures are those of
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 30/30, 19/20 | sign-off, route-9 and tile-route-11 |
 | Coverage, lines and branches | 90% | 100%, 100% | `make ci` |
 | Four-state outputs after reset | none unknown | none unknown | `make measure-four-state` |
-| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile misses on slack (read window -0.2 ps at SS, shift hold -0.4 ps at FF), its clocks, sdc and levels checks not reported | route-9, tile-route-11 |
+| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile misses on slack alone (read window -0.2 ps at SS, shift hold -0.4 ps at FF), its levels check not reported | route-9, tile-route-11 |
 
 ## Repository
 
@@ -148,7 +148,7 @@ main ones are these:
   this machine. From the stage times of runs route-9 to tile-route-11 it
   takes about 3 hours (partition to GDS 25 minutes, its sign-off
   11 minutes beside the tile's flow of about 75 minutes, the tile's
-  sign-off over 60 minutes, most of it in the single-threaded constraint
-  audit of each mode at SS, `make measure` 20 minutes).
+  sign-off over 95 minutes, most of it in the single-threaded constraint
+  audit of each mode at SS (23 minutes each, one after the other), `make measure` 20 minutes).
 * Review rows EG-1, EG-6, RT-1, RT-2 and RT-5 are open, and
   the release 1.0 is not cut, since the tile is not signed off.
