@@ -8,6 +8,7 @@
 #   eco_sdc                 constraints of the mode
 #   eco_window              ports of the read window, kept out
 #   eco_report, eco_spef    report and parasitics written here
+#   eco_hold_aim            optional hold aim (ps), 0 if unset
 # and gives eco_read_libs {corner}, which reads that corner's Liberty,
 # after sourcing the kit's settings.
 
@@ -57,8 +58,12 @@ set margin 2.0
 # Setup is repaired up to an aim above zero: the ECO's own extraction
 # read an output budget path of the partition at +0.2 ps that sign-off
 # read at -0.45 ps (run route-9), so swaps go on while setup is under
-# the aim. Hold is repaired to zero.
-set aim [dict create setup 1.5 hold 0.0]
+# the aim. Hold is repaired to zero unless the level's ECO script sets
+# eco_hold_aim.
+if {![info exists eco_hold_aim]} {
+  set eco_hold_aim 0.0
+}
+set aim [dict create setup 1.5 hold $eco_hold_aim]
 
 # Worst slack over the paths found, one for each path group
 proc least_slack {paths} {

@@ -14,6 +14,11 @@ set eco_window pc*_rd_*
 set eco_report $report_dir/eco_swap_$eco_mode.txt
 set eco_spef   $report_dir/eco_swap_$eco_mode.spef
 
+# Hold is repaired up to 1 ps above zero: the shift-mode round read
+# +0.1 ps on pc1_tsv_rd_lane1[31] into u_pchan1 in its own session, and
+# sign-off read -0.4 ps on the same path (run tile-route-11)
+set eco_hold_aim 1.0
+
 # The log macro has a typical model only, read at both corners
 proc eco_read_libs {corner} {
   foreach lib [corner_libs $corner $::vt_list] {
