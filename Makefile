@@ -6,6 +6,8 @@
 SHELL := /bin/bash
 
 SIGNOFF_CORES ?= 6
+# Run named in the lane report that make signoff writes
+SIGNOFF_RUN   ?= release
 
 .PHONY: all ci model lint signoff signoff-function signoff-early views clean
 
@@ -47,7 +49,7 @@ views: pchan-views
 
 # Both levels to GDS from the committed sources, the tile on the views of
 # the routed partition, then the full sign-off of each level and the
-# project's own measurements. The partition's sign-off runs beside the
+# project's own measurements and the lane report. The partition's sign-off runs beside the
 # tile's flow, on 3 cores against the router's 8. Every step runs, and
 # the target fails if any of them failed. It takes hours and runs
 # outside CI.
@@ -63,6 +65,7 @@ signoff:
 	signoff run signoff/hci_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/hci_tile || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) scan-sim SCAN_SIM_STAGE=final || status=1; \
+	$(MAKE) lane-report HANDOFF_RUN=$(SIGNOFF_RUN) || status=1; \
 	exit $$status
 
 clean:
