@@ -16,6 +16,7 @@ HANDOFF_RUN      ?=
 
 .PHONY: handoff handoff-gds handoff-pchan-views handoff-tile-views handoff-constraints
 .PHONY: handoff-copy handoff-copy-pchan handoff-copy-tile handoff-update lane-report pin-table check-pins check-pins-selftest
+.PHONY: lane-report-selftest
 
 # Both levels from their routed databases, which make pchan-final and
 # make tile-final build. Nothing before them is rebuilt here.
@@ -155,6 +156,24 @@ lane-report:
 	grep -h "^Lanes over" $(HANDOFF_BUILD)/lane_report_SS.rst $(HANDOFF_BUILD)/lane_report_FF.rst 2> /dev/null; \
 	echo "lane-report: $(LANE_REPORT)"; \
 	exit $$status
+
+# The case's pc5_wdqs2 reaches its copy through ten tile buffers. The
+# section must fail that lane alone and pass its neighbour and the
+# launch rows.
+LANE_REPORT_CASE = env MEASURE_LEVEL=tile MEASURE_CORNER=SS MEASURE_CLOCKS=propagated \
+  MEASURE_PCHAN_NETLIST=$(MEASURE_CASES)/lane_report_pchan.v \
+  MEASURE_PCHAN_SPEF=$(MEASURE_CASES)/lane_report_pchan.spef \
+  MEASURE_TILE_NETLIST=$(MEASURE_CASES)/lane_report_tile.v \
+  MEASURE_TILE_SPEF=$(MEASURE_CASES)/lane_report_tile.spef \
+  MEASURE_TILE_SDC=$(MEASURE_CASES)/lane_report_tile.sdc
+
+LANE_REPORT_PATTERNS = "^ +pc5_wdqs2 +1 +[0-9.]+ +150\.0 +0\.0 +25\.0 +FAIL$$" \
+  "^ +pc5_wdqs1 +1 +0\.0 +150\.0 +0\.0 +25\.0 +PASS$$" \
+  "^Lanes over their limits at SS: capture 1 of 32, launch at the partition pins 0 of 40, at the tile pins 0 of 40\.$$"
+
+lane-report-selftest:
+	$(call measure_selftest,lane_report,$(LANE_REPORT_CASE) LANE_REPORT_SECTION=$$report \
+	  sta -no_splash -threads 2 -exit scripts/lane_report.tcl,$(LANE_REPORT_PATTERNS))
 
 # ----------------------------------------------------------------------
 # Tile outline and pin table

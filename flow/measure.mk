@@ -145,13 +145,13 @@ define measure_selftest
 	@mkdir -p $(MEASURE_SELFTEST)
 	@report=$(MEASURE_SELFTEST)/$(1).txt; rm -f $$report; \
 	if $(2) > $(MEASURE_SELFTEST)/$(1).log 2>&1; then \
-	  echo "measure-selftest $(1): the bad case passed"; exit 1; \
+	  echo "$@ $(1): the bad case passed"; exit 1; \
 	fi; \
 	for pattern in $(3); do \
 	  grep -Eq "$$pattern" $$report || \
-	    { echo "measure-selftest $(1): '$$pattern' missing from $$report"; exit 1; }; \
+	    { echo "$@ $(1): '$$pattern' missing from $$report"; exit 1; }; \
 	done; \
-	echo "measure-selftest $(1): the bad case failed as expected"
+	echo "$@ $(1): the bad case failed as expected"
 endef
 
 # The small partition has a lane tree of ten buffers beside a bare
