@@ -212,7 +212,10 @@ interface specification, and the test or run that covers it.
        12.0 ps at FF on TSV status inputs. With wider margins on those
        paths at the tree stage both pass in run tile-route-6, whose
        shift-mode hold misses by 8.8 ps at FF on one scan link into log
-       cluster 0 only, so the row stays open on that link
+       cluster 0 only. Closed in run release-1: sign-off passes hold in
+       shift mode at SS, TT and FF (+0.46 ps at FF on a TSV read input),
+       and its 4,410 port registers lie within 59.4 ps of the mean
+       ``test_clk`` arrival at FF (limit 250 ps)
    * - RL-1
      - The tile times a partition by its timing model, whose arcs from
        ``clk_core`` to ``rd_*`` and ``rdqs`` are derated whole from the
@@ -448,7 +451,9 @@ interface specification, and the test or run that covers it.
      - Open. The partition's window now leaves 4.6 ps of setup plus
        hold at SS against 0.8 ps in run route-5, which the tile's
        matched port buffers must not use up.
-     - Tile sign-off read window on the views of run route-9
+     - Tile sign-off read window on the views of run route-9: -0.2 ps
+       of setup at SS after the read trim (runs tile-route-11 and
+       release-1)
    * - EG-2
      - One chain cannot centre both corners unless the strobe arc
        scales between corners like the data arcs, and slower flavours
@@ -541,8 +546,11 @@ interface specification, and the test or run that covers it.
      - Medium
      - Sign-off times hold at FF in both modes on every link, and the
        flat timing script checks the register bus minimum.
-     - Sign-off hold of run tile-route-11; flat timing not run on it
-       (open)
+     - Sign-off hold of run release-1 passes in both modes at FF. Flat
+       timing of the same run misses hold by 5.1 ps at FF on PC0's
+       register bus outputs into ``u_reg_bus.u_stage_mid`` (open); 12 ps
+       more hold uncertainty on those registers in the tree stage's
+       repair brought it to +19.5 ps in run tile-route-12
    * - RT-6
      - The specification calls the top's read buffers matched while the
        trim gives strobe and data different flavours.

@@ -21,10 +21,10 @@ structure and budgets in the specification.
 
 The tile is handed over as a hard block with the views of section 10.
 Its outline and pins are fixed by the committed outline and pin table
-(sections 2 and 3). The figures below come from the runs named beside
-them, route-9 for the partition and tile-route-11 for the tile unless
-stated. The design is not signed off, and the misses that
-concern an integrator are stated where they arise.
+(sections 2 and 3). The figures below come from run release-1, the
+build of release 1.0, unless another run is named. The design is not
+signed off, and the misses that concern an integrator are stated where
+they arise.
 
 2 Outline and notch
 ===================
@@ -121,7 +121,7 @@ the pin (design review DR-1). The stack's TSV interface and the PHY's
 ``clk_core`` aligned to that mean arrival, which means that the edge
 at the tile's ``clk_core`` pin leads their clock by the amounts below.
 
-.. table:: clk_core arrival from the tile pin (run tile-route-11, extracted, no derate)
+.. table:: clk_core arrival from the tile pin (run release-1, extracted, no derate)
 
    ========================================  ==========  ==========  ==========
    Figure                                    SS          FF          Limit
@@ -162,11 +162,11 @@ clock path. A base die that derates these whole arcs against each other
 takes more than the window leaves, so the read window must be timed
 against ``rdqs`` with credit for the shared path, or on the flat tile.
 
-The table gives the lane figures of run tile-route-11 without derates,
+The table gives the lane figures of run release-1 without derates,
 from the lane report (Gelada-HCI lane report), which lists every lane at
 SS and FF. A partition pin is read there at the cell that drives it.
 
-.. table:: Lane figures (run tile-route-11)
+.. table:: Lane figures (run release-1)
 
    ==============================================  ===================  ===================  ==========
    Figure                                          SS                   FF                   Limit
@@ -178,10 +178,10 @@ SS and FF. A partition pin is read there at the cell that drives it.
 
 The read offsets are nominal. Sign-off checks the same window with the
 setup and hold uncertainty and the 5% derates. At the partition pins it
-passes with +2.1 ps of setup and +2.5 ps of hold at SS (run route-9). At
+passes with +2.1 ps of setup and +2.5 ps of hold at SS. At
 the tile pins, on the partition's model, it misses by 0.2 ps of setup at
 SS on 4 of 4,762 endpoints, and the final report reads +5.1 ps of setup
-and +10.8 ps of hold at FF (run tile-route-11). The capture lanes meet
+and +10.8 ps of hold at FF. The capture lanes meet
 their limits.
 
 4.3 Port budgets
@@ -332,8 +332,8 @@ The drops of the two levels add, so the limit is shared out as below
    ================================  ===========  ==========  ==========================================
    Level                             Budget       At 0.7 V    Measured
    ================================  ===========  ==========  ==========================================
-   Tile, bumps to partition pins     2.5%         17.5 mV     2.02% on VDD, 2.11% on VSS (tile-route-11)
-   Partition, M6 pins to cells       0.5%         3.5 mV      0.32% (route-9)
+   Tile, bumps to partition pins     2.5%         17.5 mV     2.02% on VDD, 2.11% on VSS (release-1)
+   Partition, M6 pins to cells       0.5%         3.5 mV      0.32% (release-1)
    Total                             3.0%         21.0 mV
    ================================  ===========  ==========  ==========================================
 
@@ -409,6 +409,8 @@ are listed below.
 The LEF and Liberty of both levels are committed in ``handoff/``, each
 under a comment that names its generator, and sign-off compares them
 with the ones just built. ``make handoff-update`` copies new ones in.
+The lane report of run release-1 (Gelada-HCI lane report) is committed
+beside them.
 The kit has one extraction model, so the three SPEF files of a level
 hold the same parasitics and differ only in the corner that names them.
 
@@ -419,6 +421,16 @@ Because the strobe is a gated clock, it also has a ``falling_edge`` arc
 for its fall after the falling clock edge. The strobe's rise must be
 taken from the ``rising_edge`` arc alone, since the rise value of the
 ``falling_edge`` arc has no physical meaning.
+
+The setup and hold constraints of the partition's inputs are single
+values, taken at an ideal input transition. Behind nearly every data
+input pin the first cell is a hold cell, whose delay grows with the slew
+at the pin, so the views read setup at those pins optimistically and
+hold pessimistically when the pin is driven slowly. Read flat with the
+slews of run tile-route-11 (67 to 120 ps at SS), a TSV status input
+needed about 87 ps more setup than its view gave (route-10 in the run
+table). Flat timing of both netlists (``make measure-flat-timing``) is
+the reference for paths into the partitions.
 
 The written SDC keeps the strobes as generated clocks. It names the
 register nearest the mean arrival of ``clk_core``, ``pclk`` or

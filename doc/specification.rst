@@ -1122,8 +1122,10 @@ input in ``tests/cases`` that runs in CI.
    Four-state reset check      No control output is unknown after reset (Icarus)       ``make measure-four-state``
    Flat timing                 Both levels linked with their parasitics, every         ``make measure-flat-timing``
                                partition copy, SS and FF
-   Lane report                 Capture skew and insertion from each ``wdqs`` pin and   ``make measure-lanes``
+   Lane figures                Capture skew and insertion from each ``wdqs`` pin and   ``make measure-lanes``
                                launch spread against ``rdqs``, 32 lanes, SS and FF
+   Lane report                 The same for each lane beside its limit, at the         ``make lane-report``
+                               partition and the tile pins, as a hand-off document
    Core clock report           ``clk_core`` skew and insertion in the partition and    ``make measure-core-clock``
                                over the flat tile, SS and FF
    Utilization and channels    Cell area over free row area, channels between          ``make measure-area``
@@ -1151,7 +1153,9 @@ scan flip-flops and routing layers.
 RTL freeze is declared on the RTL of commit 63cb6ff, which is unchanged
 by the first full pass of both levels to GDS and sign-off. Later RTL
 changes need a reason from a report, a review or a failing test, and
-none was made in runs route-3 to route-6 or tile-route-5 to tile-route-7. The outlines are among the
+none was made in runs route-3 to route-6, tile-route-5 to tile-route-12
+or release-1. Release 1.0 is commit 1ea5aef, built and signed off from a
+clean checkout in run release-1. The outlines are among the
 locked limits, as goals on the die area (partition 4,934.4 um2, tile
 142,102 um2). Figures that rest on the
 macro's typical-only model are marked as estimates: the macro read time,

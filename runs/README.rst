@@ -53,6 +53,10 @@ a stage that the run did not reach.
    tile-route-9   tile       routing    +11.8     0         +0.1       0         0       -
    tile-route-10  tile       sign-off   +9.4      0         +10.4      0         0       -
    tile-route-11  tile       sign-off   +9.4      0         +10.4      0         0       -
+   route-10       partition  routing    -59.4     -         -          0         0       -
+   tile-route-12  tile       routing    +7.3      0         +12.8      0         0       -
+   release-1      partition  sign-off   +1.0      0         +2.5       0         0       3,275
+   release-1      tile       sign-off   +9.4      0         +12.1      0         0       3,926
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -95,3 +99,13 @@ at SS from the final reports before the clock trim
 ``clk_core``'s own worst setup and hold at SS from the final reports, on
 the partition of run route-9; their sign-off figures and the read window
 stand in their records.
+
+Run route-10 tried four ways of keeping the partition's hold cells off
+the nets from its input pins; its row gives the fourth, which routed
+clean with setup -59.4 ps on the log read inputs in the route stage's
+report (``runs/route-10.rst``). Run tile-route-12 gives the ECO's own
+worst setup and hold at SS. Run release-1 is ``make signoff`` from a
+clean checkout (``runs/release-1.rst``): the partition row gives
+sign-off's figures as for route-9, and the tile row ``clk_core``'s own
+worst setup and hold at SS from the final report, with the cell area of
+sign-off's placement check.
