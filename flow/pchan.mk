@@ -19,7 +19,7 @@ PCHAN_COMMON    := flow/common/platform.tcl flow/common/vt.tcl flow/common/stage
 PCHAN_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hci_pchan.json"))["files"]))' 2>/dev/null)
 
 .PHONY: pchan-synth pchan-floorplan pchan-pdn pchan-scan pchan-place pchan-views
-.PHONY: check-floorplan check-floorplan-selftest
+.PHONY: check-floorplan check-floorplan-selftest views-merge-selftest
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -83,13 +83,40 @@ PCHAN_VIEWS_INPUT ?= $(PCHAN_BUILD)/stitch.odb
 pchan-views: $(if $(findstring final.odb,$(PCHAN_VIEWS_INPUT)),,pchan-stitch)
 	@for corner in $(PCHAN_CORNERS); do \
 	  $(PCHAN_STAGE) views_$$corner $(PCHAN_BUILD) \
-	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/views.tcl $(PCHAN_VIEWS_INPUT) \
+	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/views.tcl flow/pchan/views_merge.py $(PCHAN_VIEWS_INPUT) \
 	     $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	    "$(PCHAN_BUILD)/views/hci_pchan_$$corner.lib" \
 	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner \
 	    PCHAN_VIEWS_INPUT=$(PCHAN_VIEWS_INPUT) \
 	    $(PCHAN_OPENROAD) flow/pchan/views.tcl || exit 1; \
 	done
+
+# The merge of the slew grid, on a block of one input and one output at
+# two data slews: the good case must give the input's setup and hold
+# tables with the derate costs added (setup -50+5 = -45 and -38+6 = -32,
+# hold 60+4 = 64 and 48+5 = 53), and a grid whose clock-to-output arc
+# moves with the data slew must stop the merge.
+VIEWS_MERGE_CASE := tests/cases/views_merge
+
+views-merge-selftest:
+	@mkdir -p $(PCHAN_BUILD)/reports
+	@python3 flow/pchan/views_merge.py $(PCHAN_BUILD)/reports/views_merge_good.lib 0,40 0 \
+	  $(VIEWS_MERGE_CASE)_d0_c0.lib $(VIEWS_MERGE_CASE)_d40_c0.lib || \
+	  { echo "views-merge-selftest: FAIL (the good grid did not merge)"; exit 1; }
+	@tr -d ' \n' < $(PCHAN_BUILD)/reports/views_merge_good.lib | \
+	  grep -q 'timing_type:hold_rising;rise_constraint(constraint_slew){index_1("0.00000,40.00000");index_2("0.00000");values("64.00000","53.00000");}' && \
+	tr -d ' \n' < $(PCHAN_BUILD)/reports/views_merge_good.lib | \
+	  grep -q 'timing_type:setup_rising;rise_constraint(constraint_slew){index_1("0.00000,40.00000");index_2("0.00000");values("-45.00000","-32.00000");}' || \
+	  { echo "views-merge-selftest: FAIL (the merged constraints are not the case's)"; exit 1; }
+	@if python3 flow/pchan/views_merge.py $(PCHAN_BUILD)/reports/views_merge_moved.lib 0,40 0 \
+	    $(VIEWS_MERGE_CASE)_d0_c0.lib $(VIEWS_MERGE_CASE)_moved_d40_c0.lib \
+	    > $(PCHAN_BUILD)/reports/views_merge_moved.log 2>&1; then \
+	  echo "views-merge-selftest: FAIL (an arc that moves with the data slew was merged)"; exit 1; \
+	fi
+	@grep -q "moves by 5.00 ps with the data slew" $(PCHAN_BUILD)/reports/views_merge_moved.log || \
+	  { echo "views-merge-selftest: FAIL (the merge stopped for another reason)"; \
+	    cat $(PCHAN_BUILD)/reports/views_merge_moved.log; exit 1; }
+	@echo "views-merge-selftest: PASS (merged grid as expected, moved arc stopped the merge)"
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets

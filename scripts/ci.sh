@@ -37,6 +37,7 @@ function_branch() {
   step groute_selftest make tile-groute-selftest || return 1
   step pins_selftest make check-pins-selftest || return 1
   step lane_report_selftest make lane-report-selftest || return 1
+  step views_merge_selftest make views-merge-selftest || return 1
 }
 
 partition_branch() {
@@ -80,7 +81,7 @@ done
 
 passed=$(cat "$log_dir"/*_branch.txt | grep -c '^PASS' || true)
 failed=$(cat "$log_dir"/*_branch.txt | grep -c '^FAIL' || true)
-expected=18
+expected=19
 missing=$(( expected - passed - failed ))
 if [ "$missing" -gt 0 ]; then
   echo "FAIL $missing steps did not run because an earlier step of their branch failed"

@@ -102,6 +102,17 @@ if {$mode eq "func"} {
   # into the channels along the partitions (run tile-route-6).
   set core [at_mean_arrival clk_core]
   set_input_delay {*}$core -min -15 [get_ports pc*_tsv_status_*]
+
+  # The register bus stage that captures the partitions' read data held
+  # hold through the partition's view and missed it flat by 5.1 ps at FF
+  # (run tile-route-11), 11 ps from the view's +6 ps here: its registers
+  # take 12 ps more hold uncertainty in this session alone (flat hold
+  # +19.5 ps at FF in run tile-route-12).
+  set bus_clock_pins [get_pins -quiet u_reg_bus.u_stage_mid.rdata_in*/CLK]
+  if {![llength $bus_clock_pins]} {
+    error "no register bus capture register found"
+  }
+  set_clock_uncertainty -hold 20.0 $bus_clock_pins
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 6 -allow_setup_violations
   set_dont_use $hold_cells
