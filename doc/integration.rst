@@ -422,15 +422,31 @@ for its fall after the falling clock edge. The strobe's rise must be
 taken from the ``rising_edge`` arc alone, since the rise value of the
 ``falling_edge`` arc has no physical meaning.
 
-The setup and hold constraints of the partition's inputs are single
-values, taken at an ideal input transition. Behind nearly every data
-input pin the first cell is a hold cell, whose delay grows with the slew
-at the pin, so the views read setup at those pins optimistically and
-hold pessimistically when the pin is driven slowly. Read flat with the
-slews of run tile-route-11 (67 to 120 ps at SS), a TSV status input
-needed about 87 ps more setup than its view gave (route-10 in the run
-table). Flat timing of both netlists (``make measure-flat-timing``) is
-the reference for paths into the partitions.
+Both levels' timing models are indexed by the input slews
+(``flow/common/slew_model.tcl``). The first cell behind an input gains
+about a third of its input slew in delay, 24 to 29 ps from an ideal
+slew to 80 ps at SS and FF alike, and the tile drives the partition's
+data pins at 7 to 310 ps (run release-1). Each session therefore writes
+a model at every pair of data input slew (0, 20, 40, 80, 160 and
+320 ps) and clock input slew (0 and 40 ps), and
+``flow/common/views_merge.py`` makes one view of them:
+
+* setup and hold constraints are tables over the constrained pin's and
+  the clock pin's transition;
+* clock-to-output arcs are tables over load and clock pin transition;
+* the clock tree path values are tables over the clock pin's transition.
+
+Beyond the last point the timer extrapolates. The timing model leaves
+the derates out, and the level above derates the model's arcs but none
+of its constraints, so each session also records what the level's own
+derates cost the worst setup and hold slack through every data input,
+and the merge adds that cost to the input's constraints (about 19 ps at
+SS on the partition's TSV status inputs). Through views with single
+values at an ideal slew and no derate, the tile of run release-1 read
++1.5 ps of setup from ``reg_sel[1]_reg`` into ``u_pchan1``, which flat
+timing of both netlists reads at -18.4 ps; through the indexed views it
+reads -18.3 ps. Flat timing (``make measure-flat-timing``) stays the
+reference for paths between the levels.
 
 The written SDC keeps the strobes as generated clocks. It names the
 register nearest the mean arrival of ``clk_core``, ``pclk`` or

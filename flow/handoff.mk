@@ -48,7 +48,8 @@ handoff-tile-views: handoff-pchan-views
 	@for corner in $(HANDOFF_CORNERS); do \
 	  abstract=; [ $$corner = SS ] && abstract=$(TILE_BUILD)/views/hci_tile.lef; \
 	  $(HANDOFF_STAGE) views_$$corner $(TILE_BUILD) \
-	    "$(TILE_COMMON) flow/common/extract.tcl flow/tile/handoff.tcl $(TILE_BUILD)/final.odb \
+	    "$(TILE_COMMON) flow/common/extract.tcl flow/common/slew_model.tcl flow/common/views_merge.py \
+	     flow/tile/handoff.tcl $(TILE_BUILD)/final.odb \
 	     $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_PCHAN)/hci_pchan_$$corner.lib" \
 	    "$(TILE_BUILD)/views/hci_tile_$$corner.lib $(TILE_BUILD)/views/hci_tile_$$corner.spef $$abstract" \
 	    $(TILE_ENV) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(TILE_SDC) \

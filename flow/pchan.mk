@@ -83,7 +83,8 @@ PCHAN_VIEWS_INPUT ?= $(PCHAN_BUILD)/stitch.odb
 pchan-views: $(if $(findstring final.odb,$(PCHAN_VIEWS_INPUT)),,pchan-stitch)
 	@for corner in $(PCHAN_CORNERS); do \
 	  $(PCHAN_STAGE) views_$$corner $(PCHAN_BUILD) \
-	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/pchan/views.tcl flow/pchan/views_merge.py $(PCHAN_VIEWS_INPUT) \
+	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/common/slew_model.tcl flow/common/views_merge.py \
+	     flow/pchan/views.tcl $(PCHAN_VIEWS_INPUT) \
 	     $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	    "$(PCHAN_BUILD)/views/hci_pchan_$$corner.lib" \
 	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner \
@@ -100,7 +101,7 @@ VIEWS_MERGE_CASE := tests/cases/views_merge
 
 views-merge-selftest:
 	@mkdir -p $(PCHAN_BUILD)/reports
-	@python3 flow/pchan/views_merge.py $(PCHAN_BUILD)/reports/views_merge_good.lib 0,40 0 \
+	@python3 flow/common/views_merge.py $(PCHAN_BUILD)/reports/views_merge_good.lib 0,40 0 \
 	  $(VIEWS_MERGE_CASE)_d0_c0.lib $(VIEWS_MERGE_CASE)_d40_c0.lib || \
 	  { echo "views-merge-selftest: FAIL (the good grid did not merge)"; exit 1; }
 	@tr -d ' \n' < $(PCHAN_BUILD)/reports/views_merge_good.lib | \
@@ -108,7 +109,7 @@ views-merge-selftest:
 	tr -d ' \n' < $(PCHAN_BUILD)/reports/views_merge_good.lib | \
 	  grep -q 'timing_type:setup_rising;rise_constraint(constraint_slew){index_1("0.00000,40.00000");index_2("0.00000");values("-45.00000","-32.00000");}' || \
 	  { echo "views-merge-selftest: FAIL (the merged constraints are not the case's)"; exit 1; }
-	@if python3 flow/pchan/views_merge.py $(PCHAN_BUILD)/reports/views_merge_moved.lib 0,40 0 \
+	@if python3 flow/common/views_merge.py $(PCHAN_BUILD)/reports/views_merge_moved.lib 0,40 0 \
 	    $(VIEWS_MERGE_CASE)_d0_c0.lib $(VIEWS_MERGE_CASE)_moved_d40_c0.lib \
 	    > $(PCHAN_BUILD)/reports/views_merge_moved.log 2>&1; then \
 	  echo "views-merge-selftest: FAIL (an arc that moves with the data slew was merged)"; exit 1; \

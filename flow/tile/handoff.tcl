@@ -5,6 +5,7 @@
 
 source flow/common/tile_platform.tcl
 source flow/common/extract.tcl
+source flow/common/slew_model.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 
 set corner    $::env(HANDOFF_CORNER)
@@ -39,7 +40,9 @@ source $kit_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 extract_for_timing $views_dir/hci_tile_$corner.spef
 
-write_timing_model -library_name hci_tile_$corner $views_dir/hci_tile_$corner.lib
+# Timing model indexed by the input slews, with the derates' cost in the
+# input constraints (slew_model.tcl)
+write_slew_model hci_tile_$corner $views_dir/hci_tile_$corner.lib $views_dir/slew_grid
 
 if {$corner ne "SS"} {
   exit

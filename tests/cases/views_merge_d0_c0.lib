@@ -1,4 +1,4 @@
-/* Case of flow/pchan/views_merge.py: a block of one input and one output at a data input slew of 0 ps */
+/* Case of flow/common/views_merge.py: a block of one input and one output at a data input slew of 0 ps */
 library (views_merge_case) {
   delay_model                    : table_lookup;
   time_unit                      : "1ps";

@@ -1,4 +1,4 @@
-/* Case of flow/pchan/views_merge.py: the same block at a data input slew of 40 ps */
+/* Case of flow/common/views_merge.py: the same block at a data input slew of 40 ps */
 library (views_merge_case) {
   delay_model                    : table_lookup;
   time_unit                      : "1ps";

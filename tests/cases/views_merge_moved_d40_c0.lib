@@ -1,4 +1,4 @@
-/* Case of flow/pchan/views_merge.py: the same block at 40 ps, whose clock-to-output arc moves by 5 ps with the data slew (must stop the merge) */
+/* Case of flow/common/views_merge.py: the same block at 40 ps, whose clock-to-output arc moves by 5 ps with the data slew (must stop the merge) */
 library (views_merge_case) {
   delay_model                    : table_lookup;
   time_unit                      : "1ps";

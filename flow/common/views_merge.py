@@ -5,22 +5,23 @@
 #
 # write_timing_model gives scalar setup and hold constraints and
 # clock-to-output tables over load alone, all taken at the input slew of
-# its session. The partition's first cells gain about a third of their
-# input slew in delay, so a view written at one slew is wrong at every
-# other: at an ideal slew it asked the tile for up to 30 ps too little
-# setup and too much hold on inputs that the tile drives at 100 ps.
+# its session. The first cells behind the inputs gain about a third of
+# their input slew in delay, so a view written at one slew is wrong at
+# every other: at an ideal slew the partition's view asked the tile for
+# up to 30 ps too little setup and too much hold on inputs that the tile
+# drives at 100 ps.
 #
-# views.tcl writes one model for each pair of data input slew and clock
-# input slew. This script reads them and writes the model of the first
+# slew_model.tcl writes one model for each pair of data input slew and
+# clock input slew. This script reads them and writes the model of the first
 # pair with every table indexed by the slews:
 #   setup and hold  constrained_pin_transition x related_pin_transition
 #   clock to output total_output_net_capacitance x input_net_transition
 #   clock tree path input_net_transition
 #
-# write_timing_model leaves the derates out, and the tile's timer derates
-# no constraint, so each LIB comes with LIB.derate: for every data input,
-# what the derates of the partition's constraints cost its worst setup
-# and hold slack at that grid point. The cost is added to the input's
+# write_timing_model leaves the derates out, and the timer of the level
+# above derates no constraint, so each LIB comes with LIB.derate: for
+# every data input, what the derates of the level's constraints cost its
+# worst setup and hold slack at that grid point. The cost is added to the input's
 # setup and hold constraints.
 #
 # Usage: views_merge.py OUT DATA_SLEWS CLOCK_SLEWS LIB...
@@ -280,9 +281,54 @@ def main():
         fail('no place found for the templates')
 
     with open(out, 'w') as handle:
-        handle.write('\n'.join(out_lines))
+        handle.write('\n'.join(canonical_order(out_lines)))
     print('views_merge: %s, %d tables over %d data and %d clock slews'
           % (out, len(merged), len(data_slews), len(clock_slews)))
+
+
+def canonical_order(lines):
+    """The timing groups of each pin sorted by related pin and timing
+    type: write_timing_model gives rdqs's two groups in either order from
+    one session to the next, and the committed view must be rebuilt
+    byte for byte"""
+    result = []
+    line_no = 0
+    while line_no < len(lines):
+        line = lines[line_no]
+        result.append(line)
+        line_no += 1
+        group = GROUP.match(line)
+        if not group or group.group(1) != 'pin':
+            continue
+        indent = len(line) - len(line.lstrip())
+        blocks = []
+        while True:
+            line = lines[line_no]
+            if line.strip() == '}' and len(line) - len(line.lstrip()) == indent:
+                break
+            if line.strip() == 'timing() {':
+                depth = 0
+                block = []
+                while True:
+                    block.append(lines[line_no])
+                    depth += lines[line_no].count('{') - lines[line_no].count('}')
+                    line_no += 1
+                    if depth == 0:
+                        break
+                key = tuple(ATTR.match(entry).group(2) for entry in block
+                            if ATTR.match(entry) and ATTR.match(entry).group(1) in ('related_pin', 'timing_type'))
+                blocks.append((key, block))
+            else:
+                if blocks:
+                    fail('pin attribute after its timing groups: %s' % line.strip())
+                result.append(line)
+                line_no += 1
+        keys = [key for key, _ in blocks]
+        if len(set(keys)) != len(keys):
+            fail('two timing groups of one pin share related pin and timing type')
+        for _, block in sorted(blocks, key=lambda entry: entry[0]):
+            result.extend(block)
+    return result
 
 
 def templates_text(base_templates, data_slews, clock_slews):
