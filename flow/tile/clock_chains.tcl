@@ -77,7 +77,11 @@ proc chain_sizes {delay scale count {least 1}} {
   return $sizes
 }
 
-# Partition latency from the clock tree path arcs of its view
+# Partition latency from the clock tree path arcs of its view. The view
+# gives them over the clock pin's transition (flow/common/slew_model.tcl),
+# and the latency is read at the mean slew of the eight partitions'
+# clk_core pins in the current timing, about 4 ps above the ideal-slew
+# value at SS. The timer must have been updated.
 proc view_latency {lib_file kind} {
   set handle [open $lib_file r]
   set text [read $handle]
@@ -87,11 +91,36 @@ proc view_latency {lib_file kind} {
     error "$lib_file has no clk_core pin"
   }
   set text [string range $text $start end]
-  set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)}]
-  if {![regexp $pattern $text -> latency]} {
-    error "$lib_file gives no ${kind}_clock_tree_path on clk_core"
+  set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(clock_tree_slew\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}]
+  if {![regexp $pattern $text -> index values]} {
+    error "$lib_file gives no ${kind}_clock_tree_path table on clk_core"
   }
-  return $latency
+  set index  [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $index] < 2 || [llength $index] != [llength $values]} {
+    error "$lib_file: ${kind}_clock_tree_path on clk_core is not a table over slew"
+  }
+  set slews {}
+  foreach pin [get_pins u_pchan*/clk_core] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew >= 1e9} {
+      error "no slew at [get_full_name $pin]"
+    }
+    lappend slews $slew
+  }
+  if {[llength $slews] != 8} {
+    error "[llength $slews] partition clk_core pins, not 8"
+  }
+  set slew [expr {[tcl::mathop::+ {*}$slews] / 8.0}]
+  # Linear between the two points around the slew, and beyond the ends
+  set last [expr {[llength $index] - 2}]
+  set segment 0
+  while {$segment < $last && $slew > [lindex $index [expr {$segment + 1}]]} {
+    incr segment
+  }
+  lassign [lrange $index $segment $segment+1] x0 x1
+  lassign [lrange $values $segment $segment+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
 # ----------------------------------------------------------------------
