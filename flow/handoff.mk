@@ -43,18 +43,23 @@ handoff-pchan-views:
 	@$(MAKE) --no-print-directory pchan-views PCHAN_VIEWS_INPUT=$(PCHAN_BUILD)/final.odb
 
 # The tile reads the partition's views of the same corner, and writes
-# its abstract in the SS session
+# its abstract in the SS session. The three corners run side by side on
+# HANDOFF_THREADS each (about 7 minutes a corner for the slew grid).
+HANDOFF_TILE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),handoff-tile-view-$(corner))
+.PHONY: $(HANDOFF_TILE_VIEWS)
+
 handoff-tile-views: handoff-pchan-views
-	@for corner in $(HANDOFF_CORNERS); do \
-	  abstract=; [ $$corner = SS ] && abstract=$(TILE_BUILD)/views/hci_tile.lef; \
-	  $(HANDOFF_STAGE) views_$$corner $(TILE_BUILD) \
-	    "$(TILE_COMMON) flow/common/extract.tcl flow/common/slew_model.tcl flow/common/views_merge.py \
-	     flow/tile/handoff.tcl $(TILE_BUILD)/final.odb \
-	     $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_PCHAN)/hci_pchan_$$corner.lib" \
-	    "$(TILE_BUILD)/views/hci_tile_$$corner.lib $(TILE_BUILD)/views/hci_tile_$$corner.spef $$abstract" \
-	    $(TILE_ENV) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(TILE_SDC) \
-	    $(HANDOFF_OPENROAD) flow/tile/handoff.tcl || exit 1; \
-	done
+	@$(MAKE) --no-print-directory -j $(words $(HANDOFF_CORNERS)) $(HANDOFF_TILE_VIEWS)
+
+$(HANDOFF_TILE_VIEWS): handoff-tile-view-%:
+	@abstract=; [ $* = SS ] && abstract=$(TILE_BUILD)/views/hci_tile.lef; \
+	$(HANDOFF_STAGE) views_$* $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/common/slew_model.tcl flow/common/views_merge.py \
+	   flow/tile/handoff.tcl $(TILE_BUILD)/final.odb \
+	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_PCHAN)/hci_pchan_$*.lib" \
+	  "$(TILE_BUILD)/views/hci_tile_$*.lib $(TILE_BUILD)/views/hci_tile_$*.spef $$abstract" \
+	  $(TILE_ENV) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$* HANDOFF_SDC=$(TILE_SDC) \
+	  $(HANDOFF_OPENROAD) flow/tile/handoff.tcl
 
 # ----------------------------------------------------------------------
 # Constraints of each mode, resolved on the routed databases
