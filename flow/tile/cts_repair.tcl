@@ -55,6 +55,72 @@ unset_dont_use $hold_cells
 
 estimate_parasitics -placement
 
+# Hold cells by instance name, less those named in an exclusion list
+proc hold_cell_names {{exclude {}}} {
+  set skip [dict create]
+  foreach name $exclude {
+    dict set skip $name 1
+  }
+  set names {}
+  foreach inst [get_cells -quiet hold*] {
+    set name [get_full_name $inst]
+    if {![dict exists $skip $name] && [regexp {^HB\dxp67_} [get_property $inst ref_name]]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Each hold cell takes the smallest size that keeps the worst hold slack
+# through it at the margin, over the corners loaded
+proc resize_hold_cells {names margin} {
+  set resized 0
+  foreach name $names {
+    set inst [get_cells $name]
+    regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} [get_property $inst ref_name] -> size flavour
+    set output [get_pins $name/Y]
+    for {set smaller 1} {$smaller < $size} {incr smaller} {
+      replace_cell $inst HB${smaller}xp67_ASAP7_75t_$flavour
+      set hold [get_property $output slack_min]
+      if {$hold ne "" && $hold >= $margin} {
+        incr resized
+        break
+      }
+    }
+    if {$smaller == $size} {
+      replace_cell $inst HB${size}xp67_ASAP7_75t_$flavour
+    }
+  }
+  puts "Hold cells brought to a smaller size: $resized of [llength $names]"
+}
+
+# Hold cells driven from a port move onto their load's location, left
+# to the legaliser
+proc move_port_hold_cells {names} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach name $names {
+    set input_net [get_nets -of_objects [get_pins $name/A]]
+    if {![llength [get_ports -quiet -of_objects $input_net]]} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load_inst [$block findInst [get_full_name [get_cells -of_objects $loads]]]
+    if {$load_inst eq "NULL" || [$load_inst getMaster] eq "NULL" || [[$load_inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$load_inst getLocation] x y
+    set inst [$block findInst $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Hold cells on a port's net moved beside their load: $moved of [llength $names]"
+}
+
 proc report_slacks {label} {
   puts "---- $label"
   report_wns -digits 1
@@ -93,15 +159,15 @@ if {$mode eq "func"} {
   # Hold margin for the flat timing, where hold reads a few picoseconds
   # worse than through the partition's view
   #
-  # The TSV status inputs are captured inside the partitions, whose
-  # clock pins the trunk reaches at its extracted arrival only after
-  # routing. PC1's read -4.3 ps of hold at FF in sign-off after 6 ps of
-  # margin here (run tile-route-5). This session alone gives those port
-  # paths 15 ps more, by a minimum input delay below the constraints'
-  # own. The same margin on the TSV read data too put 834 hold cells
-  # into the channels along the partitions (run tile-route-6).
-  set core [at_mean_arrival clk_core]
-  set_input_delay {*}$core -min -15 [get_ports pc*_tsv_status_*]
+  # The TSV status inputs keep the constraints' own minimum input delay.
+  # Runs tile-route-5 to tile-route-11 gave them 15 ps more in this
+  # session, after PC1 read -4.3 ps of hold at FF in sign-off with 6 ps
+  # of margin here (run tile-route-5), on views that asked those pins
+  # for up to 30 ps more hold than their own netlist does. On the views
+  # indexed by slew, the 15 ps put HB4 hold cells ahead of some of them,
+  # whose routed wires gave up to +92 ps of hold at FF against the 21 ps
+  # asked, and down to -90.5 ps of setup at SS (run tile-route-13, first
+  # round).
 
   # The register bus stage that captures the partitions' read data held
   # hold through the partition's view and missed it flat by 5.1 ps at FF
@@ -185,9 +251,30 @@ if {$mode eq "shift"} {
   set_input_delay {*}$test -min -20 [get_ports pc*_tsv_status_*]
   set_dont_touch $scan_out_nets
   unset_dont_use $hold_cells
+  set functional_hold_cells [hold_cell_names]
   repair_timing -hold -hold_margin 6 -allow_setup_violations
   unset_dont_touch $scan_out_nets
   report_slacks "shift mode after hold repair"
+
+  # Shift-mode hold repair sees none of the functional budgets, and an
+  # HB4 that it put on the TSV status inputs came out of routing at
+  # 178 ps at SS, -119.3 ps of functional setup on
+  # pc2_tsv_status_seq[0] into u_pchan2, which functional repair had
+  # left without a hold cell (run tile-route-13, second round). Each hold
+  # cell of this session takes the smallest of HB1 to HB4 that keeps
+  # its hold at the margin, so that it adds no more delay than shift
+  # hold needs. Functional hold cells are left alone.
+  #
+  # The repair put those cells beside the port, where the weak cell drove
+  # the wire across the tile to the port's input buffer (an HB1 there
+  # still read 98 ps at SS on 8.2 fF, -25.5 ps of functional setup). A
+  # hold cell on a port's net stands beside its load instead, so that the
+  # port drives the long wire.
+  set shift_hold_cells [hold_cell_names $functional_hold_cells]
+  resize_hold_cells $shift_hold_cells 6.0
+  move_port_hold_cells $shift_hold_cells
+  estimate_parasitics -placement
+  report_slacks "shift mode after hold cell sizing"
 }
 
 # ----------------------------------------------------------------------
