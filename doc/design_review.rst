@@ -497,10 +497,17 @@ interface specification, and the test or run that covers it.
        than the partition pins did, so the model may be built at
        another load than the pins' constraints and be optimistic.
      - Medium
-     - Open. The table is not yet redone on the views of run route-9,
-       at the load of the pins' constraints.
+     - Open. Run tile-route-13 found that the model was written at an
+       ideal input slew and without the derates. The views are now
+       indexed by the input slews and carry the derates' cost in their
+       input constraints, and the tile of release-1 reads ``reg_sel``
+       into ``u_pchan1`` at -18.3 ps through them, flat -18.4 ps. On
+       the read window the model still places the bits about 3 ps later
+       against ``rdqs`` than flat timing does (hold -1.8 ps against
+       -4.8 ps at SS), and the table of section 11.3 is not redone.
      - Tile sign-off read window against the partition's, on the
-       views of run route-9
+       views of run route-9; flat timing and final report of run
+       tile-route-13
    * - RT-1
      - The read trim chooses the port buffers' flavours at SS alone, and
        a strobe and a bit in different flavours need not shift alike at

@@ -22,7 +22,10 @@ structure and budgets in the specification.
 The tile is handed over as a hard block with the views of section 10.
 Its outline and pins are fixed by the committed outline and pin table
 (sections 2 and 3). The figures below come from run release-1, the
-build of release 1.0, unless another run is named. The design is not
+build of release 1.0, unless another run is named. The views committed
+in ``handoff/`` are those of run tile-route-13, built after the release
+on the same partition with timing models indexed by input slew
+(section 10); where that run changes a figure, both are given. The design is not
 signed off, and the misses that concern an integrator are stated where
 they arise.
 
@@ -162,18 +165,21 @@ clock path. A base die that derates these whole arcs against each other
 takes more than the window leaves, so the read window must be timed
 against ``rdqs`` with credit for the shared path, or on the flat tile.
 
-The table gives the lane figures of run release-1 without derates,
-from the lane report (Gelada-HCI lane report), which lists every lane at
-SS and FF. A partition pin is read there at the cell that drives it.
+The table gives the lane figures of runs release-1 and tile-route-13
+without derates, from the lane report of each run, which lists every
+lane at SS and FF; the committed lane report (Gelada-HCI lane report)
+is that of tile-route-13. A partition pin is read there at the cell
+that drives it.
 
-.. table:: Lane figures (run release-1)
+.. table:: Lane figures (runs release-1 and tile-route-13)
 
    ==============================================  ===================  ===================  ==========
    Figure                                          SS                   FF                   Limit
    ==============================================  ===================  ===================  ==========
-   Capture insertion from the tile's ``wdqs`` pin  136.8 ps at most     85.3 ps at most      150 ps
-   Capture skew from the tile's ``wdqs`` pin       15.9 ps at most      13.4 ps at most      25 ps
-   Read launch offset at the tile pins             -18.9 to -5.4 ps     -13.7 to -1.9 ps     +-45 ps
+   Capture insertion from the tile's ``wdqs`` pin  136.8 / 136.3 ps     85.3 / 85.1 ps       150 ps
+   Capture skew from the tile's ``wdqs`` pin       15.9 / 15.9 ps       13.4 / 13.4 ps       25 ps
+   Read launch offset at the tile pins, release-1  -18.9 to -5.4 ps     -13.7 to -1.9 ps     +-45 ps
+   Read launch offset at the tile pins, route-13   -20.1 to -6.9 ps     -14.4 to -2.1 ps     +-45 ps
    ==============================================  ===================  ===================  ==========
 
 The read offsets are nominal. Sign-off checks the same window with the
@@ -181,8 +187,12 @@ setup and hold uncertainty and the 5% derates. At the partition pins it
 passes with +2.1 ps of setup and +2.5 ps of hold at SS. At
 the tile pins, on the partition's model, it misses by 0.2 ps of setup at
 SS on 4 of 4,762 endpoints, and the final report reads +5.1 ps of setup
-and +10.8 ps of hold at FF. The capture lanes meet
-their limits.
+and +10.8 ps of hold at FF. On the views indexed by slew (run
+tile-route-13) the window is about 2.3 ps narrower at the tile pins,
+and after the read trim the final report reads -2.0 ps of setup and
+-1.8 ps of hold at SS; flat timing of both netlists reads +3.5 ps of
+setup and -4.8 ps of hold there. The capture lanes meet their limits
+in both runs.
 
 4.3 Port budgets
 ----------------
@@ -409,8 +419,8 @@ are listed below.
 The LEF and Liberty of both levels are committed in ``handoff/``, each
 under a comment that names its generator, and sign-off compares them
 with the ones just built. ``make handoff-update`` copies new ones in.
-The lane report of run release-1 (Gelada-HCI lane report) is committed
-beside them.
+The lane report of run tile-route-13 (Gelada-HCI lane report), from
+the same databases as the committed views, is committed beside them.
 The kit has one extraction model, so the three SPEF files of a level
 hold the same parasitics and differ only in the corner that names them.
 

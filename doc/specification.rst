@@ -905,6 +905,18 @@ the extracted tile at SS, on four bits of each partition, then gives the
 strobe the flavour, and each bit the flavour under it, that leave the
 partition's ports the largest worst slack.
 
+From run tile-route-13 the partition's views give every clock-to-output
+arc over the ``clk_core`` pin's transition as well as the load, and the
+input constraints over both pins' transitions with the derates' cost
+(integration notes, section 10). The tile drives the partitions' clock
+pins at 22 to 29 ps at SS, where the data arcs come out longer than
+through the earlier views at an ideal slew by more than ``rdqs``'s: the
+routed tile of release-1 reads -2.4 ps of setup and +0.2 ps of hold at
+the tile pins through them, against -0.2 and +0.4 ps, so the window is
+about 2.3 ps narrower. After the read trim on those views the window
+reads -2.0 ps of setup and -1.8 ps of hold at SS in the final report of
+run tile-route-13.
+
 11.4 Clock skew and insertion
 -----------------------------
 
@@ -1153,7 +1165,7 @@ scan flip-flops and routing layers.
 RTL freeze is declared on the RTL of commit 63cb6ff, which is unchanged
 by the first full pass of both levels to GDS and sign-off. Later RTL
 changes need a reason from a report, a review or a failing test, and
-none was made in runs route-3 to route-6, tile-route-5 to tile-route-12
+none was made in runs route-3 to route-6, tile-route-5 to tile-route-13
 or release-1. Release 1.0 is commit 1ea5aef, built and signed off from a
 clean checkout in run release-1. The outlines are among the
 locked limits, as goals on the die area (partition 4,934.4 um2, tile

@@ -10,12 +10,22 @@ when the stack reports a failure. Read bursts from the TSVs are steered, given
 a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
 holds the steering maps, thresholds and error counters.
 
-![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run release-1)](runs/hci_tile_final.png)
+![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-13)](runs/hci_tile_final.png)
 
 **Release 1.0** is commit 1ea5aef. Its figures come from run release-1,
 `make signoff` on a clean checkout of that commit with an empty `build/`
-(`runs/release-1.rst`). Later commits change only records, documents,
-self-tests and the pending list.
+(`runs/release-1.rst`).
+
+**Since release 1.0** the partition's timing views are indexed by input
+slew and carry the cost of the partition's derates in their input
+constraints, and the tile is built on them (run tile-route-13,
+`runs/tile-route-13.rst`). Views at one ideal slew and without derates
+had let the tile pass paths that flat timing of both netlists failed by
+up to 33.8 ps. On main, flat setup passes at SS and FF, the TSV status
+and register bus misses are closed, and the committed hand-off views
+and lane report are those of tile-route-13. The read window at the tile
+pins reads about 2 ps worse through the new views. The figures of main
+are in the second table below.
 
 The design is **not signed off** as a whole. The partition `hci_pchan`
 is signed off: SIGNOFF PASS in modes `func` and `shift` at SS, TT and
