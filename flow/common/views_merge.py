@@ -60,6 +60,21 @@ def numbers(text):
     return [float(value) for value in text.split(',')]
 
 
+def timing_attributes(lines, line_no):
+    """Related pin and timing type of the timing group opening at
+    line_no, whose attributes come before its tables"""
+    related = timing_type = None
+    look = line_no + 1
+    while not TABLE.match(lines[look]):
+        attr = ATTR.match(lines[look])
+        if attr and attr.group(1) == 'related_pin':
+            related = attr.group(2)
+        if attr and attr.group(1) == 'timing_type':
+            timing_type = attr.group(2)
+        look += 1
+    return related, timing_type
+
+
 def parse(path):
     """Tables of a model keyed by pin, related pin, timing type and table,
     and the index of each load template"""
@@ -95,16 +110,7 @@ def parse(path):
             if group.group(1) == 'pin':
                 pin = group.group(3)
             elif group.group(1) == 'timing':
-                related = timing_type = None
-                # The group's attributes come before its tables
-                look = line_no + 1
-                while not TABLE.match(lines[look]):
-                    attr = ATTR.match(lines[look])
-                    if attr and attr.group(1) == 'related_pin':
-                        related = attr.group(2)
-                    if attr and attr.group(1) == 'timing_type':
-                        timing_type = attr.group(2)
-                    look += 1
+                related, timing_type = timing_attributes(lines, line_no)
             elif group.group(1) == 'lu_table_template':
                 look = line_no + 1
                 while lines[look].strip() != '}':
@@ -262,15 +268,7 @@ def main():
             if group.group(1) == 'pin':
                 pin = group.group(3)
             elif group.group(1) == 'timing':
-                related = timing_type = None
-                look = line_no + 1
-                while not TABLE.match(base_lines[look]):
-                    attr = ATTR.match(base_lines[look])
-                    if attr and attr.group(1) == 'related_pin':
-                        related = attr.group(2)
-                    if attr and attr.group(1) == 'timing_type':
-                        timing_type = attr.group(2)
-                    look += 1
+                related, timing_type = timing_attributes(base_lines, line_no)
         elif line.strip() == '}':
             stack.pop()
         out_lines.append(line)
