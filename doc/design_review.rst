@@ -553,11 +553,12 @@ interface specification, and the test or run that covers it.
      - Medium
      - Sign-off times hold at FF in both modes on every link, and the
        flat timing script checks the register bus minimum.
-     - Sign-off hold of run release-1 passes in both modes at FF. Flat
-       timing of the same run misses hold by 5.1 ps at FF on PC0's
-       register bus outputs into ``u_reg_bus.u_stage_mid`` (open); 12 ps
-       more hold uncertainty on those registers in the tree stage's
-       repair brought it to +19.5 ps in run tile-route-12
+     - Sign-off hold of runs release-1 and tile-route-13 passes in both
+       modes at FF. Flat timing of release-1 missed hold by 5.1 ps at FF
+       on PC0's register bus outputs into ``u_reg_bus.u_stage_mid``; with
+       12 ps more hold uncertainty on those registers in the tree
+       stage's repair it reads +19.5 ps (tile-route-12) and +34.3 ps
+       (tile-route-13), and flat hold at FF passes (+0.1 ps). Closed
    * - RT-6
      - The specification calls the top's read buffers matched while the
        trim gives strobe and data different flavours.

@@ -57,6 +57,7 @@ a stage that the run did not reach.
    tile-route-12  tile       routing    +7.3      0         +12.8      0         0       -
    release-1      partition  sign-off   +1.0      0         +2.5       0         0       3,275
    release-1      tile       sign-off   +9.4      0         +12.1      0         0       3,926
+   tile-route-13  tile       sign-off   +2.8      0         +4.7       0         0       4,236
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -109,3 +110,8 @@ clean checkout (``runs/release-1.rst``): the partition row gives
 sign-off's figures as for route-9, and the tile row ``clk_core``'s own
 worst setup and hold at SS from the final report, with the cell area of
 sign-off's placement check.
+
+Run tile-route-13 built the tile again from placement on partition
+views indexed by input slew (``runs/tile-route-13.rst``); its row gives
+``clk_core``'s own worst setup and hold at SS from the final report,
+with the DRC and cell area of its sign-off.

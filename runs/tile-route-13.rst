@@ -161,3 +161,39 @@ The top's cell area grew by 692 um2. The tree stage's repair now sees
 the setup that slow slews at the partitions' pins cost, and the shift
 round's hold cells were re-sized; the cause of the growth was not
 split further.
+
+Sign-off
+========
+
+``signoff run`` of the tile (``-j 8 --record``) on the round-3
+databases, the partition's views and the partition's ``--release`` run
+beside it:
+
+.. table:: Sign-off of run tile-route-13
+
+   =========  ===================================================================  ======================
+   Level      Result                                                               Verdict
+   =========  ===================================================================  ======================
+   hci_pchan  29 checks pass, 5 not applicable, also under ``--release``           SIGNOFF PASS
+   hci_tile   27 pass; slack open (read window); clocks and electrical fail        SIGNOFF FAIL
+   =========  ===================================================================  ======================
+
+The tile's slack check fails only on the read window at SS, under its
+pending rows: setup -2.0 ps on ``pc2_rd_lane0_dq[48]`` (415 of 4,762
+endpoints), hold -1.8 ps on ``pc5_rd_lane2_crc[7]`` (961). Every other
+path meets setup and hold in both modes at SS, TT and FF: worst setup
++1.6 ps at SS (``pc7_tsv_rd_lane3[3]``), worst hold +1.4 ps at FF in
+both modes. Two checks fail on pins over their slew limits, which were
+put on the pending list after the run had read it::
+
+   fail slew/func/TT: 110.11 ps (at most 60), scan_lockup_23_0/CLK; 2 of 4414 pins over
+   fail slew/func/SS: 1 pins over; worst _8975_/A 0.338 ns (at most 0.32)
+
+(the same in shift mode). ``signoff run --only electrical`` with the row
+in place reads electrical OPEN; the clocks check was not run again. The
+lockup latch stands 90 um from the other sinks of log cluster 7's leaf
+that clocks it, and the scan link's 26.5 fF of wire was left uncut by
+the tree stage's repair; release-1 had neither. DRC, LVS, routing,
+static drop (2.02% on VDD, 2.12% on VSS), clocks' port skew, sdc,
+exceptions, levels and rebuilt pass. ``runs/signoff.csv`` holds the
+figures of this run (``--record``).

@@ -29,18 +29,21 @@ are in the second table below.
 
 The design is **not signed off** as a whole. The partition `hci_pchan`
 is signed off: SIGNOFF PASS in modes `func` and `shift` at SS, TT and
-FF, its read window meeting the +-45 ps at its pins with +2.1 ps of
-setup and +2.5 ps of hold at SS. The tile `hci_tile` routes clean and
-passes 29 of its sign-off checks, levels among them. It fails slack on
-one open item, the read window at the tile pins, short by 0.2 ps of
-setup at SS on 4 of 4,762 endpoints after four attempts. In run
-release-1 its verdict was SIGNOFF FAIL, since two records were stale as
-well: a pending row for shift-mode hold, which now passes, and the
-tile's figures in `runs/signoff.csv`. Both are renewed after the run.
-The project's flat timing script misses too (setup -33.8 ps at SS on TSV
-status inputs, hold -3.0 ps at SS on read window bits and -5.1 ps at FF
-on the register bus). `signoff/pending` lists every open miss with its
-figure. RTL freeze is declared on the RTL of commit 63cb6ff.
+FF, also under the release bars (`signoff run --release`, run
+tile-route-13), its read window meeting the +-45 ps at its pins with
++2.1 ps of setup and +2.5 ps of hold at SS. The tile `hci_tile` routes
+clean, and its sign-off on main (run tile-route-13) reads SIGNOFF FAIL:
+27 checks pass, slack is OPEN on the read window alone, and clocks and
+electrical fail on three pins that the run left over their slew limits
+(two scan lockup latch clock pins at TT, one scan link at SS), which
+were put on the pending list after the run began. The read window at
+the tile pins is short by about 2 ps at SS on the slew-indexed views
+(-0.2 ps of setup on the earlier views in release-1; five attempts).
+The project's flat timing script passes setup at SS and FF but fails
+hold by 4.8 ps at SS on read window bits, and a minimum input delay
+pairing at FF.
+`signoff/pending` lists every open miss with its figure. RTL freeze is
+declared on the RTL of commit 63cb6ff.
 
 ## Targets and results
 
@@ -77,6 +80,26 @@ project's scripts (`make measure`, `make lane-report`).
 | Coverage, lines and branches | 90% | 100%, 100% |
 | Four-state outputs after reset | none unknown | none unknown |
 | SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile fails slack on the read window at its pins (-0.2 ps at SS), see above |
+
+### Main after release 1.0 (run tile-route-13)
+
+The partition's layout and figures are those of release-1. The tile was
+built again on the slew-indexed views; these figures changed.
+
+| Target | Limit | Measured (run tile-route-13) |
+|---|---|---|
+| Tile setup and hold, all paths but the read window (sign-off) | 0 | met in both modes at SS, TT and FF; worst setup +1.6 ps at SS, worst hold +1.4 ps at FF |
+| Tile read window with uncertainty and derates | +-45 ps | setup -2.0 ps, hold -1.8 ps at SS (final report); sign-off: setup -2.0 ps (415 of 4,762 endpoints) and hold -1.8 ps (961) at SS, met at TT and FF |
+| Tile read window, 32 lanes, nominal | +-45 ps | bits 6.9 to 20.1 ps ahead of `rdqs` at SS, 2.1 to 14.4 ps at FF |
+| Flat timing across the hierarchy | 0 | setup +2.3 ps at SS, +6.5 ps at FF; hold -4.8 ps at SS on read window bits (2,096 paths), +0.1 ps at FF; log read data into `u_pchan7` delivered 7.7 ps after the mean register arrival at FF against the 10 ps stated |
+| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 63.0 ps, 535.5 ps at SS; 42.5 ps, 350.4 ps at FF |
+| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.3 ps at SS (85.1 ps at FF) |
+| Tile slew, capacitance | Liberty limits | one pin over at SS (0.338 ns against 0.32 ns, a scan link in log cluster 0); clock slew 110.1 ps at TT on `scan_lockup_23_0/CLK` against 60 ps (2 pins) |
+| Tile IR drop, DRC, LVS, routing | 2.5%, clean | 2.02% VDD, 2.12% VSS; DRC, LVS and routing clean |
+| Placed cells, whole tile | about 173,000 corrected plan | 198,484 (8 x 19,733 + 40,620 of the top) |
+| SLVT share, top's own / flat | 28% | 2.7% / 9.7% |
+| Scan shift, final netlists | pass | 16 chains of the partition and 24 of the tile pass |
+| SIGNOFF PASS, both levels and modes | PASS | partition PASS (and PASS under `--release`); tile SIGNOFF FAIL (clocks, electrical; slack open) |
 
 ## Repository
 
@@ -131,38 +154,36 @@ reruns when the content of its inputs changes.
 
 Open items stand in `signoff/pending`, each with its figure and run.
 
-* The read window at the tile pins misses by 0.2 ps of setup at SS
-  (run release-1, as in tile-route-11). The tile times each partition
-  by its model, whose arcs from `clk_core` to the read ports are derated
-  whole, so every bit keeps only 4.0 ps of setup plus hold there. The
-  read trim centres each partition by the port buffers' flavours, but a
-  flavour step (about 4.5 ps) is coarser than what is left. Four
-  attempts are recorded (tile-route-5, -6, -7 and -11, specification
-  11.3).
-* Flat timing (`make measure-flat-timing`) misses by 33.8 ps of setup at
-  SS on the TSV status inputs and 18.4 ps on the register bus into
-  `u_pchan1`, by 3.0 ps of hold at SS on read window bits at the tile
-  pins, which the read trim centres on the partition's model, and by 5.1
-  ps of hold at FF on the register bus. The partition's views hold
-  scalar setup and hold constraints taken at an ideal input slew, while
-  nearly every data input pin of the partition drives a hold cell whose
-  delay grows with the slew that the tile delivers. The views so ask for
-  more hold and less setup than the flat netlist. Four ways of keeping
-  the hold cells off the pins' nets inside the partition failed there
-  (run route-10), and a tile repair without the extra TSV status margin
-  did not recover setup (run tile-route-12), while its register bus hold
-  margin cleared the FF hold miss (+19.5 ps flat). The next step is
-  views that state the input slew the tile delivers. Sign-off does not
-  judge flat timing.
-* The tile's `record` check failed in run release-1 on stale figures of
-  run tile-route-2 in `runs/signoff.csv`. A run of the tile's placement,
-  slack and exceptions checks with `--record` on the release run's
-  databases renewed them, and read slack OPEN on the read window alone.
-  No full sign-off run of the tile has been made since, so no run has
-  yet given the tile's verdict with the renewed records (SIGNOFF OPEN is
-  expected).
+* The read window at the tile pins misses by about 2 ps at SS: -2.0 ps
+  of setup and -1.8 ps of hold in the final report of run
+  tile-route-13, after the read trim (-0.2 ps of setup in release-1 on
+  views at an ideal slew). The tile times each partition by its model,
+  whose arcs from `clk_core` to the read ports are derated whole, so
+  every bit keeps only 2 to 4 ps of setup plus hold there, and the
+  slew-indexed views narrowed the window by about 2.3 ps. A flavour
+  step of a port buffer (about 4.5 ps) is coarser than what is left.
+  Five attempts are recorded (tile-route-5, -6, -7, -11 and -13,
+  specification 11.3).
+* Flat timing (`make measure-flat-timing`, run tile-route-13) fails hold
+  by 4.8 ps at SS on read window bits at the tile pins, where sign-off's
+  model reads -1.8 ps: the model places the bits about 3 ps later
+  against `rdqs` than the flat netlists do. Its pairing check fails at
+  FF on `u_pchan7`'s log read data, delivered 7.7 ps after the
+  partition's mean register arrival against the 10 ps stated in the
+  partition's constraints, while flat hold at FF passes. Setup passes
+  at SS and FF. Sign-off does not judge flat timing.
+* Slew limits on three pins of run tile-route-13: a scan link in log
+  cluster 0 at 0.338 ns against 0.32 ns at SS, which the routed ECO's
+  flavour swaps cannot reach, and the clock pins of chain 23's lockup
+  latches at 110.1 and 82.6 ps against 60 ps at TT, the first placed
+  90 um from the leaf that clocks it. Neither has been attempted; an
+  electrical-only sign-off run with the row reads that check OPEN.
+* The flat timing script places the port budgets at a register about
+  10 ps earlier than the tile's session, since its mean register arrival
+  includes the partitions' own registers; input paths read about 10 ps
+  better in setup and worse in hold there.
 * The partition's worst hold at FF is +0.1 ps, short of the 5 ps margin
   that flat timing across the tile may need.
 * The log port's read valid reset value is a surviving mutant that no
   tile output shows (`tb/README.rst`).
-* Review rows EG-1, EG-6, RT-1, RT-2 and RT-5 are open.
+* Review rows EG-1, EG-6, RT-1 and RT-2 are open.
