@@ -419,7 +419,7 @@ are listed below.
 The LEF and Liberty of both levels are committed in ``handoff/``, each
 under a comment that names its generator, and sign-off compares them
 with the ones just built. ``make handoff-update`` copies new ones in.
-The lane report of run tile-route-13 (Gelada-HCI lane report), from
+The lane report of run tile-route-14 (Gelada-HCI lane report), from
 the same databases as the committed views, is committed beside them.
 The kit has one extraction model, so the three SPEF files of a level
 hold the same parasitics and differ only in the corner that names them.

@@ -824,7 +824,17 @@ The derivations are these:
   bus at least 28.4 ps and the log read data at least 11.7 ps after the
   mean arrival at FF (run tile-route-3, at the first cell inside each
   partition pin), so the minimums are 25 ps and 10 ps. The flat timing
-  script checks both in every partition copy.
+  script checks both in every partition copy. In run tile-route-13 PC7's
+  log read data came 7.7 ps after the mean at FF, with +52 ps of hold
+  through the view, so hold repair did not see them. The tile's tree
+  stage therefore holds each log read data pin to its own bound: its
+  earliest arrival at FF, without the derates, at least 15 ps (the
+  10 ps minimum and 5 ps for the later levelling of the log clusters)
+  after the partition's ``clk_core`` pin plus the view's late clock tree
+  path. That latency is the partition's latest register, never earlier
+  than the mean, so the bound implies the minimum. A pin short of it
+  gets a hold cell ahead of the inverter or buffer that drives it, so
+  that the flop's scan link keeps its timing (run tile-route-14).
 * The TSV inputs have a minimum of 0 against the mean arrival and are
   captured inside the partitions, which the trunk reaches at its
   extracted arrival only after routing. With 6 ps of hold margin at the

@@ -48,13 +48,13 @@ tile-cts: $(TILE_CTS_AFTER)
 	  "$(TILE_BUILD)/cts_test.odb" \
 	  $(TILE_ENV) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) $(TILE_OPENROAD) flow/tile/cts_test_clock.tcl
 	@$(TILE_STAGE) cts_repair $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/cts_repair.tcl $(TILE_BUILD)/cts_test.odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
+	  "$(TILE_COMMON) flow/tile/cts_repair.tcl flow/tile/clock_chains.tcl $(TILE_BUILD)/cts_test.odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
 	   $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/cts_func.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_REPAIR_MODE=func TILE_REPAIR_INPUT=cts_test \
 	  TILE_REPAIR_OUTPUT=cts_func $(TILE_OPENROAD) flow/tile/cts_repair.tcl
 	@$(TILE_STAGE) cts_repair_shift $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/cts_repair.tcl $(TILE_BUILD)/cts_func.odb $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) \
+	  "$(TILE_COMMON) flow/tile/cts_repair.tcl flow/tile/clock_chains.tcl $(TILE_BUILD)/cts_func.odb $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) \
 	   $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/cts.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SHIFT_SDC) TILE_REPAIR_MODE=shift TILE_REPAIR_INPUT=cts_func \

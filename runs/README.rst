@@ -58,6 +58,8 @@ a stage that the run did not reach.
    release-1      partition  sign-off   +1.0      0         +2.5       0         0       3,275
    release-1      tile       sign-off   +9.4      0         +12.1      0         0       3,926
    tile-route-13  tile       sign-off   +2.8      0         +4.7       0         0       4,236
+   tile-route-14  tile       sign-off   +6.5      0         +12.7      0         0       4,238
+   tile-route-15  tile       final      +1.7      0         +13.3      -         -       -
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -115,3 +117,11 @@ Run tile-route-13 built the tile again from placement on partition
 views indexed by input slew (``runs/tile-route-13.rst``); its row gives
 ``clk_core``'s own worst setup and hold at SS from the final report,
 with the DRC and cell area of its sign-off.
+
+Run tile-route-14 rebuilt the tile from the scan stitch with the lockup
+latches beside their launching flops, slew repair on the global routes
+and the log read data delivery bound (``runs/tile-route-14.rst``); its
+row reads as tile-route-13's. Run tile-route-15 repeated it from the
+tree stage with the TSV inputs' setup timed 10 ps tighter in the
+repair session; its row gives the final report alone, as its sign-off
+was not run.

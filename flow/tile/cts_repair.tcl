@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common/tile_platform.tcl
+source flow/tile/clock_chains.tcl
 set_thread_count $thread_count
 
 set mode   $::env(TILE_REPAIR_MODE)
@@ -121,6 +122,104 @@ proc move_port_hold_cells {names} {
   puts "Hold cells on a port's net moved beside their load: $moved of [llength $names]"
 }
 
+# Log read data into the partitions
+#
+# The partition's constraints give its log read data inputs a minimum
+# delay of 10 ps from the mean clk_core arrival at its registers, and
+# the flat timing script checks that the tile delivers it. PC7's read
+# data came 7.7 ps after that mean at FF in run tile-route-13, while
+# their hold through the view kept +52 ps, so hold repair never saw
+# them. This session has no mean register arrival inside a partition,
+# only the view's late clock tree path, its latest register, which is
+# never before the mean. Each log read data pin therefore gets its
+# earliest arrival at FF, without the derates as the flat script reads
+# it, at least the stated delay plus a margin after the partition's
+# clk_core pin plus that late latency. The margin covers the later
+# levelling of the log clusters on the global routes and after routing.
+# A pin short of it gets a hold cell ahead of the inverter or buffer
+# that drives it (so that the flop's scan link is not delayed), sized
+# up in rounds; a pin still short after the largest is reported.
+proc log_data_shortfalls {target late} {
+  set short [dict create]
+  for {set index 0} {$index < 8} {incr index} {
+    set clock_arrival [get_property [get_pins u_pchan$index/clk_core] arrival_min_rise]
+    if {$clock_arrival eq "" || abs($clock_arrival) >= 1e9} {
+      error "no clk_core arrival at u_pchan$index"
+    }
+    set pins [get_pins -quiet u_pchan$index/log_rd_data*]
+    if {![llength $pins]} {
+      error "u_pchan$index has no log_rd_data pin"
+    }
+    foreach pin $pins {
+      set earliest ""
+      foreach property {arrival_min_rise arrival_min_fall} {
+        set arrival [get_property $pin $property]
+        if {$arrival ne "" && abs($arrival) < 1e9 && ($earliest eq "" || $arrival < $earliest)} {
+          set earliest $arrival
+        }
+      }
+      if {$earliest eq ""} {
+        error "no arrival at [get_full_name $pin]"
+      }
+      set delivered [expr {$earliest - $clock_arrival - $late}]
+      if {$delivered < $target} {
+        dict set short [get_full_name $pin] [expr {$target - $delivered}]
+      }
+    }
+  }
+  return $short
+}
+
+proc deliver_log_data {stated margin} {
+  set block [ord::get_db_block]
+  set late [view_latency [pchan_lib FF] max]
+  set target [expr {$stated + $margin}]
+  set_timing_derate -early 1.0
+  set_timing_derate -late  1.0
+  estimate_parasitics -placement
+  set short [log_data_shortfalls $target $late]
+  puts [format "Log read data: %d pins short of %.1f ps after clk_core plus the late view latency (%.1f ps at FF), up to %.1f ps" \
+    [dict size $short] $target $late [tcl::mathfunc::max 0 {*}[dict values $short]]]
+  # Hold cell of each delayed driver input, by the driver's input pin
+  set cells [dict create]
+  for {set round 0} {$round < 4 && [dict size $short]} {incr round} {
+    foreach pin_name [dict keys $short] {
+      set pin [get_pins $pin_name]
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set load $pin
+      set driver_cell [get_cells -of_objects $driver]
+      if {[regexp {^(BUF|INV)} [get_property $driver_cell ref_name]]} {
+        set load [get_pins [get_full_name $driver_cell]/A]
+      }
+      set key [get_full_name $load]
+      if {![dict exists $cells $key]} {
+        lassign [[sta::sta_to_db_inst $driver_cell] getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        set name [get_full_name [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $load \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name log_data_delay -net_name log_data_delay_net]]
+        dict set cells $key [list $name 1]
+      } elseif {$round > 0} {
+        lassign [dict get $cells $key] name size
+        if {$size < 4} {
+          incr size
+          replace_cell [get_cells $name] HB${size}xp67_ASAP7_75t_R
+          dict set cells $key [list $name $size]
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set short [log_data_shortfalls $target $late]
+    puts [format "Log read data, round %d: %d hold cells, %d pins still short, up to %.1f ps" $round \
+      [dict size $cells] [dict size $short] [tcl::mathfunc::max 0 {*}[dict values $short]]]
+  }
+  dict for {pin shortfall} $short {
+    puts [format "Log read data pin still short: %s by %.1f ps" $pin $shortfall]
+  }
+  # The constraints' own derates again
+  source constraints/common.sdc
+}
+
 proc report_slacks {label} {
   puts "---- $label"
   report_wns -digits 1
@@ -184,6 +283,9 @@ if {$mode eq "func"} {
   set_dont_use $hold_cells
   repair_timing -setup -setup_margin 5 -repair_tns 100
   report_slacks "after hold repair"
+
+  deliver_log_data 10.0 5.0
+  report_slacks "after the log read data delivery"
 }
 
 # ----------------------------------------------------------------------

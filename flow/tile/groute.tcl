@@ -258,6 +258,100 @@ for {set round 0} {$round < 4} {incr round} {
       [join $old ,] [join $new ,] $gap [dict get $gaps $key]]
   }
 }
+# ----------------------------------------------------------------------
+# Data slew on the global routes
+# ----------------------------------------------------------------------
+
+# The tree stage's design repair works on placement estimates, and one
+# scan link that it left whole (net _4175_, from a log lane flop's QN to
+# an inverter 69 um away) came out of routing at 0.338 ns of slew at SS
+# against 0.32 (run tile-route-13); the global routes read 0.393 ns
+# there. A net whose load is over the limit on the global routes gets a
+# buffer beside its driver for the loads more than 10 um away. Nets
+# that carry no timed signal in this mode (the clock mux select, held
+# by case analysis) and clock nets are left alone.
+proc slew_violator_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "unparsed slew line: $line"
+    }
+  }
+  return $pins
+}
+
+proc pin_location {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [inst_location $inst]
+}
+
+proc timed_pin {pin} {
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set arrival [get_property $pin $property]
+    if {$arrival ne "" && abs($arrival) < 1e9} {
+      return 1
+    }
+  }
+  return 0
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max > /dev/null
+set slew_buffer  BUFx4_ASAP7_75t_$vt_tag
+set slew_nets    [dict create]
+set slew_skipped {}
+foreach name [slew_violator_pins] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend slew_skipped "$name (a port)"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    lappend slew_skipped "$name (no single driver)"
+    continue
+  }
+  if {[get_property $driver is_clock] || ![timed_pin $pin]} {
+    lappend slew_skipped "$name (clock or untimed)"
+    continue
+  }
+  dict set slew_nets [get_full_name $net] $driver
+}
+set slew_before [llength [slew_violator_pins]]
+set slew_inserted {}
+if {[dict size $slew_nets]} {
+  estimate_parasitics -placement
+  global_route -start_incremental
+  dict for {net_name driver} $slew_nets {
+    lassign [pin_location $driver] x0 y0
+    set far {}
+    foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+      lassign [pin_location $load] x y
+      if {abs($x - $x0) + abs($y - $y0) > 10.0} {
+        lappend far $load
+      }
+    }
+    if {![llength $far]} {
+      set far [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]
+    }
+    lappend slew_inserted [get_full_name [insert_buffer -buffer_cell $slew_buffer -load_pins $far \
+      -location [list $x0 $y0] -buffer_name slew_buffer -net_name slew_net]]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max > /dev/null
+}
+set slew_after [llength [slew_violator_pins]]
+puts "Slew on the global routes: $slew_before pins over the limit, [dict size $slew_nets] nets buffered\
+  ([join $slew_inserted { }]), $slew_after pins over after; left alone: [join $slew_skipped {, }]"
+
 check_placement -verbose
 set slack_after [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 

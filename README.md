@@ -18,30 +18,29 @@ holds the steering maps, thresholds and error counters.
 
 **Since release 1.0** the partition's timing views are indexed by input
 slew and carry the cost of the partition's derates in their input
-constraints, and the tile is built on them (run tile-route-13,
-`runs/tile-route-13.rst`). Views at one ideal slew and without derates
-had let the tile pass paths that flat timing of both netlists failed by
-up to 33.8 ps. On main, flat setup passes at SS and FF, the TSV status
-and register bus misses are closed, and the committed hand-off views
-and lane report are those of tile-route-13. The read window at the tile
-pins reads about 2 ps worse through the new views. The figures of main
-are in the second table below.
+constraints (run tile-route-13, `runs/tile-route-13.rst`), and the tile
+is built on them with its scan lockup latches beside their launching
+flops, slew repair on the global routes and a bound on the log read
+data that it delivers to the partitions (run tile-route-14,
+`runs/tile-route-14.rst`). The committed hand-off views and lane report
+are those of tile-route-14. The figures of main are in the second table
+below.
 
 The design is **not signed off** as a whole. The partition `hci_pchan`
 is signed off: SIGNOFF PASS in modes `func` and `shift` at SS, TT and
 FF, also under the release bars (`signoff run --release`, run
-tile-route-13), its read window meeting the +-45 ps at its pins with
-+2.1 ps of setup and +2.5 ps of hold at SS. The tile `hci_tile` routes
-clean, and its sign-off on main (run tile-route-13) reads SIGNOFF FAIL:
-27 checks pass, slack is OPEN on the read window alone, and clocks and
-electrical fail on three pins that the run left over their slew limits
-(two scan lockup latch clock pins at TT, one scan link at SS), which
-were put on the pending list after the run began. The read window at
-the tile pins is short by about 2 ps at SS on the slew-indexed views
-(-0.2 ps of setup on the earlier views in release-1; five attempts).
-The project's flat timing script passes setup at SS and FF but fails
-hold by 4.8 ps at SS on read window bits, and a minimum input delay
-pairing at FF.
+tile-route-13 on the same layout and views), its read window meeting
+the +-45 ps at its pins with +2.1 ps of setup and +2.5 ps of hold at SS.
+The tile `hci_tile` (run tile-route-14) reads SIGNOFF OPEN: 29 checks
+pass, clocks, electrical, DRC, LVS and IR among them, and slack is open
+on two misses at SS alone: the read window at the tile pins (-2.0 ps of
+setup, -1.9 ps of hold; five attempts) and one TSV read input into
+`u_pchan4` (-3.2 ps of setup). The flow on main adds a tighter setup
+margin for the TSV inputs in the tree stage's repair: its run
+tile-route-15 reads +1.0 ps there in the final report, and its
+sign-off has not been run. The project's flat timing script fails setup
+by 1.0 ps at SS on that TSV input, hold by 4.8 ps at SS on read window
+bits, and the register bus pairing at FF on `u_pchan6` by 0.4 ps.
 `signoff/pending` lists every open miss with its figure. RTL freeze is
 declared on the RTL of commit 63cb6ff.
 
@@ -81,25 +80,25 @@ project's scripts (`make measure`, `make lane-report`).
 | Four-state outputs after reset | none unknown | none unknown |
 | SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile fails slack on the read window at its pins (-0.2 ps at SS), see above |
 
-### Main after release 1.0 (run tile-route-13)
+### Main after release 1.0 (run tile-route-14)
 
 The partition's layout and figures are those of release-1. The tile was
 built again on the slew-indexed views; these figures changed.
 
-| Target | Limit | Measured (run tile-route-13) |
+| Target | Limit | Measured (run tile-route-14) |
 |---|---|---|
-| Tile setup and hold, all paths but the read window (sign-off) | 0 | met in both modes at SS, TT and FF; worst setup +1.6 ps at SS, worst hold +1.4 ps at FF |
-| Tile read window with uncertainty and derates | +-45 ps | setup -2.0 ps, hold -1.8 ps at SS (final report); sign-off: setup -2.0 ps (415 of 4,762 endpoints) and hold -1.8 ps (961) at SS, met at TT and FF |
-| Tile read window, 32 lanes, nominal | +-45 ps | bits 6.9 to 20.1 ps ahead of `rdqs` at SS, 2.1 to 14.4 ps at FF |
-| Flat timing across the hierarchy | 0 | setup +2.3 ps at SS, +6.5 ps at FF; hold -4.8 ps at SS on read window bits (2,096 paths), +0.1 ps at FF; log read data into `u_pchan7` delivered 7.7 ps after the mean register arrival at FF against the 10 ps stated |
-| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 63.0 ps, 535.5 ps at SS; 42.5 ps, 350.4 ps at FF |
-| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.3 ps at SS (85.1 ps at FF) |
-| Tile slew, capacitance | Liberty limits | one pin over at SS (0.338 ns against 0.32 ns, a scan link in log cluster 0); clock slew 110.1 ps at TT on `scan_lockup_23_0/CLK` against 60 ps (2 pins) |
-| Tile IR drop, DRC, LVS, routing | 2.5%, clean | 2.02% VDD, 2.12% VSS; DRC, LVS and routing clean |
-| Placed cells, whole tile | about 173,000 corrected plan | 198,484 (8 x 19,733 + 40,620 of the top) |
-| SLVT share, top's own / flat | 28% | 2.7% / 9.7% |
-| Scan shift, final netlists | pass | 16 chains of the partition and 24 of the tile pass |
-| SIGNOFF PASS, both levels and modes | PASS | partition PASS (and PASS under `--release`); tile SIGNOFF FAIL (clocks, electrical; slack open) |
+| Tile setup and hold, all paths but the read window (sign-off) | 0 | hold met in both modes at SS, TT and FF; setup met but at SS on `pc4_tsv_rd_lane3[10]` into `u_pchan4`, -3.2 ps (1 of 18,112 endpoints); +1.0 ps in the final report of run tile-route-15, not signed off |
+| Tile read window with uncertainty and derates | +-45 ps | sign-off: setup -2.0 ps (427 of 4,762 endpoints) and hold -1.9 ps (965) at SS, met at TT and FF |
+| Tile read window, 32 lanes, nominal | +-45 ps | bits 6.9 to 20.1 ps ahead of `rdqs` at SS |
+| Flat timing across the hierarchy | 0 | setup -1.0 ps at SS (the TSV input), +6.5 ps at FF; hold -4.8 ps at SS on read window bits (2,096 paths), +0.1 ps at FF; log read data delivered at least 17.4 ps after the mean register arrival at FF (10 stated); register bus into `u_pchan6` 24.6 ps (25 stated) |
+| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 62.1 ps, 536.4 ps at SS; 37.3 ps, 351.1 ps at FF |
+| Tile capture lanes, 32 lanes | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.2 ps at SS |
+| Tile slew, capacitance | Liberty limits | met (sign-off clocks and electrical pass) |
+| Tile IR drop, DRC, LVS, routing | 2.5%, clean | pass in sign-off; DRC, LVS and routing clean |
+| Placed cells, whole tile | about 173,000 corrected plan | 198,461 (8 x 19,733 + 40,597 of the top) |
+| SLVT share, top's own / flat | 28% | 2.6% / 9.7% |
+| Scan shift, final netlists | pass | 24 chains of the tile pass (the partition's 16 as in release-1) |
+| SIGNOFF PASS, both levels and modes | PASS | partition PASS (and PASS under `--release`); tile SIGNOFF OPEN (slack: read window, one TSV input) |
 
 ## Repository
 
@@ -155,29 +154,33 @@ reruns when the content of its inputs changes.
 Open items stand in `signoff/pending`, each with its figure and run.
 
 * The read window at the tile pins misses by about 2 ps at SS: -2.0 ps
-  of setup and -1.8 ps of hold in the final report of run
-  tile-route-13, after the read trim (-0.2 ps of setup in release-1 on
-  views at an ideal slew). The tile times each partition by its model,
-  whose arcs from `clk_core` to the read ports are derated whole, so
-  every bit keeps only 2 to 4 ps of setup plus hold there, and the
-  slew-indexed views narrowed the window by about 2.3 ps. A flavour
-  step of a port buffer (about 4.5 ps) is coarser than what is left.
-  Five attempts are recorded (tile-route-5, -6, -7, -11 and -13,
-  specification 11.3).
-* Flat timing (`make measure-flat-timing`, run tile-route-13) fails hold
+  of setup and -1.9 ps of hold in sign-off of run tile-route-14, after
+  the read trim (-0.2 ps of setup in release-1 on views at an ideal
+  slew). The tile times each partition by its model, whose arcs from
+  `clk_core` to the read ports are derated whole, so every bit keeps
+  only 2 to 4 ps of setup plus hold there, and the slew-indexed views
+  narrowed the window by about 2.3 ps. A flavour step of a port buffer
+  (about 4.5 ps) is coarser than what is left. Five attempts are
+  recorded (tile-route-5, -6, -7, -11 and -13, specification 11.3).
+* One TSV read input, `pc4_tsv_rd_lane3[10]` into `u_pchan4`, misses
+  setup by 3.2 ps at SS in sign-off of run tile-route-14: its pin sees
+  119 ps of slew, and the tile's mean register arrival moved later
+  once log cluster 7 lost the far lockup latch. The flow on main times
+  the TSV inputs 10 ps tighter in the tree stage's repair; run
+  tile-route-15 reads +1.0 ps in its final report, and neither its
+  sign-off nor its flat timing has been run. The committed hand-off
+  views are tile-route-14's, so `make handoff` on main builds
+  tile-route-15's, which the `rebuilt` check will not match until
+  `make handoff-update` is committed.
+* Flat timing (`make measure-flat-timing`, run tile-route-14) fails hold
   by 4.8 ps at SS on read window bits at the tile pins, where sign-off's
-  model reads -1.8 ps: the model places the bits about 3 ps later
-  against `rdqs` than the flat netlists do. Its pairing check fails at
-  FF on `u_pchan7`'s log read data, delivered 7.7 ps after the
-  partition's mean register arrival against the 10 ps stated in the
-  partition's constraints, while flat hold at FF passes. Setup passes
-  at SS and FF. Sign-off does not judge flat timing.
-* Slew limits on three pins of run tile-route-13: a scan link in log
-  cluster 0 at 0.338 ns against 0.32 ns at SS, which the routed ECO's
-  flavour swaps cannot reach, and the clock pins of chain 23's lockup
-  latches at 110.1 and 82.6 ps against 60 ps at TT, the first placed
-  90 um from the leaf that clocks it. Neither has been attempted; an
-  electrical-only sign-off run with the row reads that check OPEN.
+  model reads -1.9 ps: the model places the bits about 3 ps later
+  against `rdqs` than the flat netlists do. It fails setup by 1.0 ps at
+  SS on the TSV input above, and its pairing check fails at FF on
+  `u_pchan6`'s register bus, delivered 24.6 ps after the partition's
+  mean register arrival against the 25 ps stated. The log read data
+  pairing passes (at least 17.4 ps against 10). Sign-off does not judge
+  flat timing.
 * The flat timing script places the port budgets at a register about
   10 ps earlier than the tile's session, since its mean register arrival
   includes the partitions' own registers; input paths read about 10 ps
