@@ -252,6 +252,16 @@ if {$mode eq "func"} {
   # 0.32 (run tile-route-7), so the cut is at 100 um. The test nets stay
   # held for this pass, so that the test clock balance is kept.
   repair_design -max_wire_length $max_wire_length -slew_margin 20
+  # The TSV read and status inputs cross the north band to the
+  # partitions' pins, and their wires lose more from placement to
+  # routing than the repair margin: pc4_tsv_rd_lane3[10] into u_pchan4
+  # met setup here with the 5 ps margin and read -3.2 ps at SS in the
+  # final report (run tile-route-14), its pin at 119 ps of slew, where
+  # the partition's view asks 63.7 ps of setup. This session alone
+  # times their setup 10 ps tighter; their hold keeps the constraints'
+  # own minimum.
+  set tsv_inputs [get_ports {pc*_tsv_rd_* pc*_tsv_status_*}]
+  set_input_delay {*}[at_mean_arrival clk_core] -max 450 $tsv_inputs
   repair_timing -setup -setup_margin 5 -repair_tns 100
   report_slacks "after setup repair"
 
