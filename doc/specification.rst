@@ -834,7 +834,10 @@ The derivations are these:
   path. That latency is the partition's latest register, never earlier
   than the mean, so the bound implies the minimum. A pin short of it
   gets a hold cell ahead of the inverter or buffer that drives it, so
-  that the flop's scan link keeps its timing (run tile-route-14).
+  that the flop's scan link keeps its timing (run tile-route-14). In
+  run tile-route-14 ``u_pchan6``'s register bus came 24.6 ps after the
+  mean at FF, so the register bus inputs take the same bound at 30 ps
+  (the 25 ps minimum and 5 ps) from run tile-route-16.
 * The TSV inputs have a minimum of 0 against the mean arrival and are
   captured inside the partitions, which the trunk reaches at its
   extracted arrival only after routing. With 6 ps of hold margin at the
@@ -846,6 +849,20 @@ The derivations are these:
   branches (-25.9 ps at SS in run tile-route-5). The same margin on the
   TSV read data put 834 hold cells into the channels (run tile-route-6),
   and those inputs had not missed.
+* The partition is closed with each input driven by a BUFx4 at its pin
+  (the constraints' driving cell), about 20 ps of slew, and its view
+  gives setup and hold over the pin's slew. The TSV inputs' port buffers
+  stand at the north edge and drive up to 90 um of wire to the
+  partition pins, which reached them at up to 119.5 ps of slew at SS,
+  where the view asks 64.6 ps of setup against about 31 ps at 20 ps
+  (``pc6_tsv_rd_lane3[9]``, -2.9 ps in run tile-route-16). The slew is
+  the wire's: port buffers sized up to BUFx12f left 989 of 1,068 such
+  pins over 50 ps on the placement estimate. The tile's tree stage
+  therefore puts a repeater, a BUFx4 of the port buffer's flavour,
+  halfway along each TSV input whose pin is over 50 ps on the placement
+  estimate at SS, from run tile-route-17. The view's hold at FF rises
+  as the slew falls; those pins had 47 ps or more of hold at FF in run
+  tile-route-16.
 
 Sign-off does not check that the budgets of the two levels match, so the
 project's flat timing script checks the linked netlists across the

@@ -76,6 +76,8 @@ tile-groute: tile-cts
 
 # The case names two trunk nets whose rule was taken off. The reader
 # must return both and must fail on a removal line that it cannot read.
+# Then the slew violator reader of this stage, the view latency reader
+# and the tree stage's input delivery, each on a good and a bad case.
 tile-groute-selftest:
 	@echo 'source flow/common/cts_route_overflow.tcl; \
 	  set handle [open tests/cases/groute_rule_removed.log]; \
@@ -83,6 +85,7 @@ tile-groute-selftest:
 	  if {$$nets ne {trunk_l2_1_clk trunk_l2_2_clk}} { puts "removals read as $$nets"; exit 1 }; \
 	  if {![catch {route_rule_removals "GRT-0273 rule relaxed"}]} { puts "an unread removal passed"; exit 1 }; \
 	  puts "tile-groute-selftest: the bad cases failed as expected"' | tclsh
+	tclsh scripts/stage_checks_selftest.tcl
 
 tile-route: tile-groute
 	@$(TILE_STAGE) route $(TILE_BUILD) \

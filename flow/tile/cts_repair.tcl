@@ -15,6 +15,10 @@ set output $::env(TILE_REPAIR_OUTPUT)
 # Longest wire that design repair leaves unbuffered, in um
 set max_wire_length 100
 
+# Largest slew at a partition's TSV input pin on the placement estimate
+# at SS, in ps (the routed wires read up to 1.5 times the estimate)
+set tsv_pin_slew 50.0
+
 # Both corners are loaded for repair. The log macro has a typical view
 # only, which serves both corners under the SDC's derate on it.
 suppress_message STA 1212
@@ -122,33 +126,39 @@ proc move_port_hold_cells {names} {
   puts "Hold cells on a port's net moved beside their load: $moved of [llength $names]"
 }
 
-# Log read data into the partitions
+# Minimum input delays that the partitions state
 #
 # The partition's constraints give its log read data inputs a minimum
-# delay of 10 ps from the mean clk_core arrival at its registers, and
-# the flat timing script checks that the tile delivers it. PC7's read
-# data came 7.7 ps after that mean at FF in run tile-route-13, while
-# their hold through the view kept +52 ps, so hold repair never saw
-# them. This session has no mean register arrival inside a partition,
-# only the view's late clock tree path, its latest register, which is
-# never before the mean. Each log read data pin therefore gets its
-# earliest arrival at FF, without the derates as the flat script reads
-# it, at least the stated delay plus a margin after the partition's
-# clk_core pin plus that late latency. The margin covers the later
-# levelling of the log clusters on the global routes and after routing.
-# A pin short of it gets a hold cell ahead of the inverter or buffer
-# that drives it (so that the flop's scan link is not delayed), sized
-# up in rounds; a pin still short after the largest is reported.
-proc log_data_shortfalls {target late} {
+# delay of 10 ps, and its register bus inputs 25 ps, from the mean
+# clk_core arrival at its registers, and the flat timing script checks
+# that the tile delivers them. PC7's read data came 7.7 ps after that
+# mean at FF in run tile-route-13, and u_pchan6's register bus 24.6 ps
+# in run tile-route-14, while their hold through the view kept tens of
+# picoseconds, so hold repair never saw them. This session has no mean
+# register arrival inside a partition, only the view's late clock tree
+# path, its latest register, which is never before the mean. Each such
+# pin therefore gets its earliest arrival at FF, without the derates as
+# the flat script reads it, at least the stated delay plus a margin
+# after the partition's clk_core pin plus that late latency. The margin
+# covers the later levelling of the log clusters on the global routes
+# and after routing. A pin short of it gets a hold cell ahead of the
+# inverter or buffer that drives it (so that the flop's scan link is
+# not delayed), sized up in rounds; a pin still short after the largest
+# is reported.
+proc input_shortfalls {patterns target late} {
   set short [dict create]
   for {set index 0} {$index < 8} {incr index} {
     set clock_arrival [get_property [get_pins u_pchan$index/clk_core] arrival_min_rise]
     if {$clock_arrival eq "" || abs($clock_arrival) >= 1e9} {
       error "no clk_core arrival at u_pchan$index"
     }
-    set pins [get_pins -quiet u_pchan$index/log_rd_data*]
-    if {![llength $pins]} {
-      error "u_pchan$index has no log_rd_data pin"
+    set pins {}
+    foreach pattern $patterns {
+      set found [get_pins -quiet u_pchan$index/$pattern]
+      if {![llength $found]} {
+        error "u_pchan$index has no $pattern pin"
+      }
+      lappend pins {*}$found
     }
     foreach pin $pins {
       set earliest ""
@@ -170,16 +180,16 @@ proc log_data_shortfalls {target late} {
   return $short
 }
 
-proc deliver_log_data {stated margin} {
+proc deliver_inputs {label patterns stated margin} {
   set block [ord::get_db_block]
   set late [view_latency [pchan_lib FF] max]
   set target [expr {$stated + $margin}]
   set_timing_derate -early 1.0
   set_timing_derate -late  1.0
   estimate_parasitics -placement
-  set short [log_data_shortfalls $target $late]
-  puts [format "Log read data: %d pins short of %.1f ps after clk_core plus the late view latency (%.1f ps at FF), up to %.1f ps" \
-    [dict size $short] $target $late [tcl::mathfunc::max 0 {*}[dict values $short]]]
+  set short [input_shortfalls $patterns $target $late]
+  puts [format "%s: %d pins short of %.1f ps after clk_core plus the late view latency (%.1f ps at FF), up to %.1f ps" \
+    $label [dict size $short] $target $late [tcl::mathfunc::max 0 {*}[dict values $short]]]
   # Hold cell of each delayed driver input, by the driver's input pin
   set cells [dict create]
   for {set round 0} {$round < 4 && [dict size $short]} {incr round} {
@@ -197,7 +207,7 @@ proc deliver_log_data {stated margin} {
         set dbu [$block getDbUnitsPerMicron]
         set name [get_full_name [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $load \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name log_data_delay -net_name log_data_delay_net]]
+          -buffer_name input_delay -net_name input_delay_net]]
         dict set cells $key [list $name 1]
       } elseif {$round > 0} {
         lassign [dict get $cells $key] name size
@@ -209,15 +219,81 @@ proc deliver_log_data {stated margin} {
       }
     }
     estimate_parasitics -placement
-    set short [log_data_shortfalls $target $late]
-    puts [format "Log read data, round %d: %d hold cells, %d pins still short, up to %.1f ps" $round \
+    set short [input_shortfalls $patterns $target $late]
+    puts [format "%s, round %d: %d hold cells, %d pins still short, up to %.1f ps" $label $round \
       [dict size $cells] [dict size $short] [tcl::mathfunc::max 0 {*}[dict values $short]]]
   }
   dict for {pin shortfall} $short {
-    puts [format "Log read data pin still short: %s by %.1f ps" $pin $shortfall]
+    puts [format "%s pin still short: %s by %.1f ps" $label $pin $shortfall]
   }
   # The constraints' own derates again
   source constraints/common.sdc
+}
+
+# TSV input pin slew
+#
+# The partition is closed with its inputs driven by a BUFx4 at its pin
+# (the constraints' driving cell), about 20 ps of slew, and its view
+# gives setup over the pin's slew. The TSV inputs' port buffers stand at
+# the north edge and drive up to 90 um of wire across the north band to
+# the partition pins: in run tile-route-16 pc6_tsv_rd_lane3[9] reached
+# its pin at 119.5 ps of slew at SS, where the view asks 64.6 ps of
+# setup against about 31 ps at 20 ps, and read -2.9 ps (hold at FF
+# +95.3 ps). The slew is the wire's: in a probe, port buffers sized up
+# to BUFx12f left 989 of 1,068 such pins over 50 ps on the placement
+# estimate. Each pin over the limit therefore gets a repeater, a BUFx4
+# of its port buffer's flavour, halfway between that buffer and the
+# pin, which halves the wire that each stage drives. Hold at FF on
+# those pins had 47 ps or more to give.
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    error "no location for [get_full_name $pin]"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc repeat_inputs {pins limit} {
+  set repeated 0
+  set left {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew >= 1e9} {
+      error "no slew at [get_full_name $pin]"
+    }
+    if {$slew <= $limit} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      error "[get_full_name $pin] has [llength $driver] drivers"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^BUFx\w+_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> flavour]} {
+      lappend left "[get_full_name $pin] (driven by [get_property $cell ref_name])"
+      continue
+    }
+    lassign [pin_xy $driver] x0 y0
+    lassign [pin_xy $pin] x1 y1
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$flavour -load_pins $pin \
+      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -buffer_name input_repeater -net_name input_repeater_net
+    incr repeated
+  }
+  estimate_parasitics -placement
+  set over {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend over [format "%s (%.1f ps)" [get_full_name $pin] $slew]
+    }
+  }
+  puts [format "Input pins over %.1f ps of slew: %d repeated, %d left alone, %d over after%s" $limit \
+    $repeated [llength $left] [llength $over] [expr {[llength $over] ? ": [join [lrange $over 0 19] {, }]" : ""}]]
+  foreach entry $left {
+    puts "Input pin left alone: $entry"
+  }
 }
 
 proc report_slacks {label} {
@@ -262,6 +338,8 @@ if {$mode eq "func"} {
   # own minimum.
   set tsv_inputs [get_ports {pc*_tsv_rd_* pc*_tsv_status_*}]
   set_input_delay {*}[at_mean_arrival clk_core] -max 450 $tsv_inputs
+  estimate_parasitics -placement
+  repeat_inputs [get_pins {u_pchan*/tsv_rd_* u_pchan*/tsv_status_*}] $tsv_pin_slew
   repair_timing -setup -setup_margin 5 -repair_tns 100
   report_slacks "after setup repair"
 
@@ -294,8 +372,9 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
   report_slacks "after hold repair"
 
-  deliver_log_data 10.0 5.0
-  report_slacks "after the log read data delivery"
+  deliver_inputs "Log read data" {log_rd_data*} 10.0 5.0
+  deliver_inputs "Register bus" {reg_sel reg_wr reg_addr* reg_wdata*} 25.0 5.0
+  report_slacks "after the minimum input delay delivery"
 }
 
 # ----------------------------------------------------------------------
