@@ -60,6 +60,8 @@ a stage that the run did not reach.
    tile-route-13  tile       sign-off   +2.8      0         +4.7       0         0       4,236
    tile-route-14  tile       sign-off   +6.5      0         +12.7      0         0       4,238
    tile-route-15  tile       final      +1.7      0         +13.3      -         -       -
+   tile-route-16  tile       sign-off   +3.5      0         +8.4       0         0       4,242
+   tile-route-17  tile       sign-off   +9.9      0         +12.2      0         TBD     TBD
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -124,4 +126,8 @@ and the log read data delivery bound (``runs/tile-route-14.rst``); its
 row reads as tile-route-13's. Run tile-route-15 repeated it from the
 tree stage with the TSV inputs' setup timed 10 ps tighter in the
 repair session; its row gives the final report alone, as its sign-off
-was not run.
+was stopped after the slack and corners checks (``runs/tile-route-16.rst``).
+Run tile-route-16 added the register bus delivery bound in the tree
+stage (``runs/tile-route-16.rst``), and run tile-route-17 the repeaters
+on the TSV inputs whose pin slew was over 50 ps
+(``runs/tile-route-17.rst``); their rows read as tile-route-13's.
