@@ -188,6 +188,79 @@ dict set pin_values {u_pchan0/tsv_rd_lane0[2]} slew_max ""
 check "input slew: a pin without slew stops the stage" \
   [fails_with {repeat_inputs [list {u_pchan0/tsv_rd_lane0[2]}] 50.0} {no slew at u_pchan0/tsv_rd_lane0?2?}]
 
+# ----------------------------------------------------------------------
+# Lockup latches beside their launching flop (stitch stage)
+# ----------------------------------------------------------------------
+
+# Objects of the database as procedures: an instance answers getName,
+# findITerm, getBBox, setLocation and setPlacementStatus, a pin getNet,
+# getInst and isOutputSignal, and a net getITerms
+define_from flow/common/scan_stitch.tcl net_driver
+define_from flow/common/scan_stitch.tcl plain_name
+define_from flow/common/scan_stitch.tcl inst_center
+define_from flow/tile/stitch.tcl place_lockups_beside_launch
+proc stub_inst {name box} {
+  set ::inst_box($name) $box
+  proc inst:$name {method args} [string map [list NAME $name] {
+    switch $method {
+      getName            { return NAME }
+      findITerm          { return pin:NAME/[lindex $args 0] }
+      getBBox            { return box:NAME }
+      setLocation        { set ::placed(NAME) $args }
+      setPlacementStatus {}
+    }
+  }]
+  proc box:$name {method} [string map [list NAME $name] {
+    lassign $::inst_box(NAME) x0 y0 x1 y1
+    return [dict get [dict create xMin $x0 yMin $y0 xMax $x1 yMax $y1] $method]
+  }]
+}
+# Net N joins the output pin OUT to the input pins of the list
+proc stub_net {net out inputs} {
+  set ::pin_net($out) $net
+  set ::pin_output($out) 1
+  foreach pin $inputs {
+    set ::pin_net($pin) $net
+    set ::pin_output($pin) 0
+  }
+  proc net:$net {method} [list return [lmap pin [concat [list $out] $inputs] {list pin:$pin}]]
+}
+proc unknown {command args} {
+  if {[regexp {^pin:(.*)/([^/]+)$} $command -> inst term]} {
+    set pin $inst/$term
+    switch [lindex $args 0] {
+      getNet         { return net:$::pin_net($pin) }
+      getInst        { return inst:$inst }
+      isOutputSignal { return $::pin_output($pin) }
+    }
+  }
+  error "invalid command name \"$command\""
+}
+proc block_find {method name} {
+  if {[info commands inst:$name] eq ""} {
+    return NULL
+  }
+  return inst:$name
+}
+set block block_find
+stub_inst launch_reg {100 200 140 240}
+stub_inst capture_reg {900 200 940 240}
+stub_inst other_reg {500 200 540 240}
+stub_inst scan_lockup_16_0 {880 200 900 240}
+stub_net chain_a launch_reg/QN {scan_lockup_16_0/D}
+array set placed {}
+check "lockup latches: a latch driven by its launching flop stands at that flop" \
+  {[place_lockups_beside_launch {{scan_lockup_16_0 launch_reg capture_reg}}] == 1 &&
+   $placed(scan_lockup_16_0) eq {120 220}}
+stub_net chain_b other_reg/QN {scan_lockup_16_0/D}
+check "lockup latches: a latch driven by another flop stops the stage" \
+  [fails_with {place_lockups_beside_launch {{scan_lockup_16_0 launch_reg capture_reg}}} \
+     "lockup latch scan_lockup_16_0 is not driven by its launching flop launch_reg"]
+check "lockup latches: a latch missing from the database stops the stage" \
+  [fails_with {place_lockups_beside_launch {{scan_lockup_16_9 launch_reg capture_reg}}} \
+     "lockup latch scan_lockup_16_9 not found"]
+rename unknown {}
+
 if {$failures} {
   puts "stage_checks_selftest: $failures checks failed"
   exit 1

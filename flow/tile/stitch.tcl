@@ -42,22 +42,26 @@ source flow/common/scan_stitch.tcl
 # 121 um from their leaf buffers and read 110.1 and 82.6 ps of clock
 # slew at TT against 60 (run tile-route-13). Each stands beside its
 # launching flop here, so that the long wire is the latch's output.
-set lockups_moved 0
-foreach entry $lockups {
-  lassign $entry name launching capturing
-  set latch [$block findInst $name]
-  if {$latch eq "NULL"} {
-    error "lockup latch $name not found"
+proc place_lockups_beside_launch {lockups} {
+  set moved 0
+  foreach entry $lockups {
+    lassign $entry name launching capturing
+    set latch [$::block findInst $name]
+    if {$latch eq "NULL"} {
+      error "lockup latch $name not found"
+    }
+    set driver [net_driver [[$latch findITerm D] getNet]]
+    if {$driver eq "" || [plain_name [[$driver getInst] getName]] ne $launching} {
+      error "lockup latch $name is not driven by its launching flop $launching"
+    }
+    set flop [$driver getInst]
+    $latch setLocation {*}[inst_center $flop]
+    $latch setPlacementStatus PLACED
+    incr moved
   }
-  set driver [net_driver [[$latch findITerm D] getNet]]
-  if {$driver eq "" || [plain_name [[$driver getInst] getName]] ne $launching} {
-    error "lockup latch $name is not driven by its launching flop $launching"
-  }
-  set flop [$driver getInst]
-  $latch setLocation {*}[inst_center $flop]
-  $latch setPlacementStatus PLACED
-  incr lockups_moved
+  return $moved
 }
+set lockups_moved [place_lockups_beside_launch $lockups]
 puts "Lockup latches placed beside their launching flop: $lockups_moved"
 
 # ----------------------------------------------------------------------
