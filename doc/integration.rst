@@ -21,13 +21,13 @@ structure and budgets in the specification.
 
 The tile is handed over as a hard block with the views of section 10.
 Its outline and pins are fixed by the committed outline and pin table
-(sections 2 and 3). The figures below come from run release-1, the
-build of release 1.0, unless another run is named. The views committed
-in ``handoff/`` are those of run tile-route-13, built after the release
-on the same partition with timing models indexed by input slew
-(section 10); where that run changes a figure, both are given. The design is not
-signed off, and the misses that concern an integrator are stated where
-they arise.
+(sections 2 and 3). The figures below come from run release-2, the
+build of release 1.1 from a clean checkout, unless another run is named;
+the views committed in ``handoff/`` are that run's, with timing models
+indexed by input slew (section 10). Release 1.0 (run release-1) was
+built on views at an ideal slew; where a figure of it is still given,
+its run is named. The design is not signed off, and the misses that
+concern an integrator are stated where they arise.
 
 2 Outline and notch
 ===================
@@ -124,16 +124,16 @@ the pin (design review DR-1). The stack's TSV interface and the PHY's
 ``clk_core`` aligned to that mean arrival, which means that the edge
 at the tile's ``clk_core`` pin leads their clock by the amounts below.
 
-.. table:: clk_core arrival from the tile pin (run release-1, extracted, no derate)
+.. table:: clk_core arrival from the tile pin (run release-2, extracted, no derate)
 
    ========================================  ==========  ==========  ==========
    Figure                                    SS          FF          Limit
    ========================================  ==========  ==========  ==========
-   Mean arrival at the top's registers       514.9 ps    327.8 ps
-   Arrival at the partition pins             278.0 to    196.4 to
-                                             284.6 ps    207.8 ps
-   Largest insertion over the flat tile      555.5 ps    385.8 ps    595 ps
-   Skew over the flat tile                   71.5 ps     68.6 ps     100 ps
+   Mean arrival at the top's registers       515.1 ps    329.4 ps
+   Arrival at the partition pins             270.5 to    193.9 to
+                                             279.1 ps    200.1 ps
+   Largest insertion over the flat tile      544.8 ps    360.4 ps    595 ps
+   Skew over the flat tile                   68.8 ps     45.5 ps     100 ps
    ========================================  ==========  ==========  ==========
 
 The top's port registers are meant to sit within 30 ps of the mean
@@ -165,13 +165,13 @@ clock path. A base die that derates these whole arcs against each other
 takes more than the window leaves, so the read window must be timed
 against ``rdqs`` with credit for the shared path, or on the flat tile.
 
-The table gives the lane figures of runs release-1 and tile-route-13
+The table gives the lane figures of runs release-1 and release-2
 without derates, from the lane report of each run, which lists every
 lane at SS and FF; the committed lane report (Gelada-HCI lane report)
-is that of tile-route-13. A partition pin is read there at the cell
+is that of release-2. A partition pin is read there at the cell
 that drives it.
 
-.. table:: Lane figures (runs release-1 and tile-route-13)
+.. table:: Lane figures (runs release-1 and release-2)
 
    ==============================================  ===================  ===================  ==========
    Figure                                          SS                   FF                   Limit
@@ -179,20 +179,20 @@ that drives it.
    Capture insertion from the tile's ``wdqs`` pin  136.8 / 136.3 ps     85.3 / 85.1 ps       150 ps
    Capture skew from the tile's ``wdqs`` pin       15.9 / 15.9 ps       13.4 / 13.4 ps       25 ps
    Read launch offset at the tile pins, release-1  -18.9 to -5.4 ps     -13.7 to -1.9 ps     +-45 ps
-   Read launch offset at the tile pins, route-13   -20.1 to -6.9 ps     -14.4 to -2.1 ps     +-45 ps
+   Read launch offset at the tile pins, release-2  -20.1 to -6.9 ps     -14.4 to -2.1 ps     +-45 ps
    ==============================================  ===================  ===================  ==========
 
 The read offsets are nominal. Sign-off checks the same window with the
 setup and hold uncertainty and the 5% derates. At the partition pins it
 passes with +2.1 ps of setup and +2.5 ps of hold at SS. At
-the tile pins, on the partition's model, it misses by 0.2 ps of setup at
-SS on 4 of 4,762 endpoints, and the final report reads +5.1 ps of setup
-and +10.8 ps of hold at FF. On the views indexed by slew (run
-tile-route-13) the window is about 2.3 ps narrower at the tile pins,
-and after the read trim the final report reads -2.0 ps of setup and
--1.8 ps of hold at SS; flat timing of both netlists reads +3.5 ps of
-setup and -4.8 ps of hold there. The capture lanes meet their limits
-in both runs.
+the tile pins, on the partition's views indexed by slew, sign-off of
+run release-2 reads -2.0 ps of setup (427 of 4,762 endpoints) and
+-1.9 ps of hold (976) at SS after the read trim, +2.6 and +6.2 ps at
+TT, and +3.2 and +10.8 ps at FF; flat timing of both netlists reads
++3.5 ps of setup and -4.8 ps of hold at SS on those bits. Release 1.0,
+on views at an ideal slew, read -0.2 ps of setup at SS. The read window
+at the tile pins is therefore not met at SS, by about 2 ps. The capture
+lanes meet their limits in both runs.
 
 4.3 Port budgets
 ----------------
@@ -342,8 +342,8 @@ The drops of the two levels add, so the limit is shared out as below
    ================================  ===========  ==========  ==========================================
    Level                             Budget       At 0.7 V    Measured
    ================================  ===========  ==========  ==========================================
-   Tile, bumps to partition pins     2.5%         17.5 mV     2.02% on VDD, 2.11% on VSS (release-1)
-   Partition, M6 pins to cells       0.5%         3.5 mV      0.32% (release-1)
+   Tile, bumps to partition pins     2.5%         17.5 mV     2.02% on VDD, 2.12% on VSS (release-2)
+   Partition, M6 pins to cells       0.5%         3.5 mV      0.32% (release-2)
    Total                             3.0%         21.0 mV
    ================================  ===========  ==========  ==========================================
 
@@ -419,7 +419,7 @@ are listed below.
 The LEF and Liberty of both levels are committed in ``handoff/``, each
 under a comment that names its generator, and sign-off compares them
 with the ones just built. ``make handoff-update`` copies new ones in.
-The lane report of run tile-route-14 (Gelada-HCI lane report), from
+The lane report of run release-2 (Gelada-HCI lane report), from
 the same databases as the committed views, is committed beside them.
 The kit has one extraction model, so the three SPEF files of a level
 hold the same parasitics and differ only in the corner that names them.

@@ -942,7 +942,12 @@ routed tile of release-1 reads -2.4 ps of setup and +0.2 ps of hold at
 the tile pins through them, against -0.2 and +0.4 ps, so the window is
 about 2.3 ps narrower. After the read trim on those views the window
 reads -2.0 ps of setup and -1.8 ps of hold at SS in the final report of
-run tile-route-13.
+run tile-route-13, and -2.0 ps of setup and -1.9 ps of hold in sign-off
+of release 1.1 (run release-2), met at TT and FF. The worst setup and
+the worst hold of each partition's bits then add to -1.7 to -2.7 ps:
+the bits' spread exceeds the window by that much, and only a step finer
+than a flavour's, on one bit against another, could close it. This is
+the tile's one open miss.
 
 11.4 Clock skew and insertion
 -----------------------------
@@ -1192,9 +1197,12 @@ scan flip-flops and routing layers.
 RTL freeze is declared on the RTL of commit 63cb6ff, which is unchanged
 by the first full pass of both levels to GDS and sign-off. Later RTL
 changes need a reason from a report, a review or a failing test, and
-none was made in runs route-3 to route-6, tile-route-5 to tile-route-13
-or release-1. Release 1.0 is commit 1ea5aef, built and signed off from a
-clean checkout in run release-1. The outlines are among the
+none was made in runs route-3 to route-10, tile-route-5 to tile-route-17,
+release-1 or release-2. Release 1.0 is commit 1ea5aef, built and signed
+off from a clean checkout in run release-1, and release 1.1 is commit
+25b70c2, built and signed off the same way in run release-2: the
+partition passes, and the tile is open on the read window at its pins
+alone (section 11.3). The outlines are among the
 locked limits, as goals on the die area (partition 4,934.4 um2, tile
 142,102 um2). Figures that rest on the
 macro's typical-only model are marked as estimates: the macro read time,

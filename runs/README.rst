@@ -61,7 +61,9 @@ a stage that the run did not reach.
    tile-route-14  tile       sign-off   +6.5      0         +12.7      0         0       4,238
    tile-route-15  tile       final      +1.7      0         +13.3      -         -       -
    tile-route-16  tile       sign-off   +3.5      0         +8.4       0         0       4,242
-   tile-route-17  tile       sign-off   +9.9      0         +12.2      0         TBD     TBD
+   tile-route-17  tile       sign-off   +9.9      0         +12.2      0         0       4,343
+   release-2      partition  sign-off   +1.0      0         +2.5       0         0       3,275
+   release-2      tile       sign-off   +9.9      0         +12.2      0         0       4,343
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -131,3 +133,6 @@ Run tile-route-16 added the register bus delivery bound in the tree
 stage (``runs/tile-route-16.rst``), and run tile-route-17 the repeaters
 on the TSV inputs whose pin slew was over 50 ps
 (``runs/tile-route-17.rst``); their rows read as tile-route-13's.
+Run release-2 is ``make signoff`` from a clean checkout of that flow
+(``runs/release-2.rst``); its rows read as release-1's, and its tile
+equals tile-route-17's, whose sign-off it is.

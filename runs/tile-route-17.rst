@@ -71,4 +71,13 @@ each corner, one corner a session, with the functional constraints.
 Sign-off
 ========
 
-TBD
+The sign-off of this flow is that of run release-2 (``runs/release-2.rst``),
+which rebuilt it from a clean checkout of commit 25b70c2 into the same
+tile views, byte for byte. The tile reads 29 checks passing, slack open
+on the read window alone (-2.0 ps of setup on ``pc2_rd_lane0_dq[48]``,
+427 of 4,762 endpoints, and -1.9 ps of hold on ``pc3_rd_lane2_crc[7]``,
+976 endpoints, at SS), and the record check failing on the cell area
+recorded before the repeaters (4,238.4 um2 against 4,342.9 um2). Setup
+over every other path at SS is +2.2 ps (``pc4_tsv_rd_lane3[13]``), as
+in the final report; hold is +1.3 ps at FF in both modes, and clocks,
+electrical, IR, DRC, LVS and routing pass.
