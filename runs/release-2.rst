@@ -148,7 +148,10 @@ Not run or not judged
   placement and power checks were run again with ``--record`` on the
   same databases, and no whole sign-off run followed.
 * DRC ran on 292 of the tile's 1,456 windows and 36 of the partition's
-  60, the sample that sign-off draws. Neither level has been
+  60, the sample that sign-off draws. A second run of the tile's drc
+  check on the same GDS (``signoff run signoff/hci_tile.toml --only drc
+  --seed 2 -j 6``, 42 minutes) drew another 292 windows and passed; how
+  far the two samples overlap was not established. Neither level has been
   checked over every window.
 * Flat timing across the hierarchy is the project's own check, and
   sign-off does not judge it.

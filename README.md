@@ -24,7 +24,7 @@ scan lockup latches beside their launching flops, slew repair on the
 global routes, a delivery bound on the log read data and the register
 bus into each partition (runs tile-route-14 and tile-route-16), and a
 repeater on each TSV input pin over 50 ps of slew (run tile-route-17).
-The partition's layout is release 1.0's: its views rebuild byte for
+The partition's layout is release 1.0's, and its committed views rebuild byte for
 byte.
 
 The design is **not signed off** as a whole. The partition `hci_pchan`
@@ -157,8 +157,10 @@ Open items stand in `signoff/pending`, each with its figure and run.
   includes the partitions' own registers; input paths read about 10 ps
   better in setup and worse in hold there.
 * The tile's DRC ran on 292 of the die's 1,456 windows, the sample that
-  sign-off draws; The tile has not been checked over every
-  window.
+  sign-off draws. A second run of the drc check on the same GDS with
+  `--seed 2` (6 cores, 42 minutes) drew another 292 windows and passed;
+  how far the two samples overlap was not established. The tile has not
+  been checked over every window.
 * The tile's sign-off of run release-2 read SIGNOFF FAIL on its record
   check, whose cell area was that of run tile-route-14 (4,238.4 um2
   against 4,342.9 um2 with the TSV repeaters). The placement and power
