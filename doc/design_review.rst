@@ -454,7 +454,9 @@ interface specification, and the test or run that covers it.
      - Tile sign-off read window on the views of run route-9: -0.2 ps
        of setup at SS after the read trim (runs tile-route-11 and
        release-1); on the slew-indexed views -2.0 ps of setup and
-       -1.9 ps of hold at SS (run release-2)
+       -1.9 ps of hold at SS (run release-2); a trim bit by bit with
+       buffers of other sizes leaves -0.02 to +0.12 ps in the timer on
+       the old wires, and its nets were not routed (run tile-route-18)
    * - EG-2
      - One chain cannot centre both corners unless the strobe arc
        scales between corners like the data arcs, and slower flavours

@@ -949,6 +949,20 @@ the bits' spread exceeds the window by that much, and only a step finer
 than a flavour's, on one bit against another, could close it. This is
 the tile's one open miss.
 
+Taken bit by bit, every bit fits the window alone: its setup and hold
+add to 0.6 to 2.1 ps at SS in run release-2, while each partition's
+bits arrive over 3.5 ps. Port buffers of the sizes that fit in the
+BUFx12f's footprint (BUFx6f to BUFx12f, three flavours each) step a
+bit by 0.5 to 1.5 ps, every one of them slower than the SLVT BUFx12f,
+and the late derate costs a slowed bit or strobe about a tenth of the
+added delay. Given the best of those for each strobe and bit, the timer
+reads -0.02 to +0.12 ps on the old wires (run tile-route-18), with
+2,219 of the 2,320 buffers of another size. Their nets could not be
+routed again on the routed tile, and new wires would move the bits by
+more than that margin. Met with margin, the window at the tile pins
+needs shorter or less derated arcs from ``clk_core`` to the read ports
+in the partition's model.
+
 11.4 Clock skew and insertion
 -----------------------------
 

@@ -112,7 +112,7 @@ tile-clock-trim: tile-route
 # ports' buffers, with no change to the wires
 tile-read-trim: tile-clock-trim
 	@$(TILE_STAGE) read_trim $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/common/extract.tcl flow/tile/read_trim.tcl \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/tile/read_ports.tcl flow/tile/read_trim.tcl \
 	   $(TILE_BUILD)/clock_trim.odb $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/read_trim.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/read_trim.tcl

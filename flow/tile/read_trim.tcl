@@ -5,6 +5,7 @@
 
 source flow/common/tile_platform.tcl
 source flow/common/extract.tcl
+source flow/tile/read_ports.tcl
 set_thread_count $thread_count
 
 set sdc    $::env(TILE_SDC)
@@ -27,37 +28,14 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
-# Slacks of one port
+# Flavour names
 # ----------------------------------------------------------------------
-
-proc port_driver {port} {
-  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "no cell drives $port"
-}
-
-proc port_slacks {port} {
-  set setup [get_property [find_timing_paths -to [get_ports $port] -path_delay max] slack]
-  set hold  [get_property [find_timing_paths -to [get_ports $port] -path_delay min] slack]
-  return [list $setup $hold]
-}
 
 proc flavour_master {master flavour} {
   if {![regexp {^(.*_ASAP7_75t_)[A-Z]+$} $master -> stem]} {
     error "$master is not a kit cell"
   }
   return ${stem}$flavour
-}
-
-proc worst_of {slacks} {
-  set worst 1e9
-  foreach pair $slacks {
-    set worst [expr {min($worst, [lindex $pair 0], [lindex $pair 1])}]
-  }
-  return $worst
 }
 
 # ----------------------------------------------------------------------
@@ -87,18 +65,9 @@ proc shift_of {inst base flavour ports {clock 0}} {
   set setup_sum 0.0
   set hold_sum  0.0
   foreach port $ports {
-    lassign [port_slacks $port] setup hold
-    $inst swapMaster [$::db findMaster [flavour_master $base $flavour]]
-    if {$clock} {
-      sta::delays_invalid
-    }
-    lassign [port_slacks $port] new_setup new_hold
-    $inst swapMaster [$::db findMaster $base]
-    if {$clock} {
-      sta::delays_invalid
-    }
-    set setup_sum [expr {$setup_sum + $new_setup - $setup}]
-    set hold_sum  [expr {$hold_sum + $new_hold - $hold}]
+    lassign [swap_shift $inst [flavour_master $base $flavour] $port $clock] setup hold
+    set setup_sum [expr {$setup_sum + $setup}]
+    set hold_sum  [expr {$hold_sum + $hold}]
   }
   return [list [expr {$setup_sum / [llength $ports]}] [expr {$hold_sum / [llength $ports]}]]
 }
