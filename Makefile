@@ -49,8 +49,9 @@ views: pchan-views
 
 # Both levels to GDS from the committed sources, the tile on the views of
 # the routed partition, then the full sign-off of each level and the
-# project's own measurements and the lane report. The partition's sign-off runs beside the
-# tile's flow, on 3 cores against the router's 8. Every step runs, and
+# project's own measurements and the lane report. The partition's sign-off
+# and its further DRC draws run beside the tile's flow, on 3 cores
+# against the router's 8. Every step runs, and
 # the target fails if any of them failed. It takes hours and runs
 # outside CI.
 signoff:
@@ -58,15 +59,62 @@ signoff:
 	$(MAKE) pchan-views PCHAN_VIEWS_INPUT=$(PCHAN_BUILD)/final.odb
 	$(MAKE) handoff-copy-pchan
 	@status=0; \
-	signoff run signoff/hci_pchan.toml -j 3 --out build/signoff/hci_pchan > build/signoff_hci_pchan.log 2>&1 & pchan=$$!; \
+	{ signoff run signoff/hci_pchan.toml -j 3 --out build/signoff/hci_pchan > build/signoff_hci_pchan.log 2>&1; \
+	  pchan_status=$$?; $(MAKE) pchan-drc-seeds && exit $$pchan_status; } & pchan=$$!; \
 	{ $(MAKE) tile-final && $(MAKE) handoff; } || status=1; \
 	wait $$pchan || status=1; \
 	cat build/signoff_hci_pchan.log; \
 	signoff run signoff/hci_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/hci_tile || status=1; \
+	$(MAKE) drc-cover-pchan || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) scan-sim SCAN_SIM_STAGE=final || status=1; \
 	$(MAKE) lane-report HANDOFF_RUN=$(SIGNOFF_RUN) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# DRC windows
+# ----------------------------------------------------------------------
+
+# Sign-off's DRC checks a draw of the die's 10 um windows in each run
+# (36 of the partition's 60), and --seed draws others. Eight more draws on
+# the partition's GDS, beside its full run, and the windows that the runs
+# have checked together.
+PCHAN_DRC_SEEDS := 2 3 4 5 6 7 8 9
+PCHAN_DRC_RUNS  := build/signoff/hci_pchan $(foreach seed,$(PCHAN_DRC_SEEDS),build/signoff/pchan_drc_seed$(seed))
+DRC_COVER_CASE  := build/ci/drc_cover
+
+.PHONY: pchan-drc-seeds drc-cover-pchan drc-cover-selftest
+
+pchan-drc-seeds:
+	@status=0; \
+	for seed in $(PCHAN_DRC_SEEDS); do \
+	  signoff run signoff/hci_pchan.toml --only drc --seed $$seed -j 3 --out build/signoff/pchan_drc_seed$$seed \
+	    > build/signoff_pchan_drc_seed$$seed.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff_pchan_drc_seed$$seed.log; \
+	done; \
+	exit $$status
+
+drc-cover-pchan:
+	@mkdir -p build/reports
+	$(PYTHON_EXE) scripts/drc_window_cover.py --die 119.448 41.31 --grid 12 5 $(PCHAN_DRC_RUNS) \
+	  | tee build/reports/drc_cover_hci_pchan.txt; test $${PIPESTATUS[0]} -eq 0
+
+# One window of two fails, both pass; two files on one window, a failed
+# drc run and a run on another GDS fail
+drc-cover-selftest:
+	@rm -rf $(DRC_COVER_CASE)
+	@$(PYTHON_EXE) tests/cases/drc_cover_windows.py $(DRC_COVER_CASE)
+	@if $(PYTHON_EXE) scripts/drc_window_cover.py --die 20 10 --grid 2 1 $(DRC_COVER_CASE)/run_left > /dev/null; then \
+	  echo "drc-cover-selftest: one window of two passed"; exit 1; fi
+	@$(PYTHON_EXE) scripts/drc_window_cover.py --die 20 10 --grid 2 1 $(DRC_COVER_CASE)/run_left $(DRC_COVER_CASE)/run_right > /dev/null || \
+	  { echo "drc-cover-selftest: both windows failed"; exit 1; }
+	@if $(PYTHON_EXE) scripts/drc_window_cover.py --die 20 10 --grid 2 1 $(DRC_COVER_CASE)/run_twice $(DRC_COVER_CASE)/run_right > /dev/null; then \
+	  echo "drc-cover-selftest: two files on one window passed"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/drc_window_cover.py --die 20 10 --grid 2 1 $(DRC_COVER_CASE)/run_left $(DRC_COVER_CASE)/run_failed > /dev/null; then \
+	  echo "drc-cover-selftest: a failed drc run counted"; exit 1; fi
+	@if $(PYTHON_EXE) scripts/drc_window_cover.py --die 20 10 --grid 2 1 $(DRC_COVER_CASE)/run_left $(DRC_COVER_CASE)/run_other > /dev/null; then \
+	  echo "drc-cover-selftest: a run on another GDS counted"; exit 1; fi
+	@echo "drc-cover-selftest: the cases failed and passed as expected"
 
 clean:
 	rm -rf build/hci_pchan build/hci_tile build/signoff build/ci build/model

@@ -64,6 +64,8 @@ a stage that the run did not reach.
    tile-route-17  tile       sign-off   +9.9      0         +12.2      0         0       4,343
    release-2      partition  sign-off   +1.0      0         +2.5       0         0       3,275
    release-2      tile       sign-off   +9.9      0         +12.2      0         0       4,343
+   release-2b     tile       sign-off   +9.9      0         +12.2      0         0       4,343
+   tile-route-18  tile       trim       -         -         -          -         -       -
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -136,3 +138,11 @@ on the TSV inputs whose pin slew was over 50 ps
 Run release-2 is ``make signoff`` from a clean checkout of that flow
 (``runs/release-2.rst``); its rows read as release-1's, and its tile
 equals tile-route-17's, whose sign-off it is.
+
+Run release-2b is the tile's whole sign-off again on the databases of
+release-2 after the record renewal, SIGNOFF OPEN on the read window
+alone, with the partition's and the tile's further DRC draws
+(``runs/release-2.rst``). Run tile-route-18 tried a bit-by-bit read trim
+with port buffers of other sizes on the routed tile of release-2; it
+stopped in the routing of their nets and changed no database, so its
+row has no figures (``runs/tile-route-18.rst``).

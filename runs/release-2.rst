@@ -36,6 +36,8 @@ Verdicts
    =========  =============================================================  ======================
    hci_pchan  29 checks pass, 5 not applicable                               SIGNOFF PASS
    hci_tile   29 checks pass; slack open, record fails (below)              SIGNOFF FAIL
+   hci_tile   run release-2b, after the record renewal: 30 checks pass;     SIGNOFF OPEN
+              slack open on the read window
    =========  =============================================================  ======================
 
 The tile's slack check is open on the read window at the tile pins
@@ -141,18 +143,44 @@ the model (``runs/tile-route-13.rst``). Against run tile-route-14 the
 flat setup miss at SS on the TSV input (-1.0 ps) and the register bus
 pairing at FF on ``u_pchan6`` (24.6 against 25) are gone.
 
+Tile sign-off after the record renewal
+======================================
+
+Run release-2b is the tile's whole ``signoff run`` again on the
+databases, GDS and views of this run, after ``runs/signoff.csv`` was
+renewed (``signoff run signoff/hci_tile.toml -j 8``, 1 h 47 min). It
+reads SIGNOFF OPEN: 30 checks pass, the record check among them (21 of
+21 items), slack is open on the read window alone with the figures
+above (-1.98 ps of setup on ``pc2_rd_lane0_dq[48]``, -1.887 ps of hold
+on ``pc3_rd_lane2_crc[7]`` at SS), and frozen, antenna and faults are
+not applicable. This is the tile's verdict on release 1.1::
+
+   SIGNOFF OPEN hci_tile (not signed off): 30 passed; open: slack; not applicable: frozen, antenna, faults
+
+DRC draws
+=========
+
+Sign-off's drc check runs the deck on a draw of the die's 10 um windows
+in each run, and ``--seed`` draws others. On the GDS of this run the
+partition's drc check passed with seeds 2 to 9 (``make
+pchan-drc-seeds``, 6 to 8 minutes a run on 3 cores), and with the
+full run's draw they check all 60 of its windows
+(``scripts/drc_window_cover.py``, ``make drc-cover-pchan``)::
+
+   build/signoff/pchan_drc_seed9: 36 windows, 1 not in the runs before, 60 of 60 so far
+   windows checked: 60 of 60
+   RESULT PASS
+
+The tile's drc check passed with seeds 2 and 3 (42 minutes each on 6
+cores), and the three draws check about 551 of its 1,456 windows: 290,
+then 156 and 105 not checked before. The script could not place 4 of
+the tile's windows, whose cells stand lopsided in them, so the count is
+approximate.
+
 Not run or not judged
 =====================
 
-* The tile's record check could not pass in this run (above); the
-  placement and power checks were run again with ``--record`` on the
-  same databases, and no whole sign-off run followed.
-* DRC ran on 292 of the tile's 1,456 windows and 36 of the partition's
-  60, the sample that sign-off draws. A second run of the tile's drc
-  check on the same GDS (``signoff run signoff/hci_tile.toml --only drc
-  --seed 2 -j 6``, 42 minutes) drew another 292 windows and passed; how
-  far the two samples overlap was not established. Neither level has been
-  checked over every window.
+* DRC has not covered every window of the tile (above).
 * Flat timing across the hierarchy is the project's own check, and
   sign-off does not judge it.
 * The log macro has a typical model only, so the macro's timing, power

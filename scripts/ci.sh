@@ -38,6 +38,7 @@ function_branch() {
   step pins_selftest make check-pins-selftest || return 1
   step lane_report_selftest make lane-report-selftest || return 1
   step views_merge_selftest make views-merge-selftest || return 1
+  step drc_cover_selftest make drc-cover-selftest || return 1
 }
 
 partition_branch() {

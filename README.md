@@ -37,12 +37,12 @@ sign-off in run release-2 passed 29 checks, among them clocks,
 electrical, IR, DRC on the sampled windows, LVS and routing, and every
 other path of both modes at every corner (setup +2.2 ps and hold
 +12.2 ps at SS, hold +1.3 ps at FF). It read SIGNOFF FAIL because its
-record check still held the cell area from before the TSV repeaters;
-`runs/signoff.csv` has been renewed by a `--record` run of the
-placement and power checks on the same databases, which then passed, so
-the tile's sign-off on those databases stands OPEN on the read window
-alone. The project's flat timing script fails hold at SS on the same
-read window bits (-4.8 ps) and passes everything else. `signoff/pending`
+record check still held the cell area from before the TSV repeaters.
+With `runs/signoff.csv` renewed, a whole sign-off of the tile on the
+same databases (run release-2b) reads SIGNOFF OPEN: 30 checks pass and
+slack is open on the read window alone. The project's flat timing
+script fails hold at SS on the same read window bits (-4.8 ps) and
+passes everything else. `signoff/pending`
 lists every open miss with its figure. RTL freeze is declared on the RTL
 of commit 63cb6ff, unchanged since.
 
@@ -62,7 +62,7 @@ project's scripts (`make measure`, `make lane-report`).
 | Partition read window at its pins, with uncertainty and derates | +-45 ps | setup +2.1 ps (trim report of run route-9, the same layout), hold +2.5 ps at SS; +6.1 / +13.3 ps at FF |
 | Capture lane skew and insertion, partition | 25 ps, 150 ps | 15.9 ps, 133.4 ps at SS; 13.4 ps, 83.7 ps at FF |
 | `clk_core` in the partition, skew and insertion (read launch branch apart) | 80 ps, 350 ps | 31.5 ps, 256.0 ps at SS; 23.4 ps, 160.4 ps at FF |
-| Partition DRC, LVS, IR drop | clean, 0.5% | clean, clean, 0.32% |
+| Partition DRC, LVS, IR drop | clean, 0.5% | clean over all 60 windows (nine draws of sign-off's deck, run release-2b), clean, 0.32% |
 | Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 68.8 ps, 544.8 ps at SS; 45.5 ps, 360.4 ps at FF |
 | Tile `clk_core` port registers against their mean arrival (sign-off) | 44.4 ps | 26.3 ps at SS |
 | Tile capture lanes, 32 lanes (Gelada-HCI lane report) | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.3 ps at SS (85.1 ps at FF) |
@@ -71,7 +71,7 @@ project's scripts (`make measure`, `make lane-report`).
 | Tile setup and hold, all paths but the read window | 0 | met in both modes at SS, TT and FF; worst setup +2.2 ps at SS (`pc4_tsv_rd_lane3[13]`), worst hold +1.3 ps at FF |
 | Flat timing across the hierarchy | 0 | setup +2.3 ps at SS, +6.5 ps at FF; hold -4.8 ps at SS on read window bits (2,096 paths), +0.1 ps at FF; minimum input delays delivered to every partition (least 32.8 ps against 25 on the register bus, 17.3 ps against 10 on the log read data, at FF) |
 | Tile IR drop | 2.5% | 2.02% VDD, 2.12% VSS (estimate: the log macro's power is typical only) |
-| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in 292 of 1,456 windows (the deck's sample; see open items) |
+| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in about 551 of 1,456 windows (three draws of sign-off's deck, run release-2b; see open items) |
 | Tile LVS | clean | clean (metal traced to the cells' pins, as the kit has no deck) |
 | Tile routing | no violations | none |
 | Tile slew, capacitance, fanout | Liberty and SDC limits | met (sign-off electrical); clock slew 49.8 ps at TT against 60 |
@@ -82,7 +82,7 @@ project's scripts (`make measure`, `make lane-report`).
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 30/30, 19/20 |
 | Coverage, lines and branches | 90% | 100%, 100% |
 | Four-state outputs after reset | none unknown | none unknown |
-| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile open on the read window at its pins (above) |
+| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile SIGNOFF OPEN on the read window at its pins (run release-2b) |
 
 ## Repository
 
@@ -105,6 +105,12 @@ The project needs the machine's `signoff` command (its sign-off), Yosys with
 module, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`) and, for
 `make model`, rumur (installed from Debian by the target).
 
+Sign-off's DRC checks a draw of the die's windows in each run, so that
+one run does not cover every window. The project's
+`scripts/drc_window_cover.py` counts the windows that several draws on
+one GDS have checked together, and stands in for that part of the check
+(`signoff/pending`, row `drc_windows`).
+
 ## Use
 
 The test command, which CI runs, is
@@ -121,10 +127,11 @@ targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | Both levels from the committed sources to GDS, the partition's views from its routed database, the full `signoff run` of each level, `make measure`, the shift simulation of the final netlists and the lane report. It took 4 h 21 min in run release-2 (4 h 17 min in release-1) and runs outside CI |
+| `make signoff` | Both levels from the committed sources to GDS, the partition's views from its routed database, the full `signoff run` of each level with the partition's further DRC draws beside the tile's flow, `make drc-cover-pchan`, `make measure`, the shift simulation of the final netlists and the lane report. It took 4 h 21 min in run release-2 (4 h 17 min in release-1), before the DRC draws were added, and runs outside CI |
 | `make handoff`, `make lane-report HANDOFF_RUN=<run>` | Hand-off views of both levels, and the lane report of all 32 lanes at SS and FF |
 | `make pchan-final`, `make tile-final` | Partition and tile to the routed database and GDS |
 | `make pchan-views PCHAN_VIEWS_INPUT=build/hci_pchan/final.odb` | The partition's LEF and Liberty at SS, TT and FF, one session a corner |
+| `make pchan-drc-seeds`, `make drc-cover-pchan` | Eight more DRC draws on the partition's GDS, and the windows that its draws have checked together |
 | `make measure`, `make measure-selftest` | The project's own checks (lanes, core clock, flat timing, area, SLVT share, pass-through, four-state) and their self-tests |
 | `make scan-sim SCAN_SIM_STAGE=final` | Scan shift simulation of every chain of the final netlists |
 | `make model` | Replay protocol model checks (outside CI) |
@@ -143,10 +150,13 @@ Open items stand in `signoff/pending`, each with its figure and run.
   its model, whose arcs from `clk_core` to the read ports are derated
   whole, so each partition's bits together keep about 2 ps less than
   their spread needs at SS, and a flavour step of a port buffer (about
-  4.5 ps) is coarser than that. Five attempts are recorded
-  (tile-route-5, -6, -7, -11 and -13, specification 11.3). A finer
-  step needs port buffers of other sizes, and so new wires on the
-  routed tile; that has not been tried.
+  4.5 ps) is coarser than that. Each bit alone keeps only 0.6 to
+  2.1 ps of setup plus hold. Six attempts are recorded (tile-route-5,
+  -6, -7, -11, -13 and -18, specification 11.3). The sixth gave each
+  bit a port buffer of another size as well: in the timer it leaves
+  -0.02 to +0.12 ps on the old wires, and the new wires of 4,438 nets
+  could not be routed on the routed tile. Met with margin, the window
+  needs shorter or less derated arcs in the partition's model.
 * Flat timing (`make measure-flat-timing`, run release-2) fails hold
   by 4.8 ps at SS on read window bits at the tile pins (2,096 paths),
   where sign-off's model reads -1.9 ps: the model places the bits
@@ -156,16 +166,15 @@ Open items stand in `signoff/pending`, each with its figure and run.
   10 ps earlier than the tile's session, since its mean register arrival
   includes the partitions' own registers; input paths read about 10 ps
   better in setup and worse in hold there.
-* The tile's DRC ran on 292 of the die's 1,456 windows, the sample that
-  sign-off draws. A second run of the drc check on the same GDS with
-  `--seed 2` (6 cores, 42 minutes) drew another 292 windows and passed;
-  how far the two samples overlap was not established. The tile has not
-  been checked over every window.
-* The tile's sign-off of run release-2 read SIGNOFF FAIL on its record
-  check, whose cell area was that of run tile-route-14 (4,238.4 um2
-  against 4,342.9 um2 with the TSV repeaters). The placement and power
-  checks were run again on the same databases with `--record`, and
-  their record items then passed; no whole sign-off run followed.
+* DRC over every window (a `tool:` row). Sign-off's drc check runs the
+  deck on a draw of the die's 10 um windows in each run, 36 of the
+  partition's 60 and 292 of the tile's 1,456, and `--seed` draws
+  others. The partition's draws with seeds 1 to 9 pass and check all
+  60 windows together, which `scripts/drc_window_cover.py` establishes
+  from the runs' window files (`make drc-cover-pchan`, part of `make
+  signoff`). The tile's three draws pass and check about 551 windows,
+  at 40 minutes a draw on 6 cores; the tile has not been checked over
+  every window.
 * The TSV input margin is thin: +2.2 ps at SS on
   `pc4_tsv_rd_lane3[13]`. The tree stage repeats the pins over 50 ps
   of slew on the placement estimate, and one pin under it there,
