@@ -31,14 +31,13 @@ Verdicts
 
 .. table:: Sign-off of run release-2
 
-   =========  =============================================================  ======================
-   Level      Result                                                         Verdict
-   =========  =============================================================  ======================
-   hci_pchan  29 checks pass, 5 not applicable                               SIGNOFF PASS
-   hci_tile   29 checks pass; slack open, record fails (below)              SIGNOFF FAIL
-   hci_tile   run release-2b, after the record renewal: 30 checks pass;     SIGNOFF OPEN
-              slack open on the read window
-   =========  =============================================================  ======================
+   =========  =======================================================================================  ============
+   Level      Result                                                                                   Verdict
+   =========  =======================================================================================  ============
+   hci_pchan  29 checks pass, 5 not applicable                                                         SIGNOFF PASS
+   hci_tile   29 checks pass; slack open, record fails (below)                                         SIGNOFF FAIL
+   hci_tile   run release-2b, after the record renewal: 30 checks pass; slack open on the read window  SIGNOFF OPEN
+   =========  =======================================================================================  ============
 
 The tile's slack check is open on the read window at the tile pins
 alone, under its two pending rows::

@@ -118,23 +118,23 @@ scripts. The figures below are of that round.
 
 .. table:: Tile of run tile-route-13 against release-1
 
-   ==================================================  =====================  =====================
-   Figure                                              release-1              tile-route-13
-   ==================================================  =====================  =====================
-   Final report, ``clk_core`` setup at SS, all paths   +9.4 ps                +1.6 ps
-   Final report, ``clk_core`` hold at SS / FF          +12.1 / +1.0 ps        +4.7 / +1.4 ps
-   Read window at the tile pins, final report, SS      -0.2 ps setup          -2.0 ps setup, -1.8 ps hold
-   Flat setup, SS / FF                                 -33.8 / +6.4 ps        +2.3 / +6.5 ps
-   Flat hold, SS (read window bits)                    -3.0 ps                -4.8 ps (2,096 paths)
-   Flat hold, FF                                       -5.1 ps (register bus) +0.1 ps
-   Register bus ``rdata_in`` hold, flat FF             -5.1 ps                +34.3 ps
-   Log read data, least delivered at FF (stated 10)    11.4 ps                7.7 ps (``u_pchan7``)
-   Flat ``clk_core`` skew / insertion, SS              71.5 / 555.5 ps        63.0 / 535.5 ps
-   Capture lanes, insertion / skew at SS               136.8 / 15.9 ps        136.3 / 15.9 ps
-   Read offsets at the tile pins, SS (nominal)         -18.9 to -5.4 ps       -20.1 to -6.9 ps
-   Top's own cells / cell area                         37,579 / 3,926 um2     40,620 / 4,618 um2
-   Placed cells, whole tile                            195,443                198,484
-   ==================================================  =====================  =====================
+   =================================================  ======================  ===========================
+   Figure                                             release-1               tile-route-13
+   =================================================  ======================  ===========================
+   Final report, ``clk_core`` setup at SS, all paths  +9.4 ps                 +1.6 ps
+   Final report, ``clk_core`` hold at SS / FF         +12.1 / +1.0 ps         +4.7 / +1.4 ps
+   Read window at the tile pins, final report, SS     -0.2 ps setup           -2.0 ps setup, -1.8 ps hold
+   Flat setup, SS / FF                                -33.8 / +6.4 ps         +2.3 / +6.5 ps
+   Flat hold, SS (read window bits)                   -3.0 ps                 -4.8 ps (2,096 paths)
+   Flat hold, FF                                      -5.1 ps (register bus)  +0.1 ps
+   Register bus ``rdata_in`` hold, flat FF            -5.1 ps                 +34.3 ps
+   Log read data, least delivered at FF (stated 10)   11.4 ps                 7.7 ps (``u_pchan7``)
+   Flat ``clk_core`` skew / insertion, SS             71.5 / 555.5 ps         63.0 / 535.5 ps
+   Capture lanes, insertion / skew at SS              136.8 / 15.9 ps         136.3 / 15.9 ps
+   Read offsets at the tile pins, SS (nominal)        -18.9 to -5.4 ps        -20.1 to -6.9 ps
+   Top's own cells / cell area                        37,579 / 3,926 um2      40,620 / 4,618 um2
+   Placed cells, whole tile                           195,443                 198,484
+   =================================================  ======================  ===========================
 
 Flat timing (``make measure-flat-timing``) now meets setup at both
 corners: the TSV status inputs and ``reg_sel`` into ``u_pchan1`` pass.

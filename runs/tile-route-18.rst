@@ -25,18 +25,18 @@ in one session):
 
 .. table:: Window of each bit and spread of the bits, release-2 at SS (ps)
 
-   ====  ===============================  =========================  ====================
-   Part  Setup plus hold, least / largest  Setup of the bits, range    Worst setup / hold
-   ====  ===============================  =========================  ====================
-   PC0   1.38 / 2.09                      -1.85 to +1.65             -1.85 / +0.23
-   PC1   0.75 / 1.65                      -0.44 to +3.10             -0.44 / -1.82
-   PC2   1.32 / 2.01                      -1.98 to +1.62             -1.98 / +0.14
-   PC3   0.64 / 1.50                      -0.77 to +3.13             -0.77 / -1.89
-   PC4   0.76 / 1.60                      -0.53 to +3.10             -0.53 / -1.73
-   PC5   0.75 / 1.56                      -0.32 to +3.17             -0.32 / -1.83
-   PC6   0.63 / 1.45                      -0.71 to +3.07             -0.71 / -1.82
-   PC7   1.09 / 1.88                      -1.71 to +1.76             -1.71 / -0.16
-   ====  ===============================  =========================  ====================
+   ====  ================================  ========================  ==================
+   Part  Setup plus hold, least / largest  Setup of the bits, range  Worst setup / hold
+   ====  ================================  ========================  ==================
+   PC0   1.38 / 2.09                       -1.85 to +1.65            -1.85 / +0.23
+   PC1   0.75 / 1.65                       -0.44 to +3.10            -0.44 / -1.82
+   PC2   1.32 / 2.01                       -1.98 to +1.62            -1.98 / +0.14
+   PC3   0.64 / 1.50                       -0.77 to +3.13            -0.77 / -1.89
+   PC4   0.76 / 1.60                       -0.53 to +3.10            -0.53 / -1.73
+   PC5   0.75 / 1.56                       -0.32 to +3.17            -0.32 / -1.83
+   PC6   0.63 / 1.45                       -0.71 to +3.07            -0.71 / -1.82
+   PC7   1.09 / 1.88                       -1.71 to +1.76            -1.71 / -0.16
+   ====  ================================  ========================  ==================
 
 Every bit fits the window alone, by 0.6 to 2.1 ps, but each partition's
 bits arrive over 3.5 ps. Of a bit's path at SS, 247.6 ps late and
@@ -62,18 +62,18 @@ on three bits of each partition and corrected on the bits' own slacks.
 
 .. table:: Bit-by-bit trim in the timer, on the wires of release-2 at SS (ps)
 
-   ====  ===================  =========  ===============  ========  ========
-   Part  Strobe buffer        Bits      Least window      Before    After
-   ====  ===================  =========  ===============  ========  ========
-   PC0   BUFx12 LVT           289        1.73             -4.64     +0.12
-   PC1   BUFx12 LVT           289        1.66             -4.94     +0.06
-   PC2   BUFx12 LVT           289        1.67             -4.78     +0.02
-   PC3   BUFx12 LVT           289        1.53             -5.11     +0.10
-   PC4   BUFx12 LVT           289        1.66             -4.96     +0.10
-   PC5   BUFx12 LVT           289        1.67             -4.73     +0.11
-   PC6   BUFx12 LVT           289        1.53             -5.19     +0.06
-   PC7   BUFx10 LVT           289        1.45             -4.52     -0.02
-   ====  ===================  =========  ===============  ========  ========
+   ====  =============  ===========  ===========  ======  =====
+   Part  Strobe buffer  Bits      L  east window  Before  After
+   ====  =============  ===========  ===========  ======  =====
+   PC0   BUFx12 LVT     289          1.73         -4.64   +0.12
+   PC1   BUFx12 LVT     289          1.66         -4.94   +0.06
+   PC2   BUFx12 LVT     289          1.67         -4.78   +0.02
+   PC3   BUFx12 LVT     289          1.53         -5.11   +0.10
+   PC4   BUFx12 LVT     289          1.66         -4.96   +0.10
+   PC5   BUFx12 LVT     289          1.67         -4.73   +0.11
+   PC6   BUFx12 LVT     289          1.53         -5.19   +0.06
+   PC7   BUFx10 LVT     289          1.45         -4.52   -0.02
+   ====  =============  ===========  ===========  ======  =====
 
 "Before" is the database ahead of any read trim (every buffer an SLVT
 BUFx12f), "After" the worst of setup and hold once the choice is made,
