@@ -454,9 +454,10 @@ interface specification, and the test or run that covers it.
      - Tile sign-off read window on the views of run route-9: -0.2 ps
        of setup at SS after the read trim (runs tile-route-11 and
        release-1); on the slew-indexed views -2.0 ps of setup and
-       -1.9 ps of hold at SS (run release-2); a trim bit by bit with
-       buffers of other sizes leaves -0.02 to +0.12 ps in the timer on
-       the old wires, and its nets were not routed (run tile-route-18)
+       -1.9 ps of hold at SS (run release-2); trimmed bit by bit with
+       buffers of other sizes and their nets routed again, -0.3 ps of
+       setup and -0.2 ps of hold at SS in the final report (run
+       tile-route-19)
    * - EG-2
      - One chain cannot centre both corners unless the strobe arc
        scales between corners like the data arcs, and slower flavours
@@ -531,7 +532,11 @@ interface specification, and the test or run that covers it.
      - The stage times every bit again after the swaps and reports the
        expected and timed worst slack of each partition, which agreed
        within 0.1 ps (run tile-route-11). Measuring every bit costs
-       about 2 s of timer time a swap, and was not done.
+       about 2 s of timer time a swap, and was not done. From run
+       tile-route-19 the shifts of five sizes in three flavours are
+       measured on three bits, and bits short of 0.4 ps take their entry
+       again from their own slacks; the new wires then moved a few bits
+       by about 0.3 ps.
      - Read trim report of run tile-route-11
    * - RT-3
      - A base die that times the tile's model sees whole arcs of about

@@ -179,8 +179,9 @@ credit for the path they share. The branch keeps both arcs short and
 alike (section 11.3). At the tile each read output passes one port
 buffer of the top, a BUFx12f for data and strobe alike, the fastest
 cell with the closest rising and falling delays. The buffers start in
-SLVT. A scripted stage on the routed tile then centres each partition's
-window at the tile pins by the buffers' flavours (section 11.3). Each launch bit's register, inverter and port
+SLVT. A scripted stage on the routed tile then centres each bit in the
+window at the tile pins by its buffer's size and flavour, and routes
+the nets of a changed size again (section 11.3). Each launch bit's register, inverter and port
 buffer stand in a fixed column of three cells above its lane's pins,
 clear of the tap cells. A lane's pins span about 15 um, narrower than
 its columns side by side, so the columns stand in tiers and the bits'
@@ -927,10 +928,11 @@ setup by up to 3.0 ps while its earliest kept 3 ps of hold (run
 tile-route-9). A flavour of a bit's port buffer moves that bit alone,
 and a flavour of the strobe's buffer moves every bit of the partition
 the other way. At SS an RVT BUFx12f makes a bit about 9 ps later than
-the SLVT one, and an LVT lies between. The read trim stage measures these shifts on
-the extracted tile at SS, on four bits of each partition, then gives the
-strobe the flavour, and each bit the flavour under it, that leave the
-partition's ports the largest worst slack.
+the SLVT one, and an LVT lies between. Up to release 1.1 the read trim
+stage measured these shifts on the extracted tile at SS, on four bits
+of each partition, then gave the strobe the flavour, and each bit the
+flavour under it, that left the partition's ports the largest worst
+slack.
 
 From run tile-route-13 the partition's views give every clock-to-output
 arc over the ``clk_core`` pin's transition as well as the load, and the
@@ -955,13 +957,16 @@ bits arrive over 3.5 ps. Port buffers of the sizes that fit in the
 BUFx12f's footprint (BUFx6f to BUFx12f, three flavours each) step a
 bit by 0.5 to 1.5 ps, every one of them slower than the SLVT BUFx12f,
 and the late derate costs a slowed bit or strobe about a tenth of the
-added delay. Given the best of those for each strobe and bit, the timer
-reads -0.02 to +0.12 ps on the old wires (run tile-route-18), with
-2,219 of the 2,320 buffers of another size. Their nets could not be
-routed again on the routed tile, and new wires would move the bits by
-more than that margin. Met with margin, the window at the tile pins
-needs shorter or less derated arcs from ``clk_core`` to the read ports
-in the partition's model.
+added delay. The read trim stage gives each strobe, and then each bit
+under it, the best of those on the clock trim stage's parasitics. The
+timer then reads -0.02 to +0.12 ps on the old wires, with 2,219 of the
+2,320 buffers of another size, whose 4,430 nets the stage routes again
+on the routed tile. On the new wires the window reads -0.3 ps of setup
+(PC7) and -0.2 ps of hold (PC2) at SS in the final report of run
+tile-route-19, +4.0 and +6.3 ps at TT, and +4.6 and +10.2 ps at FF.
+Met with margin, the window at the tile pins needs shorter or less
+derated arcs from ``clk_core`` to the read ports in the partition's
+model.
 
 11.4 Clock skew and insertion
 -----------------------------

@@ -63,7 +63,7 @@ pchan-cts: $(PCHAN_CTS_AFTER)
 
 pchan-route: pchan-cts
 	@$(PCHAN_STAGE) route $(PCHAN_BUILD) \
-	  "$(PCHAN_COMMON) flow/common/cts_route_overflow.tcl flow/pchan/route.tcl $(PCHAN_BUILD)/cts.odb $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
+	  "$(PCHAN_COMMON) flow/common/cts_route_overflow.tcl flow/common/fill.tcl flow/pchan/route.tcl $(PCHAN_BUILD)/cts.odb $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
 	  "$(PCHAN_BUILD)/route.odb" \
 	  $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) $(PCHAN_OPENROAD) flow/pchan/route.tcl
 	$(call pchan_stage_report,route,extract)

@@ -89,7 +89,7 @@ tile-groute-selftest:
 
 tile-route: tile-groute
 	@$(TILE_STAGE) route $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/route.tcl $(TILE_BUILD)/groute.odb" \
+	  "$(TILE_COMMON) flow/common/fill.tcl flow/tile/route.tcl $(TILE_BUILD)/groute.odb" \
 	  "$(TILE_BUILD)/route.odb" \
 	  $(TILE_ENV) TILE_ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) TILE_ROUTE_THREADS=$(TILE_ROUTE_THREADS) \
 	  $(TILE_ROUTE_OPENROAD) flow/tile/route.tcl
@@ -108,14 +108,16 @@ tile-clock-trim: tile-route
 	  "$(TILE_BUILD)/clock_trim.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/clock_trim.tcl
 
-# The read window at the tile pins centred by the flavours of the read
-# ports' buffers, with no change to the wires
+# The read window at the tile pins centred bit by bit by the sizes and
+# flavours of the read ports' buffers; the nets of a changed size are
+# routed again
 tile-read-trim: tile-clock-trim
 	@$(TILE_STAGE) read_trim $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/common/extract.tcl flow/tile/read_ports.tcl flow/tile/read_trim.tcl \
-	   $(TILE_BUILD)/clock_trim.odb $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_COMMON) flow/common/fill.tcl flow/tile/read_ports.tcl flow/tile/read_trim.tcl \
+	   $(TILE_BUILD)/clock_trim.odb $(TILE_BUILD)/reports/clock_trim.spef $(TILE_SDC) $(wildcard constraints/*.sdc) \
+	   $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/read_trim.odb" \
-	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/read_trim.tcl
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_ROUTE_THREADS=$(TILE_ROUTE_THREADS) $(TILE_OPENROAD) flow/tile/read_trim.tcl
 
 # The last setup, hold and slew misses take faster or slower flavours of
 # their own cells, with no change to the wires: the functional mode

@@ -58,28 +58,29 @@ slowed bit or strobe about a tenth of the added delay in window. The
 read trim stage was rewritten to give each strobe buffer and then each
 bit the entry that leaves the bit the most of setup and hold, measured
 on three bits of each partition and corrected on the bits' own slacks.
-``scripts/read_fine_probe.tcl`` repeats that choice in the timer alone:
+Its report, the same in run tile-route-19, which made the same choice
+on the same parasitics:
 
 .. table:: Bit-by-bit trim in the timer, on the wires of release-2 at SS (ps)
 
-   ====  =============  ===========  ===========  ======  =====
-   Part  Strobe buffer  Bits      L  east window  Before  After
-   ====  =============  ===========  ===========  ======  =====
-   PC0   BUFx12 LVT     289          1.73         -4.64   +0.12
-   PC1   BUFx12 LVT     289          1.66         -4.94   +0.06
-   PC2   BUFx12 LVT     289          1.67         -4.78   +0.02
-   PC3   BUFx12 LVT     289          1.53         -5.11   +0.10
-   PC4   BUFx12 LVT     289          1.66         -4.96   +0.10
-   PC5   BUFx12 LVT     289          1.67         -4.73   +0.11
-   PC6   BUFx12 LVT     289          1.53         -5.19   +0.06
-   PC7   BUFx10 LVT     289          1.45         -4.52   -0.02
-   ====  =============  ===========  ===========  ======  =====
+   ====  =============  ====  ============  ======  =====
+   Part  Strobe buffer  Bits  Least window  Before  After
+   ====  =============  ====  ============  ======  =====
+   PC0   BUFx12 LVT     289   1.73          -4.64   +0.12
+   PC1   BUFx12 LVT     289   1.66          -4.94   +0.06
+   PC2   BUFx12 LVT     289   1.67          -4.78   +0.02
+   PC3   BUFx12 LVT     289   1.53          -5.11   +0.10
+   PC4   BUFx12 LVT     289   1.66          -4.96   +0.10
+   PC5   BUFx12 LVT     289   1.67          -4.73   +0.11
+   PC6   BUFx12 LVT     289   1.53          -5.19   +0.06
+   PC7   BUFx10 LVT     289   1.45          -4.52   -0.02
+   ====  =============  ====  ============  ======  =====
 
 "Before" is the database ahead of any read trim (every buffer an SLVT
 BUFx12f), "After" the worst of setup and hold once the choice is made,
 on the old wires. 2,219 of the 2,320 buffers change size.
 
-The changed sizes move the buffers' pins, so their 4,438 nets lost their
+The changed sizes move the buffers' pins, so their 4,430 nets lost their
 wires and were routed again on the routed tile, the rest keeping theirs.
 The detailed router's first pass read::
 
@@ -92,16 +93,15 @@ with the guides of every net kept in the database (299,612 and 627,159),
 with only the changed nets' guides (27,513 guides), and with the fill
 placed after routing, so neither the guides nor the fill are the cause.
 The markers sit on untouched nets (``scan_enable_0_0_net20608`` on M2
-at (104.6, 59.9)). Each try was stopped at 30%; the cause was not
-found.
+at (104.6, 59.9)). Each try was stopped at 30%. Run tile-route-19
+found the cause: the stage had extracted the wires in its own session
+for the timer, and the router then read them back broken. Routing the
+same 4,624 nets of the read ports without the extraction, with or
+without the buffers swapped, read 6 to 12 markers at 20 to 30% of the
+first pass.
 
 Result
 ======
 
-Not taken: the flow's read trim is that of release-2, and the trial
-stage is not committed. Even with a clean route the choice leaves +0.0
-to +0.1 ps on the old wires, which the new wires of 4,438 nets would
-move by more, so the window would most likely still be missed by a
-fraction of a picosecond at SS. Met with margin, it needs shorter or
-less derated arcs in the partition's model, a change to the partition's
-read launch that this run did not make.
+Not taken in this run: the flow kept release-2's read trim. Run
+tile-route-19 routed the same choice (``runs/tile-route-19.rst``).

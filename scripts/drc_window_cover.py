@@ -44,7 +44,7 @@ def window_place(path, pitch_x, pitch_y):
     return int(centre.x // pitch_x), int(centre.y // pitch_y)
 
 
-# drc status and GDS digest of one run, from its report
+# drc status and GDS digests of one run, from its report
 def run_report(run):
     path = os.path.join(run, "report.json")
     if not os.path.exists(path):
@@ -52,8 +52,9 @@ def run_report(run):
     with open(path) as handle:
         report = json.load(handle)
     status = report.get("checks", {}).get("drc", {}).get("status")
-    digests = [value for name, value in report.get("inputs", {}).items() if name.endswith(".gds")]
-    return status, digests[0] if len(digests) == 1 else None
+    digests = tuple(sorted((name, value) for name, value in report.get("inputs", {}).items()
+                           if name.endswith(".gds")))
+    return status, digests or None
 
 
 def main():
@@ -73,7 +74,7 @@ def main():
     for run in args.runs:
         status, gds = run_report(run)
         if status != "pass" or gds is None:
-            failures.append(f"{run}: drc status {status}, GDS {gds or 'not named'}")
+            failures.append(f"{run}: drc status {status}, GDS {'named' if gds else 'not named'}")
             continue
         first_gds = first_gds or gds
         if gds != first_gds:

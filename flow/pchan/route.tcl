@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common/platform.tcl
+source flow/common/fill.tcl
 source flow/common/vt.tcl
 source flow/common/cts_route_overflow.tcl
 set_thread_count 4
@@ -79,14 +80,6 @@ check_antennas -report_file $rpt_dir/route_antennas.rpt
 # Fill
 # ----------------------------------------------------------------------
 
-# Plain fillers only, because decaps added after routing can break
-# spacing to the wires
-set fill_cells {}
-foreach flavour {L R SL} {
-  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+fill_rows
 
 write_db $out_dir/route.odb

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/common/tile_platform.tcl
+source flow/common/fill.tcl
 
 # The global routes come with the database as its guides
 read_db $build_dir/groute.odb
@@ -36,14 +37,6 @@ check_antennas -report_file $report_dir/route_antennas.rpt
 # Fill
 # ----------------------------------------------------------------------
 
-# Plain fillers only, because decaps added after routing can break
-# spacing to the wires
-set fill_cells {}
-foreach flavour {L R SL} {
-  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+fill_rows
 
 write_db $build_dir/route.odb
