@@ -962,8 +962,12 @@ under it, the best of those on the clock trim stage's parasitics. The
 timer then reads -0.02 to +0.12 ps on the old wires, with 2,219 of the
 2,320 buffers of another size, whose 4,430 nets the stage routes again
 on the routed tile. On the new wires the window reads -0.3 ps of setup
-(PC7) and -0.2 ps of hold (PC2) at SS in the final report of run
-tile-route-19, +4.0 and +6.3 ps at TT, and +4.6 and +10.2 ps at FF.
+(PC7, 6 endpoints) and -0.2 ps of hold (PC2, 2 endpoints) at SS in
+sign-off of run tile-route-19, +4.0 and +6.3 ps at TT, and +4.6 and
++10.2 ps at FF. A bit's new wires move it by up to about 1 ps against
+what the timer read on the old ones: a second round that gave the bits
+still short another buffer read -1.0 ps of hold in PC7 once their nets
+were routed (run tile-route-20), and was not taken.
 Met with margin, the window at the tile pins needs shorter or less
 derated arcs from ``clk_core`` to the read ports in the partition's
 model.

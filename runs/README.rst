@@ -66,6 +66,8 @@ a stage that the run did not reach.
    release-2      tile       sign-off   +9.9      0         +12.2      0         0       4,343
    release-2b     tile       sign-off   +9.9      0         +12.2      0         0       4,343
    tile-route-18  tile       trim       -         -         -          -         -       -
+   tile-route-19  tile       sign-off   +9.9      0         +12.2      0         0       4,246
+   tile-route-20  tile       final      +9.9      0         +12.2      -         -       -
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -146,3 +148,10 @@ alone, with the partition's and the tile's further DRC draws
 with port buffers of other sizes on the routed tile of release-2; it
 stopped in the routing of their nets and changed no database, so its
 row has no figures (``runs/tile-route-18.rst``).
+
+Run tile-route-19 made the bit-by-bit read trim a stage of the flow,
+with the nets of the resized buffers routed again, on release-2's tile
+from its clock trim on; its row reads as tile-route-13's, and its
+sign-off stands in its record (``runs/tile-route-19.rst``). Run
+tile-route-20 tried a second round on its wires, gives the final
+report alone and was not taken (same record).

@@ -170,11 +170,11 @@ full run's draw they check all 60 of its windows
    windows checked: 60 of 60
    RESULT PASS
 
-The tile's drc check passed with seeds 2 and 3 (42 minutes each on 6
-cores), and the three draws check about 551 of its 1,456 windows: 290,
-then 156 and 105 not checked before. The script could not place 4 of
-the tile's windows, whose cells stand lopsided in them, so the count is
-approximate.
+The tile's drc check passed with seeds 2 to 4 (about 42 minutes each on
+6 cores), and the four draws check about 633 of its 1,456 windows: 290,
+then 156, 105 and 82 not checked before. The script could not place 5
+of the tile's windows, whose cells stand lopsided in them, so the count
+is approximate.
 
 Not run or not judged
 =====================

@@ -23,17 +23,17 @@ hci_tile,bench_pc_read_gbps,288
 hci_tile,bench_pc_write_gbps,288
 hci_tile,bench_tile_read_gbps,2304
 hci_tile,bench_tile_write_gbps,2304
-hci_tile,cell_area_um2,4342.94
+hci_tile,cell_area_um2,4246.22
 hci_tile,core_area_um2,140985
 hci_tile,die_area_um2,142102
 hci_tile,excepted_endpoints,4762
 hci_tile,exceptions,18
-hci_tile,hold_slack_ns,-0.001888
+hci_tile,hold_slack_ns,-0.000186
 hci_tile,max_delays_ns,0.8889
 hci_tile,multicycles,-1
 hci_tile,period_ns,0.8889
-hci_tile,power_mw,367.336
-hci_tile,setup_slack_ns,-0.003248
+hci_tile,power_mw,367.465
+hci_tile,setup_slack_ns,-0.000312
 hci_tile,synth_cells,9131
 hci_tile,timed_endpoints,47734
-hci_tile,wire_length_um,814908
+hci_tile,wire_length_um,816781

@@ -66,5 +66,52 @@ TT figures come from a session at TT on the final database with the
 functional constraints, which read +2.6 / +6.2 ps on release-2's, as its
 sign-off did.
 
-A second round on the new wires, which gives the few bits still short
-another entry and routes them again, was not run.
+Second round
+============
+
+Run tile-route-20 tried a second round on the trimmed tile: in a
+session of its own, the extracted tile gave each bit under 0.1 ps at SS
+the palette entry that the timer found best for it, and a second
+session made those swaps and routed their nets again. The timer
+predicted every partition at +0.09 ps or more but PC7 at -0.04 ps, and
+26 of the 33 bits tried took another buffer. On the new wires of their
+52 nets the final report read worse than before:
+
+.. table:: Second round at SS, final reports (ps)
+
+   ===================  =============  =============
+   Figure               tile-route-19  tile-route-20
+   ===================  =============  =============
+   PC7 setup / hold     -0.3 / +0.4    -0.0 / -1.0
+   PC2 setup / hold     +0.1 / -0.2    +0.1 / -0.3
+   Other partitions     +0.0 or more   +0.1 or more
+   ===================  =============  =============
+
+A bit's new wires move it by up to about 1 ps against what the timer
+read on the old ones, more than the margin that the palette can aim at.
+The round was not taken, and its stage is not in the flow.
+
+Sign-off
+========
+
+``signoff run signoff/hci_tile.toml -j 8 --record`` on this run's
+databases and views (2 h 2 min, beside the run of tile-route-20)
+reads::
+
+   SIGNOFF OPEN hci_tile (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, faults, record
+
+The slack check is open on the read window alone, under its two pending
+rows::
+
+   fail output_setup/func/SS: -0.000312 ns (at least 0), u_pchan7/rd_lane3_dq[54] to pc7_rd_lane3_dq[54]; 6 of 4762 endpoints miss, by 0.000886 ns in all
+   fail output_hold/func/SS: -0.000186 ns (at least 0), u_pchan2/rd_lane3_dq[53] to pc2_rd_lane3_dq[53]; 2 of 4762 endpoints miss, by 0.000189 ns in all
+
+Every other check passed as in release-2b, the rebuilt tile views among
+them. The record check is not applicable in a ``--record`` run, which
+wrote this run's figures to ``runs/signoff.csv`` (cell area 4,246.2 um2
+against 4,342.9 um2, the resized buffers being smaller). ``make measure`` on this run passes everything but flat
+hold at SS on the read bits (-4.0 ps on 2,304 paths, against -4.8 ps in
+release-2), and the shift simulation passes all 24 chains of the final
+netlist. The lane report was not run again, and the committed one is
+release 1.1's.
+

@@ -27,12 +27,22 @@ repeater on each TSV input pin over 50 ps of slew (run tile-route-17).
 The partition's layout is release 1.0's, and its committed views rebuild byte for
 byte.
 
+Since release 1.1 the tile's read trim gives every read bit and strobe a
+port buffer of five sizes in three flavours and routes the nets of the
+resized buffers again on the routed tile (run tile-route-19, on
+release-2's tile from its clock trim on). Its sign-off reads SIGNOFF
+OPEN, the read window at the tile pins 0.3 ps short in setup and 0.2 ps
+in hold at SS, against 2.0 and 1.9 ps in release 1.1; every other check
+passes as in release 1.1. That flow is at the head of `main` with its tile views, and
+no release has been cut from it.
+
 The design is **not signed off** as a whole. The partition `hci_pchan`
 is signed off: SIGNOFF PASS in modes `func` and `shift` at SS, TT and
 FF, its read window meeting the +-45 ps at its pins with +2.1 ps of
 setup and +2.5 ps of hold at SS. The tile `hci_tile` fails one target:
-the read window at the tile pins misses by about 2 ps at SS (-2.0 ps of
-setup, -1.9 ps of hold; met at TT and FF), after five attempts. Its
+the read window at the tile pins misses at SS, by about 2 ps in release
+1.1 (-2.0 ps of setup, -1.9 ps of hold) and by -0.3 and -0.2 ps after
+the sixth attempt (run tile-route-19); it is met at TT and FF. Its
 sign-off in run release-2 passed 29 checks, among them clocks,
 electrical, IR, DRC on the sampled windows, LVS and routing, and every
 other path of both modes at every corner (setup +2.2 ps and hold
@@ -67,11 +77,11 @@ project's scripts (`make measure`, `make lane-report`).
 | Tile `clk_core` port registers against their mean arrival (sign-off) | 44.4 ps | 26.3 ps at SS |
 | Tile capture lanes, 32 lanes (Gelada-HCI lane report) | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.3 ps at SS (85.1 ps at FF) |
 | Tile read window, 32 lanes, nominal | +-45 ps | bits 6.9 to 20.1 ps ahead of `rdqs` at SS, 2.1 to 14.4 ps at FF |
-| Tile read window with uncertainty and derates | +-45 ps | **missed**: setup -2.0 ps (427 of 4,762 endpoints) and hold -1.9 ps (976) at SS; met at TT (+2.6 / +6.2 ps) and FF (+3.2 / +10.8 ps) |
+| Tile read window with uncertainty and derates | +-45 ps | **missed**: setup -2.0 ps (427 of 4,762 endpoints) and hold -1.9 ps (976) at SS; met at TT (+2.6 / +6.2 ps) and FF (+3.2 / +10.8 ps). Run tile-route-19: setup -0.3 ps (6 endpoints) and hold -0.2 ps (2) at SS, +4.0 / +6.3 ps at TT, +4.6 / +10.2 ps at FF |
 | Tile setup and hold, all paths but the read window | 0 | met in both modes at SS, TT and FF; worst setup +2.2 ps at SS (`pc4_tsv_rd_lane3[13]`), worst hold +1.3 ps at FF |
 | Flat timing across the hierarchy | 0 | setup +2.3 ps at SS, +6.5 ps at FF; hold -4.8 ps at SS on read window bits (2,096 paths), +0.1 ps at FF; minimum input delays delivered to every partition (least 32.8 ps against 25 on the register bus, 17.3 ps against 10 on the log read data, at FF) |
 | Tile IR drop | 2.5% | 2.02% VDD, 2.12% VSS (estimate: the log macro's power is typical only) |
-| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in about 551 of 1,456 windows (three draws of sign-off's deck, run release-2b; see open items) |
+| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in about 633 of 1,456 windows (four draws of sign-off's deck on the GDS of release-2; see open items) |
 | Tile LVS | clean | clean (metal traced to the cells' pins, as the kit has no deck) |
 | Tile routing | no violations | none |
 | Tile slew, capacitance, fanout | Liberty and SDC limits | met (sign-off electrical); clock slew 49.8 ps at TT against 60 |
@@ -82,7 +92,7 @@ project's scripts (`make measure`, `make lane-report`).
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 30/30, 19/20 |
 | Coverage, lines and branches | 90% | 100%, 100% |
 | Four-state outputs after reset | none unknown | none unknown |
-| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile SIGNOFF OPEN on the read window at its pins (run release-2b) |
+| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile SIGNOFF OPEN on the read window at its pins (runs release-2b and tile-route-19) |
 
 ## Repository
 
@@ -144,21 +154,25 @@ reruns when the content of its inputs changes.
 
 Open items stand in `signoff/pending`, each with its figure and run.
 
-* The read window at the tile pins misses by about 2 ps at SS: -2.0 ps
-  of setup and -1.9 ps of hold in sign-off of run release-2, after the
-  read trim; it is met at TT and FF. The tile times each partition by
+* The read window at the tile pins misses at SS: -2.0 ps of setup and
+  -1.9 ps of hold in sign-off of run release-2 after the read trim of
+  release 1.1, and -0.3 ps (6 endpoints) and -0.2 ps (2) in sign-off of
+  run tile-route-19 after the bit-by-bit trim; it is met at TT and FF. The tile times each partition by
   its model, whose arcs from `clk_core` to the read ports are derated
   whole, so each partition's bits together keep about 2 ps less than
   their spread needs at SS, and a flavour step of a port buffer (about
   4.5 ps) is coarser than that. Each bit alone keeps only 0.6 to
   2.1 ps of setup plus hold. Six attempts are recorded (tile-route-5,
-  -6, -7, -11, -13 and -18, specification 11.3). The sixth gave each
-  bit a port buffer of another size as well: in the timer it leaves
-  -0.02 to +0.12 ps on the old wires, and the new wires of 4,438 nets
-  could not be routed on the routed tile. Met with margin, the window
-  needs shorter or less derated arcs in the partition's model.
+  -6, -7, -11, -13 and -19, specification 11.3). The sixth gives each
+  bit a port buffer of another size as well and routes the 4,430 nets
+  of the resized buffers again: the timer reads -0.02 to +0.12 ps on the
+  old wires, and the new wires leave -0.3 and -0.2 ps. A second round on
+  the new wires made PC7's hold -1.0 ps (run tile-route-20, not taken).
+  Met with margin, the window needs shorter or less derated arcs in the
+  partition's model.
 * Flat timing (`make measure-flat-timing`, run release-2) fails hold
-  by 4.8 ps at SS on read window bits at the tile pins (2,096 paths),
+  by 4.8 ps at SS on read window bits at the tile pins (2,096 paths;
+  -4.0 ps on 2,304 paths in run tile-route-19),
   where sign-off's model reads -1.9 ps: the model places the bits
   about 3 ps later against `rdqs` than the flat netlists do. Everything
   else passes there, at SS and FF. Sign-off does not judge flat timing.
@@ -172,9 +186,9 @@ Open items stand in `signoff/pending`, each with its figure and run.
   others. The partition's draws with seeds 1 to 9 pass and check all
   60 windows together, which `scripts/drc_window_cover.py` establishes
   from the runs' window files (`make drc-cover-pchan`, part of `make
-  signoff`). The tile's three draws pass and check about 551 windows,
-  at 40 minutes a draw on 6 cores; the tile has not been checked over
-  every window.
+  signoff`). The tile's four draws on the GDS of release-2 pass and check about
+  633 windows, 82 of them new in the fourth, at 40 minutes a draw on 6
+  cores; the tile has not been checked over every window.
 * The TSV input margin is thin: +2.2 ps at SS on
   `pc4_tsv_rd_lane3[13]`. The tree stage repeats the pins over 50 ps
   of slew on the placement estimate, and one pin under it there,
