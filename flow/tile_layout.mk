@@ -17,7 +17,7 @@ TILE_KLAYOUT        := klayout -zz
 TILE_KIT            := $(FLOW_HOME)/platforms/asap7
 TILE_VIEW_INPUTS     = $(TILE_PCHAN)/hci_pchan.lef $(foreach corner,SS FF,$(TILE_PCHAN)/hci_pchan_$(corner).lib)
 
-.PHONY: tile-cts tile-groute tile-groute-selftest tile-route tile-clock-trim tile-read-trim tile-eco tile-final tile-gds
+.PHONY: tile-cts tile-groute tile-groute-selftest tile-route tile-clock-trim tile-read-trim tile-read-eco tile-read-eco-selftest tile-eco tile-final tile-gds
 
 # Figures of one stage at each corner, one session a corner
 # Arguments: stage, parasitics (placement or extract)
@@ -119,16 +119,56 @@ tile-read-trim: tile-clock-trim
 	  "$(TILE_BUILD)/read_trim.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_ROUTE_THREADS=$(TILE_ROUTE_THREADS) $(TILE_OPENROAD) flow/tile/read_trim.tcl
 
+# Bits still short of the read window on the routed wires take the port
+# buffer that leaves them the most among those whose metal keeps every
+# via that lands on them, so that no net is routed again: chosen on the
+# extracted wires in one session, applied to the read trim stage's
+# database in another, with the router's check over the swapped cells'
+# rows before and after
+TILE_READ_ECO_SWAPS := $(TILE_BUILD)/reports/read_eco_swaps.txt
+tile-read-eco: tile-read-trim
+	@$(TILE_STAGE) read_eco_choice $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/tile/read_ports.tcl flow/tile/read_eco.tcl \
+	   $(TILE_BUILD)/read_trim.odb $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_READ_ECO_SWAPS)" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(TILE_OPENROAD) flow/tile/read_eco.tcl
+	@$(TILE_STAGE) read_eco_before $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/fill.tcl flow/tile/read_eco_apply.tcl $(TILE_BUILD)/read_trim.odb \
+	   $(TILE_READ_ECO_SWAPS)" \
+	  "$(TILE_BUILD)/reports/read_eco_drc_before.txt" \
+	  $(TILE_ENV) TILE_READ_ECO_SWAPS=$(TILE_READ_ECO_SWAPS) TILE_READ_ECO_STEP=before \
+	  $(TILE_OPENROAD) flow/tile/read_eco_apply.tcl
+	@$(TILE_STAGE) read_eco $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/fill.tcl flow/tile/read_eco_apply.tcl $(TILE_BUILD)/read_trim.odb \
+	   $(TILE_READ_ECO_SWAPS) $(TILE_BUILD)/reports/read_eco_drc_before.txt" \
+	  "$(TILE_BUILD)/read_eco.odb" \
+	  $(TILE_ENV) TILE_READ_ECO_SWAPS=$(TILE_READ_ECO_SWAPS) TILE_READ_ECO_STEP=apply \
+	  $(TILE_OPENROAD) flow/tile/read_eco_apply.tcl
+
+# The stage's check seen to fail: eight port buffers given a BUFx12f,
+# whose metal does not keep their vias
+tile-read-eco-selftest:
+	@dir=$(TILE_BUILD)/read_eco_selftest; rm -rf $$dir; \
+	for step in before apply; do \
+	  $(TILE_ENV) TILE_READ_ECO_SWAPS=tests/cases/read_eco_bad_swaps.txt TILE_READ_ECO_STEP=$$step \
+	    TILE_READ_ECO_DIR=$$dir $(TILE_OPENROAD) flow/tile/read_eco_apply.tcl > $$dir.$$step.log 2>&1 || break; \
+	done; \
+	if grep -q "router check markers that the swaps brought" $$dir.apply.log && [ ! -f $$dir/read_eco.odb ]; then \
+	  grep "^Router check markers" $$dir/read_eco_apply.txt; echo "tile-read-eco-selftest: PASS (bad swaps refused)"; \
+	else \
+	  echo "tile-read-eco-selftest: FAIL (bad swaps not refused)"; exit 1; \
+	fi
+
 # The last setup, hold and slew misses take faster or slower flavours of
 # their own cells, with no change to the wires: the functional mode
 # first, then shift mode, whose hold at FF on the TSV read inputs missed
 # by 2.5 ps after the functional round alone (tile-route-10)
-tile-eco: tile-read-trim
+tile-eco: tile-read-eco
 	@$(TILE_STAGE) eco_func $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/read_trim.odb \
+	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/read_eco.odb \
 	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/eco_func.odb" \
-	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_ECO_MODE=func TILE_ECO_INPUT=read_trim TILE_ECO_OUTPUT=eco_func \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_ECO_MODE=func TILE_ECO_INPUT=read_eco TILE_ECO_OUTPUT=eco_func \
 	  $(TILE_OPENROAD) flow/tile/eco.tcl
 	@$(TILE_STAGE) eco $(TILE_BUILD) \
 	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/eco_func.odb \

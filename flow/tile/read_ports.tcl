@@ -3,6 +3,19 @@
 # Read port buffers and their slacks at the tile pins
 # ----------------------------------------------------------------------
 
+# A routed tile at SS under the mode's constraints, its wires not yet
+# read into the timer
+proc read_tile_ss {odb} {
+  suppress_message STA 1212
+  foreach lib [list {*}[corner_libs SS $::vt_list] $::log_ram_lib [pchan_lib SS]] {
+    read_liberty $lib
+  }
+  read_db $odb
+  set ::clock_tree_built 1
+  uplevel #0 [list read_sdc $::env(TILE_SDC)]
+  uplevel #0 [list source $::kit_dir/setRC.tcl]
+}
+
 proc port_driver {port} {
   foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -42,4 +55,16 @@ proc swap_shift {inst master port {clock 0}} {
     sta::delays_invalid
   }
   return [list [expr {$new_setup - $setup}] [expr {$new_hold - $hold}]]
+}
+
+# Port buffers of the read window: the sizes that fit in a BUFx12f's
+# footprint, in three flavours
+proc port_palette {} {
+  set palette {}
+  foreach size {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+    foreach flavour {SL L R} {
+      lappend palette ${size}_ASAP7_75t_$flavour
+    }
+  }
+  return $palette
 }

@@ -8,18 +8,11 @@ source flow/common/fill.tcl
 source flow/tile/read_ports.tcl
 set_thread_count $thread_count
 
-suppress_message STA 1212
-foreach lib [list {*}[corner_libs SS $vt_list] $log_ram_lib [pchan_lib SS]] {
-  read_liberty $lib
-}
-read_db $build_dir/clock_trim.odb
+read_tile_ss $build_dir/clock_trim.odb
 
 # The clock trim stage's parasitics are those of these wires. With the
 # wires extracted in this session, the router later read 299,771
 # markers at 20% of its first pass on untouched nets (run tile-route-18).
-set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
-source $kit_dir/setRC.tcl
 read_spef $report_dir/clock_trim.spef
 
 set db    [ord::get_db]
@@ -57,14 +50,7 @@ proc partition_slacks {index} {
 # its partition, that leave the bit the most of setup and hold. The
 # sizes are those that fit in the BUFx12f's footprint, 0.5 to 1.5 ps
 # apart at SS.
-set sizes    {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f}
-set flavours {SL L R}
-set palette  {}
-foreach size $sizes {
-  foreach flavour $flavours {
-    lappend palette ${size}_ASAP7_75t_$flavour
-  }
-}
+set palette [port_palette]
 
 # A bit that keeps this much at its present buffer is left alone, so that
 # the fewest nets are routed again
