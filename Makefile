@@ -50,25 +50,31 @@ views: pchan-views
 # Both levels to GDS from the committed sources, the tile on the views of
 # the routed partition, then the full sign-off of each level and the
 # project's own measurements and the lane report. The partition's sign-off
-# and its further DRC draws run beside the tile's flow, on 3 cores
-# against the router's 8. Every step runs, and
-# the target fails if any of them failed. It takes hours and runs
-# outside CI.
+# runs beside the tile's flow, on 3 cores against the router's 8; its
+# further DRC draws, the measurements, the shift simulation and the lane
+# report run beside the tile's sign-off, which needs only the partition's
+# own verdict (run release-3 waited 55 minutes for the draws when they
+# came first). Every step runs, and the target fails if any of them
+# failed. It takes hours and runs outside CI.
 signoff:
 	$(MAKE) pchan-final
 	$(MAKE) pchan-views PCHAN_VIEWS_INPUT=$(PCHAN_BUILD)/final.odb
 	$(MAKE) handoff-copy-pchan
 	@status=0; \
-	{ signoff run signoff/hci_pchan.toml -j 3 --out build/signoff/hci_pchan > build/signoff_hci_pchan.log 2>&1; \
-	  pchan_status=$$?; $(MAKE) pchan-drc-seeds && exit $$pchan_status; } & pchan=$$!; \
+	signoff run signoff/hci_pchan.toml -j 3 --out build/signoff/hci_pchan > build/signoff_hci_pchan.log 2>&1 & pchan=$$!; \
 	{ $(MAKE) tile-final && $(MAKE) handoff; } || status=1; \
 	wait $$pchan || status=1; \
 	cat build/signoff_hci_pchan.log; \
+	{ beside_status=0; \
+	  $(MAKE) pchan-drc-seeds || beside_status=1; \
+	  $(MAKE) drc-cover-pchan || beside_status=1; \
+	  $(MAKE) measure || beside_status=1; \
+	  $(MAKE) scan-sim SCAN_SIM_STAGE=final || beside_status=1; \
+	  $(MAKE) lane-report HANDOFF_RUN=$(SIGNOFF_RUN) || beside_status=1; \
+	  exit $$beside_status; } > build/signoff_beside.log 2>&1 & beside=$$!; \
 	signoff run signoff/hci_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/hci_tile || status=1; \
-	$(MAKE) drc-cover-pchan || status=1; \
-	$(MAKE) measure || status=1; \
-	$(MAKE) scan-sim SCAN_SIM_STAGE=final || status=1; \
-	$(MAKE) lane-report HANDOFF_RUN=$(SIGNOFF_RUN) || status=1; \
+	wait $$beside || status=1; \
+	cat build/signoff_beside.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------
