@@ -457,7 +457,10 @@ interface specification, and the test or run that covers it.
        -1.9 ps of hold at SS (run release-2); trimmed bit by bit with
        buffers of other sizes and their nets routed again, -0.3 ps of
        setup and -0.2 ps of hold at SS in the final report (run
-       tile-route-19)
+       tile-route-19); with swaps that keep the routed wires on the
+       bits still short, -0.004 ps of setup (2 endpoints) and
+       -0.035 ps of hold (1) at SS in sign-off (runs tile-route-21 and
+       release-3)
    * - EG-2
      - One chain cannot centre both corners unless the strobe arc
        scales between corners like the data arcs, and slower flavours
@@ -536,8 +539,11 @@ interface specification, and the test or run that covers it.
        tile-route-19 the shifts of five sizes in three flavours are
        measured on three bits, and bits short of 0.4 ps take their entry
        again from their own slacks; the new wires then moved a few bits
-       by about 0.3 ps.
-     - Read trim report of run tile-route-11
+       by about 0.3 ps. From run tile-route-21 the read ECO stage times
+       every bit short of 0.3 ps on the extracted routed wires and
+       tries each entry on it alone.
+     - Read trim report of run tile-route-11; read ECO report of run
+       tile-route-21
    * - RT-3
      - A base die that times the tile's model sees whole arcs of about
        500 ps from ``clk_core`` to ``rd_*`` and ``rdqs``, whose derates

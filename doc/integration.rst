@@ -21,10 +21,12 @@ structure and budgets in the specification.
 
 The tile is handed over as a hard block with the views of section 10.
 Its outline and pins are fixed by the committed outline and pin table
-(sections 2 and 3). The figures below come from run release-2, the
-build of release 1.1 from a clean checkout, unless another run is named;
+(sections 2 and 3). The figures below come from run release-3, the
+build of release 1.2 from a clean checkout, unless another run is named;
 the views committed in ``handoff/`` are that run's, with timing models
-indexed by input slew (section 10). Release 1.0 (run release-1) was
+indexed by input slew (section 10). Release-3's partition and clock
+trees are those of run release-2 (release 1.1), whose figures stand
+where that run is named. Release 1.0 (run release-1) was
 built on views at an ideal slew; where a figure of it is still given,
 its run is named. The design is not signed off, and the misses that
 concern an integrator are stated where they arise.
@@ -167,11 +169,12 @@ against ``rdqs`` with credit for the shared path, or on the flat tile.
 
 The table gives the lane figures of runs release-1 and release-2
 without derates, from the lane report of each run, which lists every
-lane at SS and FF; the committed lane report (Gelada-HCI lane report)
-is that of release-2. A partition pin is read there at the cell
+lane at SS and FF, and release-3's read launch offsets; release-3's
+capture figures equal release-2's. The committed lane report
+(Gelada-HCI lane report) is that of release-3. A partition pin is read there at the cell
 that drives it.
 
-.. table:: Lane figures (runs release-1 and release-2)
+.. table:: Lane figures (runs release-1, release-2 and release-3)
 
    ==============================================  ===================  ===================  ==========
    Figure                                          SS                   FF                   Limit
@@ -180,19 +183,22 @@ that drives it.
    Capture skew from the tile's ``wdqs`` pin       15.9 / 15.9 ps       13.4 / 13.4 ps       25 ps
    Read launch offset at the tile pins, release-1  -18.9 to -5.4 ps     -13.7 to -1.9 ps     +-45 ps
    Read launch offset at the tile pins, release-2  -20.1 to -6.9 ps     -14.4 to -2.1 ps     +-45 ps
+   Read launch offset at the tile pins, release-3  -19.6 to -8.2 ps     -15.2 to -3.4 ps     +-45 ps
    ==============================================  ===================  ===================  ==========
 
 The read offsets are nominal. Sign-off checks the same window with the
 setup and hold uncertainty and the 5% derates. At the partition pins it
 passes with +2.1 ps of setup and +2.5 ps of hold at SS. At
 the tile pins, on the partition's views indexed by slew, sign-off of
-run release-2 reads -2.0 ps of setup (427 of 4,762 endpoints) and
--1.9 ps of hold (976) at SS after the read trim, +2.6 and +6.2 ps at
-TT, and +3.2 and +10.8 ps at FF; flat timing of both netlists reads
-+3.5 ps of setup and -4.8 ps of hold at SS on those bits. Release 1.0,
-on views at an ideal slew, read -0.2 ps of setup at SS. The read window
-at the tile pins is therefore not met at SS, by about 2 ps. The capture
-lanes meet their limits in both runs.
+run release-3 reads -0.004 ps of setup (2 of 4,762 endpoints,
+``pc7_rd_lane0_dq[23]``) and -0.035 ps of hold (1,
+``pc7_rd_lane0_dq[19]``) at SS after the read trim and the read ECO
+stage, +4.0 and +6.2 ps at TT, and +4.6 and +10.1 ps at FF; release 1.1
+read -2.0 and -1.9 ps at SS (run release-2). Flat timing of both
+netlists reads +2.3 ps of setup and -4.0 ps of hold at SS on those
+bits. The read window at the tile pins is therefore not met at SS,
+by 0.035 ps in sign-off and by 4.0 ps of hold in flat timing. The capture
+lanes meet their limits in every run.
 
 4.3 Port budgets
 ----------------
@@ -342,7 +348,7 @@ The drops of the two levels add, so the limit is shared out as below
    ================================  ===========  ==========  ==========================================
    Level                             Budget       At 0.7 V    Measured
    ================================  ===========  ==========  ==========================================
-   Tile, bumps to partition pins     2.5%         17.5 mV     2.02% on VDD, 2.12% on VSS (release-2)
+   Tile, bumps to partition pins     2.5%         17.5 mV     2.02% on VDD, 2.12% on VSS (release-3)
    Partition, M6 pins to cells       0.5%         3.5 mV      0.32% (release-2)
    Total                             3.0%         21.0 mV
    ================================  ===========  ==========  ==========================================
@@ -419,7 +425,7 @@ are listed below.
 The LEF and Liberty of both levels are committed in ``handoff/``, each
 under a comment that names its generator, and sign-off compares them
 with the ones just built. ``make handoff-update`` copies new ones in.
-The lane report of run release-2 (Gelada-HCI lane report), from
+The lane report of run release-3 (Gelada-HCI lane report), from
 the same databases as the committed views, is committed beside them.
 The kit has one extraction model, so the three SPEF files of a level
 hold the same parasitics and differ only in the corner that names them.

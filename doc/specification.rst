@@ -968,9 +968,23 @@ sign-off of run tile-route-19, +4.0 and +6.3 ps at TT, and +4.6 and
 what the timer read on the old ones: a second round that gave the bits
 still short another buffer read -1.0 ps of hold in PC7 once their nets
 were routed (run tile-route-20), and was not taken.
-Met with margin, the window at the tile pins needs shorter or less
-derated arcs from ``clk_core`` to the read ports in the partition's
-model.
+
+The read ECO stage therefore moves the last bits without new wires. On
+the extracted routed tile, each bit short of 0.3 ps at SS takes the
+palette entry that leaves it the most among those whose M1, out to
+twice the spacing around every via that lands on the cell or on its
+row's neighbours, brings no metal of another pin and covers the via as
+before, so that the timer reads the final wires. The router's own check
+over the swapped rows runs before and after, and the stage stops on a
+new marker. On the wires of run tile-route-19 it swaps 78 buffers, and
+sign-off reads -0.004 ps of setup (2 endpoints, ``pc7_rd_lane0_dq[23]``)
+and -0.035 ps of hold (1 endpoint, ``pc7_rd_lane0_dq[19]``) at SS, +4.0
+and +6.2 ps at TT, and +4.6 and +10.1 ps at FF (run tile-route-21, and
+release-3 from a clean checkout). Those two bits have no entry inside
+their window: the two nearest lie 0.8 ps of setup and 1.2 ps of hold
+apart. Met with margin, the window at the tile pins needs shorter or
+less derated arcs from ``clk_core`` to the read ports in the
+partition's model.
 
 11.4 Clock skew and insertion
 -----------------------------

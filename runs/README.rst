@@ -68,6 +68,9 @@ a stage that the run did not reach.
    tile-route-18  tile       trim       -         -         -          -         -       -
    tile-route-19  tile       sign-off   +9.9      0         +12.2      0         0       4,246
    tile-route-20  tile       final      +9.9      0         +12.2      -         -       -
+   tile-route-21  tile       sign-off   +9.9      0         +12.2      0         0       4,246
+   release-3      partition  sign-off   +1.0      0         +2.5       0         0       3,275
+   release-3      tile       sign-off   +9.9      0         +12.2      0         0       4,246
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -155,3 +158,11 @@ from its clock trim on; its row reads as tile-route-13's, and its
 sign-off stands in its record (``runs/tile-route-19.rst``). Run
 tile-route-20 tried a second round on its wires, gives the final
 report alone and was not taken (same record).
+
+Run tile-route-21 added the read ECO stage, which swaps port buffers
+only where the new cell's metal keeps the routed wires, on the tile of
+tile-route-19 from its read trim on; its row reads as tile-route-13's,
+and its sign-off of the slack and LVS checks stands in its record
+(``runs/tile-route-21.rst``). Run release-3 is ``make signoff`` from a
+clean clone for release 1.2 (``runs/release-3.rst``); its rows read as
+release-2's, and its tile equals tile-route-21's.
