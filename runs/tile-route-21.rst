@@ -110,13 +110,13 @@ database of this run (21 minutes for slack, 14 for LVS):
 
 .. table:: Read window at the tile pins, sign-off's slack check (ps)
 
-   ======  ======================================  ======================================
-   Corner  tile-route-19                           tile-route-21
-   ======  ======================================  ======================================
-   SS      setup -0.3 (6 endpoints), hold -0.2 (2)  setup -0.004 (2), hold -0.035 (1)
-   TT      setup +4.0, hold +6.3                   setup +4.0, hold +6.2
-   FF      setup +4.6, hold +10.2                  setup +4.6, hold +10.1
-   ======  ======================================  ======================================
+   ======  ========================================  ================================
+   Corner  tile-route-19                             tile-route-21
+   ======  ========================================  ================================
+   SS      setup -0.3 (6 endpoints), hold -0.2 (2)   setup -0.004 (2), hold -0.035 (1)
+   TT      setup +4.0, hold +6.3                     setup +4.0, hold +6.2
+   FF      setup +4.6, hold +10.2                    setup +4.6, hold +10.1
+   ======  ========================================  ================================
 
 ::
 
