@@ -43,23 +43,37 @@ handoff-pchan-views:
 	@$(MAKE) --no-print-directory pchan-views PCHAN_VIEWS_INPUT=$(PCHAN_BUILD)/final.odb
 
 # The tile reads the partition's views of the same corner, and writes
-# its abstract in the SS session. The three corners run side by side on
-# HANDOFF_THREADS each (about 7 minutes a corner for the slew grid).
+# its abstract in the functional SS session. The six sessions, a corner
+# and a mode each, run three at a time on HANDOFF_THREADS each (about 7
+# minutes a session for the slew grid), and the two modes' models of
+# each corner are then merged.
 HANDOFF_TILE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),handoff-tile-view-$(corner))
-.PHONY: $(HANDOFF_TILE_VIEWS)
+HANDOFF_TILE_MODE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),handoff-tile-view-$(mode)-$(corner)))
+.PHONY: $(HANDOFF_TILE_VIEWS) $(HANDOFF_TILE_MODE_VIEWS)
 
 handoff-tile-views: handoff-pchan-views
-	@$(MAKE) --no-print-directory -j $(words $(HANDOFF_CORNERS)) $(HANDOFF_TILE_VIEWS)
+	@$(MAKE) --no-print-directory -j $(words $(HANDOFF_CORNERS)) $(HANDOFF_TILE_MODE_VIEWS)
+	@$(MAKE) --no-print-directory $(HANDOFF_TILE_VIEWS)
 
-$(HANDOFF_TILE_VIEWS): handoff-tile-view-%:
-	@abstract=; [ $* = SS ] && abstract=$(TILE_BUILD)/views/hci_tile.lef; \
-	$(HANDOFF_STAGE) views_$* $(TILE_BUILD) \
+$(HANDOFF_TILE_MODE_VIEWS): handoff-tile-view-%:
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	abstract=; [ $$corner = SS ] && [ $$mode = func ] && abstract=$(TILE_BUILD)/views/hci_tile.lef; \
+	spef=$(TILE_BUILD)/views/hci_tile_$$corner.spef; [ $$mode = func ] || spef=; \
+	$(HANDOFF_STAGE) views_$${mode}_$$corner $(TILE_BUILD) \
 	  "$(TILE_COMMON) flow/common/extract.tcl flow/common/slew_model.tcl flow/common/views_merge.py \
 	   flow/tile/handoff.tcl $(TILE_BUILD)/final.odb \
-	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_PCHAN)/hci_pchan_$*.lib" \
-	  "$(TILE_BUILD)/views/hci_tile_$*.lib $(TILE_BUILD)/views/hci_tile_$*.spef $$abstract" \
-	  $(TILE_ENV) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$* HANDOFF_SDC=$(TILE_SDC) \
+	   $(wildcard constraints/*.sdc) $(TILE_PCHAN)/hci_pchan_$$corner.lib" \
+	  "$(TILE_BUILD)/views/$$mode/hci_tile_$$corner.lib $$spef $$abstract" \
+	  $(TILE_ENV) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	  HANDOFF_SDC=constraints/hci_tile_$$mode.sdc \
 	  $(HANDOFF_OPENROAD) flow/tile/handoff.tcl
+
+$(HANDOFF_TILE_VIEWS): handoff-tile-view-%:
+	@$(HANDOFF_STAGE) views_$* $(TILE_BUILD) \
+	  "flow/common/views_modes.py $(TILE_BUILD)/views/func/hci_tile_$*.lib $(TILE_BUILD)/views/shift/hci_tile_$*.lib" \
+	  "$(TILE_BUILD)/views/hci_tile_$*.lib" \
+	  python3 flow/common/views_modes.py $(TILE_BUILD)/views/hci_tile_$*.lib \
+	  $(TILE_BUILD)/views/func/hci_tile_$*.lib $(TILE_BUILD)/views/shift/hci_tile_$*.lib test_clk
 
 # ----------------------------------------------------------------------
 # Constraints of each mode, resolved on the routed databases

@@ -19,7 +19,7 @@ PCHAN_COMMON    := flow/common/platform.tcl flow/common/vt.tcl flow/common/stage
 PCHAN_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hci_pchan.json"))["files"]))' 2>/dev/null)
 
 .PHONY: pchan-synth pchan-floorplan pchan-pdn pchan-scan pchan-place pchan-views
-.PHONY: check-floorplan check-floorplan-selftest views-merge-selftest
+.PHONY: check-floorplan check-floorplan-selftest views-merge-selftest views-modes-selftest
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -82,14 +82,21 @@ PCHAN_VIEWS_INPUT ?= $(PCHAN_BUILD)/stitch.odb
 
 pchan-views: $(if $(findstring final.odb,$(PCHAN_VIEWS_INPUT)),,pchan-stitch)
 	@for corner in $(PCHAN_CORNERS); do \
+	  for mode in func shift; do \
+	    $(PCHAN_STAGE) views_$${mode}_$$corner $(PCHAN_BUILD) \
+	      "$(PCHAN_COMMON) flow/common/extract.tcl flow/common/slew_model.tcl flow/common/views_merge.py \
+	       flow/pchan/views.tcl $(PCHAN_VIEWS_INPUT) $(PCHAN_CONSTRAINTS)" \
+	      "$(PCHAN_BUILD)/views/$$mode/hci_pchan_$$corner.lib" \
+	      $(PCHAN_ENV) PCHAN_SDC=constraints/hci_pchan_$$mode.sdc PCHAN_CORNER=$$corner PCHAN_VIEWS_MODE=$$mode \
+	      PCHAN_VIEWS_INPUT=$(PCHAN_VIEWS_INPUT) \
+	      $(PCHAN_OPENROAD) flow/pchan/views.tcl || exit 1; \
+	  done; \
 	  $(PCHAN_STAGE) views_$$corner $(PCHAN_BUILD) \
-	    "$(PCHAN_COMMON) flow/common/extract.tcl flow/common/slew_model.tcl flow/common/views_merge.py \
-	     flow/pchan/views.tcl $(PCHAN_VIEWS_INPUT) \
-	     $(PCHAN_SDC) $(PCHAN_CONSTRAINTS)" \
+	    "flow/common/views_modes.py $(PCHAN_BUILD)/views/func/hci_pchan_$$corner.lib \
+	     $(PCHAN_BUILD)/views/shift/hci_pchan_$$corner.lib" \
 	    "$(PCHAN_BUILD)/views/hci_pchan_$$corner.lib" \
-	    $(PCHAN_ENV) PCHAN_SDC=$(PCHAN_SDC) PCHAN_CORNER=$$corner \
-	    PCHAN_VIEWS_INPUT=$(PCHAN_VIEWS_INPUT) \
-	    $(PCHAN_OPENROAD) flow/pchan/views.tcl || exit 1; \
+	    python3 flow/common/views_modes.py $(PCHAN_BUILD)/views/hci_pchan_$$corner.lib \
+	    $(PCHAN_BUILD)/views/func/hci_pchan_$$corner.lib $(PCHAN_BUILD)/views/shift/hci_pchan_$$corner.lib test_clk || exit 1; \
 	done
 
 # The merge of the slew grid, on a block of one input and one output at
@@ -118,6 +125,32 @@ views-merge-selftest:
 	  { echo "views-merge-selftest: FAIL (the merge stopped for another reason)"; \
 	    cat $(PCHAN_BUILD)/reports/views_merge_moved.log; exit 1; }
 	@echo "views-merge-selftest: PASS (merged grid as expected, moved arc stopped the merge)"
+
+# The merge of the modes, on a block whose shift model clocks scan_in and
+# scan_out by test_clk: the good case must keep the functional arcs and
+# add the shift ones, and a shift model whose load template differs must
+# stop the merge.
+VIEWS_MODES_CASE := tests/cases/views_modes
+
+views-modes-selftest:
+	@mkdir -p $(PCHAN_BUILD)/reports
+	@python3 flow/common/views_modes.py $(PCHAN_BUILD)/reports/views_modes_good.lib \
+	  $(VIEWS_MODES_CASE)_func.lib $(VIEWS_MODES_CASE)_shift.lib test_clk || \
+	  { echo "views-modes-selftest: FAIL (the good pair did not merge)"; exit 1; }
+	@tr -d ' \n' < $(PCHAN_BUILD)/reports/views_modes_good.lib | \
+	  grep -q 'pin("scan_out"){direction:output;capacitance:0.5000;timing(){related_pin:"clk";timing_type:rising_edge;cell_rise(template_1){index_1("1.00000,2.00000");values("100.00000,110.00000");}}timing(){related_pin:"test_clk";timing_type:rising_edge;cell_rise(template_1){index_1("1.00000,2.00000");values("300.00000,310.00000");}}}' && \
+	tr -d ' \n' < $(PCHAN_BUILD)/reports/views_modes_good.lib | \
+	  grep -q 'pin("test_clk"){direction:input;clock:true;capacitance:1.0000;}' || \
+	  { echo "views-modes-selftest: FAIL (the merged arcs are not the case's)"; exit 1; }
+	@if python3 flow/common/views_modes.py $(PCHAN_BUILD)/reports/views_modes_template.lib \
+	    $(VIEWS_MODES_CASE)_func.lib $(VIEWS_MODES_CASE)_shift_template.lib test_clk \
+	    > $(PCHAN_BUILD)/reports/views_modes_template.log 2>&1; then \
+	  echo "views-modes-selftest: FAIL (models with different templates were merged)"; exit 1; \
+	fi
+	@grep -q "template template_1 differs between the models" $(PCHAN_BUILD)/reports/views_modes_template.log || \
+	  { echo "views-modes-selftest: FAIL (the merge stopped for another reason)"; \
+	    cat $(PCHAN_BUILD)/reports/views_modes_template.log; exit 1; }
+	@echo "views-modes-selftest: PASS (arcs of both modes merged, a differing template stopped the merge)"
 
 # ----------------------------------------------------------------------
 # Floorplan and scan targets

@@ -31,11 +31,21 @@
 set slew_model_data_slews  {0 20 40 80 160 320}
 set slew_model_clock_slews {0 40}
 
+# Ports that the session's constraints hold constant (slew_model_parked)
+# are left out of the grid. A held clock pin still lends its slew where
+# it meets the clock path at a mux, which in shift mode moved rdqs's arc
+# from test_clk by 1.3 ps with a slew that the pin never has.
 proc slew_model_inputs {} {
-  set data [all_inputs -no_clocks]
+  set not_clocks [all_inputs -no_clocks]
+  set data {}
+  foreach port $not_clocks {
+    if {![info exists ::slew_model_parked] || [lsearch -exact $::slew_model_parked [get_full_name $port]] < 0} {
+      lappend data $port
+    }
+  }
   set clocks {}
   foreach port [all_inputs] {
-    if {[lsearch -exact $data $port] < 0} {
+    if {[lsearch -exact $not_clocks $port] < 0} {
       lappend clocks $port
     }
   }

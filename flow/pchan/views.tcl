@@ -12,7 +12,9 @@ set_thread_count 4
 set out_dir   $::env(PCHAN_BUILD)
 set views_dir $out_dir/views
 set corner    $::env(PCHAN_CORNER)
-file mkdir $views_dir
+set mode      $::env(PCHAN_VIEWS_MODE)
+set mode_dir  $views_dir/$mode
+file mkdir $mode_dir
 
 # One corner a session: with several loaded, every model would get the
 # slow corner's clock-to-output.
@@ -34,21 +36,31 @@ proc set_driving_cell {args} {}
 set ::writing_views 1
 read_sdc $::env(PCHAN_SDC)
 
+# In shift mode rdqs forwards test_clk, and is made a plain output of
+# test_clk for the same reason
+if {$mode eq "shift"} {
+  delete_generated_clock [get_clocks rdqs]
+  set_output_delay 0 -clock test_clk [get_ports rdqs]
+  set slew_model_parked {clk_core wdqs0 wdqs1 wdqs2 wdqs3 test_mode}
+}
+
 # A routed partition is extracted and its clocks propagated, so that the
-# arcs carry the built tree's latency
+# arcs carry the built tree's latency. The functional session's SPEF is
+# the one handed off.
+set spef_dir [expr {$mode eq "func" ? $views_dir : $mode_dir}]
 source $kit_dir/setRC.tcl
 set clock_net [[[ord::get_db_block] findBTerm clk_core] getNet]
 if {[$clock_net getWire] ne "NULL"} {
   set_propagated_clock [all_clocks]
-  extract_for_timing $views_dir/hci_pchan_$corner.spef
+  extract_for_timing $spef_dir/hci_pchan_$corner.spef
 } else {
   estimate_parasitics -placement
 }
 
 # Timing model indexed by the input slews, with the derates' cost in the
 # input constraints (slew_model.tcl)
-write_slew_model hci_pchan_$corner $views_dir/hci_pchan_$corner.lib $views_dir/slew_grid
+write_slew_model hci_pchan_$corner $mode_dir/hci_pchan_$corner.lib $mode_dir/slew_grid
 
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/hci_pchan.lef
 }

@@ -9,8 +9,10 @@ source flow/common/slew_model.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 
 set corner    $::env(HANDOFF_CORNER)
+set mode      $::env(HANDOFF_MODE)
 set views_dir $build_dir/views
-file mkdir $views_dir
+set mode_dir  $views_dir/$mode
+file mkdir $mode_dir
 
 # One corner a session, so that every arc is that corner's. The log
 # macro has a typical view only, which serves every corner.
@@ -31,20 +33,30 @@ read_sdc $::env(HANDOFF_SDC)
 # As generated clocks the pc<N>_rdqs ports would become clock pins of
 # their own with no arc from clk_core. Made plain outputs of clk_core,
 # they carry the strobe's clock-to-output beside that of the read data.
+# In shift mode they forward test_clk, and become outputs of test_clk.
 foreach pc {0 1 2 3 4 5 6 7} {
   delete_generated_clock [get_clocks pc${pc}_rdqs]
-  set_output_delay 0 -clock clk_core [get_ports "pc${pc}_rd_* pc${pc}_rdqs"]
+  if {$mode eq "func"} {
+    set_output_delay 0 -clock clk_core [get_ports "pc${pc}_rd_* pc${pc}_rdqs"]
+  } else {
+    set_output_delay 0 -clock test_clk [get_ports pc${pc}_rdqs]
+  }
+}
+if {$mode eq "shift"} {
+  set slew_model_parked [lmap port [get_ports {clk_core pclk pc*_wdqs* test_mode}] {get_full_name $port}]
 }
 
+# The functional session's SPEF is the one handed off
+set spef_dir [expr {$mode eq "func" ? $views_dir : $mode_dir}]
 source $kit_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_for_timing $views_dir/hci_tile_$corner.spef
+extract_for_timing $spef_dir/hci_tile_$corner.spef
 
 # Timing model indexed by the input slews, with the derates' cost in the
 # input constraints (slew_model.tcl)
-write_slew_model hci_tile_$corner $views_dir/hci_tile_$corner.lib $views_dir/slew_grid
+write_slew_model hci_tile_$corner $mode_dir/hci_tile_$corner.lib $mode_dir/slew_grid
 
-if {$corner ne "SS"} {
+if {$corner ne "SS" || $mode ne "func"} {
   exit
 }
 
