@@ -38,6 +38,7 @@ function_branch() {
   step pins_selftest make check-pins-selftest || return 1
   step lane_report_selftest make lane-report-selftest || return 1
   step views_merge_selftest make views-merge-selftest || return 1
+  step views_modes_selftest make views-modes-selftest || return 1
   step drc_cover_selftest make drc-cover-selftest || return 1
 }
 
@@ -82,11 +83,12 @@ done
 
 passed=$(cat "$log_dir"/*_branch.txt | grep -c '^PASS' || true)
 failed=$(cat "$log_dir"/*_branch.txt | grep -c '^FAIL' || true)
-expected=19
+# Every call of step above must report once
+expected=$(grep -cE '^ +step [a-z_]+ ' "$0")
 missing=$(( expected - passed - failed ))
-if [ "$missing" -gt 0 ]; then
-  echo "FAIL $missing steps did not run because an earlier step of their branch failed"
-  failed=$(( failed + missing ))
+if [ "$missing" -ne 0 ]; then
+  echo "FAIL $missing of $expected steps did not report, as an earlier step of their branch failed or a step was counted twice"
+  failed=$(( failed + (missing > 0 ? missing : -missing) ))
 fi
 
 echo "ci: $passed passed, $failed failed"
