@@ -234,25 +234,31 @@ the 32 ``wdqs`` pins have a buffer inside the tile.
 pins. ``rst_n`` resets the core registers of the top and of every
 partition and closes every capture lane. The top synchronizes it with
 two flip-flops on ``clk_core`` and distributes it through registers, so
-every core register leaves reset at the same ``clk_core`` edge. The
-write strobes must keep running during and after ``rst_n``.
+every core register enters and leaves reset at the same ``clk_core``
+edges. ``rst_n`` must stay low for at least 8 ``clk_core`` cycles
+(interface specification, section 2). The write strobes must keep
+running during and after ``rst_n``.
 ``presetn`` resets only the APB slave and the ``pclk`` side of its
 handshake.
 
-While ``rst_n`` is low ``throttle`` is high, ``alert``, ``tsv_wr_valid``
-and ``rd_valid`` are low, ``rdqs`` is held low, write bursts are not
-captured, and statuses and TSV read bursts are ignored. After release
-each partition stays disabled until software enables it (section 6).
+While the partitions are in reset ``throttle`` is high, ``alert``,
+``tsv_wr_valid`` and ``rd_valid`` are low, ``rdqs`` is held low, write
+bursts are not captured, and statuses and TSV read bursts are ignored.
+After release each partition stays disabled until software enables it
+(section 6).
 
 The stack's TSV receiver must reset with ``rst_n`` (design review
 DR-4). A burst that failed before a reset would otherwise be awaited by
 the stack forever, while the partition restarts its sequence numbers at
-0. For Q = 48 core cycles after ``rst_n`` is released, as the partition
-sees it, the partition sends nothing and ignores every status, so the
-statuses of bursts sent before the reset must arrive within that quiet
-period. With the stack's status latency S = 24 cycles this leaves 24
-cycles for the skew between the release of the tile's and the stack's
-reset.
+0. A partition goes on sending until it enters reset, four ``clk_core``
+edges after the synchronizer first samples ``rst_n`` low, so up to four
+bursts leave the tile while the stack is already in reset. The stack
+must ignore them. For Q = 48 core cycles after ``rst_n`` is released, as
+the partition sees it, the partition sends nothing and ignores every
+status, so the statuses of bursts sent before the reset must arrive
+within that quiet period. With the stack's status latency S = 24 cycles
+this leaves 24 cycles for the skew between the release of the tile's and
+the stack's reset.
 
 6 Software sequence after reset
 ===============================
@@ -374,12 +380,14 @@ assumption of the design and is not checked by the tile.
    ============  ==============================================================  ============================
    Partner       Condition                                                       Reason
    ============  ==============================================================  ============================
+   Base die      ``rst_n`` low for at least 8 ``clk_core`` cycles                Sending stops before release
    Stack         The TSV receiver resets with ``rst_n``                          Replay state after a reset
                                                                                  (DR-4)
    Stack         One status per received burst, in send order, within            Replay and quiet period
                  S = 24 cycles of the burst leaving the tile
    Host PHY      No write burst later than R = 16 cycles after ``throttle``      Log overflow
-                 rises at the pin
+                 rises at the pin, to the ``wdqs`` edge of the burst's
+                 earliest lane
    Host PHY      Lane-to-lane ``wdqs`` skew at the pins at most 0.75 T           Capture FIFO depth
                  (667 ps)
    Stack, PHY    ``clk_core`` aligned to the mean arrival at the port            Port budgets (DR-1)

@@ -73,11 +73,17 @@ At the partition, ``rst_n`` is synchronous to ``clk_core``. The top
 synchronizes the tile pin and distributes the result through registers,
 and each partition registers it once more at its pin. The top's own core
 registers take a matching stage, so every core register of the tile
-leaves reset at the same ``clk_core`` edge, three edges after the
-synchronizer's first stage. The write side of each capture FIFO is held
-in reset while its lane is closed (section 5.2), through a synchronizer
-on its own ``wdqs<L>``, so a core reset of any length resets every lane.
-The write strobes must keep running during and after ``rst_n``.
+enters and leaves reset at the same ``clk_core`` edges. Counted from the
+edge at which the synchronizer's first stage samples a change of
+``rst_n``, the core registers are in reset from the fourth edge after a
+fall through the third edge after a rise, and work from the fourth. The
+port states of section 11 hold over the same edges. ``rst_n`` must stay
+low for at least 8 ``clk_core`` cycles, so that every partition enters
+reset and stops sending before ``rst_n`` rises. The write side of each
+capture FIFO is held in reset while its lane is closed (section 5.2),
+through a synchronizer on its own ``wdqs<L>``, so a core reset resets
+every lane. The write strobes must keep running during and after
+``rst_n``.
 
 3 Tile ports
 ============
@@ -235,9 +241,11 @@ one of three outcomes.
    =========================================  ===========================  =======  =================================
 
 A burst popped while the partition is not ready (disabled after being
-enabled) is dropped without alert and counts in ``WR_DROPS``. The full
-test uses the occupancy after the previous edge, so an acknowledge in
-the same cycle does not make room for the burst.
+enabled) is dropped without alert and counts in ``WR_DROPS``. Bursts
+already logged are still sent, acknowledged and replayed while
+``CTRL.ENABLE`` is 0. The full test uses the occupancy after the
+previous edge, so an acknowledge in the same cycle does not make room
+for the burst.
 
 ``alert`` is high for exactly one cycle for each rejected burst and is
 loaded at cycle 1, one cycle after the capture read. Alerts therefore
@@ -272,7 +280,9 @@ A read request made at edge n returns its entry at the partition at edge
 n+4 and leaves on the TSVs at edge n+6. ``tsv_wr_lane<L>`` carries the
 lane's 64 data bits as bits 0 to 63 and a freshly generated CRC as bits
 64 to 71, steered as section 8 states. ``tsv_wr_lane<L>`` and
-``tsv_wr_seq`` hold their last values while ``tsv_wr_valid`` is low.
+``tsv_wr_seq`` hold their last values while ``tsv_wr_valid`` is low,
+except at the edge at which the partition enters reset, where
+``tsv_wr_lane<L>`` can load once more and ``tsv_wr_seq`` clears to 0.
 
 6 Replay
 ========
@@ -327,10 +337,11 @@ order, a stale status never carries the acknowledge index.
 6.3 Quiet period after reset
 ----------------------------
 
-For Q cycles after core reset ends the partition sends nothing and
-ignores every status. The stack's TSV receiver must reset with
-``rst_n``, so that statuses of bursts sent before the reset are either
-never returned or returned within the quiet period.
+For Q cycles after core reset ends the partition sends nothing. It
+ignores every status in that time and counts it in ``IGNORED_STATUSES``.
+The stack's TSV receiver must reset with ``rst_n``, so that statuses of
+bursts sent before the reset are either never returned or returned
+within the quiet period.
 
 7 Throttle
 ==========
@@ -339,7 +350,8 @@ never returned or returned within the quiet period.
 partition is not ready or if the occupancy after the previous edge is
 at or above ``THRESHOLD``, and with 0 otherwise. It is high throughout
 reset. The host must send no write burst later than R cycles after
-``throttle`` rises at the pins.
+``throttle`` rises at the pins. R counts from the rise of ``throttle`` at
+its pin to the ``wdqs`` edge of the burst's earliest lane at the pins.
 
 The default threshold is 40. With a host that obeys R, at most
 R + D + 2 bursts reach the log after the occupancy reaches the
@@ -368,11 +380,15 @@ A read burst is launched if ``CTRL.ENABLE`` is 1 when it is in the TSV
 input register, and is otherwise dropped and counted in ``RD_DROPS``. The
 read CRC uses the function of section 5.3 over the steered 64 bits.
 ``rd_lane<L>_dq`` and ``rd_lane<L>_crc`` hold their last values while
-``rd_valid`` is low.
+``rd_valid`` is low, except that they can load once more at the edge at
+which the partition enters reset.
 
 ``rdqs`` is ``clk_core`` through a clock gate and a delay matched to a
 launch flip-flop's clock-to-output, so its rising edge coincides with the
-launch of the data. It toggles while ``CTRL.ENABLE`` is 1 and is held low
+launch of the data. It first rises at the second edge after the edge
+that sets ``CTRL.ENABLE``. It last rises at the edge after the one that
+clears it, or at the edge at which the partition enters reset if that
+comes first, so every launched burst has its strobe edge. It is held low
 otherwise. All 72 bits of every lane change within 45 ps of the rising
 edge of ``rdqs`` at the partition pins, and the host samples them with a
 strobe that it delays itself.
@@ -454,9 +470,12 @@ ends the access with ``apb_pslverr`` and changes nothing in these cases:
 Otherwise the request crosses to ``clk_core`` by a request and
 acknowledge handshake whose address and data stay stable while the
 request is high. The core side passes it on the register bus, waits for
-``reg_ack`` and returns the read data. An access takes about 6 to 10
-``pclk`` cycles. Unmapped register addresses read 0 and ignore writes
-without an error.
+``reg_ack`` and returns the read data. From the edge that starts its
+setup phase to the edge at which ``apb_pready`` is sampled high, an
+access that the slave ends at once with ``apb_pslverr`` takes 3 ``pclk``
+cycles and every other access takes exactly 6, except one that waits
+for the slave to leave reset (section 11). Unmapped register addresses
+read 0 and ignore writes without an error.
 
 9.2 Register bus
 ----------------
@@ -483,8 +502,9 @@ so that event is not counted. Every register is reset by ``rst_n``.
    Address  Name                  Access  Reset     Fields
    =======  ====================  ======  ========  ============================================
    0x00     ``CTRL``              RW      0x0000    [0] ENABLE
-   0x01     ``STATUS``            RO      0x0008    [0] ENABLE, [1] LANES_OPEN, [2] READY,
-                                                    [3] THROTTLE, [7:4] WR_MAP_PENDING per lane,
+   0x01     ``STATUS``            RO      0x0008    [0] ENABLE, [1] LANES_OPEN (all four lanes
+                                                    open, section 5.2), [2] READY, [3] THROTTLE,
+                                                    [7:4] WR_MAP_PENDING per lane,
                                                     [11:8] RD_MAP_PENDING per lane
    0x02     ``THRESHOLD``         RW      0x0028    [6:0] throttle threshold
    0x03     ``OCCUPANCY``         RO      0x0000    [6:0] log occupancy
@@ -526,7 +546,7 @@ While a domain is in reset its ports accept no transfer.
                     are unaffected, registers keep their values.
    ===============  ==================================================================
 
-A core reset of any length clears the log pointers and every register.
+A core reset clears the log pointers and every register.
 After it the partition is disabled (``throttle`` high, lanes closed, no
 read launched, reads counted in ``RD_DROPS``) until software has written
 its maps and set ``CTRL.ENABLE``.
@@ -553,10 +573,10 @@ acknowledge before it starts a new access.
    cycles after ``rst_n`` rises
    Write burst in the first core cycle after   Not captured (lanes closed)
    ``rst_n`` rises
-   Status in the first core cycle after        Ignored (quiet period)
-   ``rst_n`` rises
-   TSV read burst in the first core cycle      Not launched, counted in ``RD_DROPS`` once the
-   after ``rst_n`` rises                       partition has left reset
+   Status in the first core cycle after        Ignored and not counted (the partition is still
+   ``rst_n`` rises                             in reset)
+   TSV read burst in the first core cycle      Ignored and not counted (the partition is still
+   after ``rst_n`` rises                       in reset)
    ==========================================  ====================================================
 
 12 Requests that meet
