@@ -82,6 +82,7 @@
       "+test=steering",
       "+test=apb",
       "+test=reset_core",
+      "+test=reset_write",
       "+test=reset_apb",
       "+test=lane_phase",
       "+test=map_change",

@@ -143,10 +143,14 @@ module capture_fifo #(
   // Invariants
   // ----------------------------------------------------------------------
 
-  // A write into a full FIFO would overwrite a burst not yet popped
+  // A write into a full FIFO would overwrite a burst not yet popped. A
+  // core reset clears read_pointer and lane_open at the same edge, two
+  // wdqs edges before the lane closes, so the pointers are compared only
+  // while both sides see the lane open. Nothing written in that window is
+  // ever popped.
   always_ff @(posedge lane_clk) begin
     if (lane_enabled)
-      assert (!(write_enable && write_pointer == ~read_pointer));
+      assert (!(lane_open && write_enable && write_pointer == ~read_pointer));
   end
 
 endmodule

@@ -14,6 +14,7 @@ module hci_tile_tb;
 
   localparam int      HISTORY        = 1024;
   localparam int      RESET_SETTLE   = 12;
+  localparam int      RESET_ENTRY    = 4;
   localparam int      STARTUP_RESET  = 24;
   localparam realtime PCLK_PERIOD    = 10.0;
   localparam realtime PCLK_OFFSET    = 0.111;
@@ -394,8 +395,12 @@ module hci_tile_tb;
     // Core cycle: drive, sample, check
     // --------------------------------------------------------------------
 
+    // The partition's registers reset at the fourth edge after the top's
+    // synchronizer samples rst_n low. A pulse shorter than that ends while
+    // tsv_wr_valid still carries bursts from before it, and the stack,
+    // reset at the fall, ignores them.
     function bit stack_receiving();
-      return rst_n === 1'b1;
+      return rst_n === 1'b1 && cycle > last_fall + RESET_ENTRY;
     endfunction
 
     function void drive_inputs();
@@ -1092,7 +1097,7 @@ module hci_tile_tb;
               phase[n][l] = 0.30 * period;
             "reset_core":
               phase[n][l] = (0.15 + 0.25 * l) * period;
-            "lane_phase":
+            "lane_phase", "reset_write":
               phase[n][l] = spread[n][l] * period;
             "test_mode":
               phase[n][l] = 0.0;
@@ -1818,6 +1823,50 @@ module hci_tile_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Core reset under host writes
+    // ------------------------------------------------------------------
+
+    // Hosts that obey throttle keep sending for R cycles after it rises,
+    // so every lane is still written when its core side clears the read
+    // pointer. Partitions alternate between full rate and gaps from one
+    // reset to the next.
+    task test_reset_write();
+      realtime widths [5];
+      int      delivered;
+
+      widths = '{3.0 * period, 10.0, 20.0, 60.0, 200.0};
+      startup();
+      for (int n = 0; n < PARTITIONS; n++)
+        stack[n].set_latency(1, 24);
+
+      for (int k = 0; k < 5; k++) begin
+        for (int n = 0; n < PARTITIONS; n++)
+          host[n].start(HOST_OBEY, 100000, ((n + k) % 2 == 0) ? 100 : 60);
+        wait_cycles(48 + $urandom_range(15, 0));
+        wait_models();
+        for (int n = 0; n < PARTITIONS; n++) begin
+          score(n);
+          delivered = int'(stack[n].accepted_count);
+          if (delivered < 8)
+            bench_error($sformatf("pc%0d: only %0d bursts delivered before reset %0d", n, delivered, k));
+        end
+
+        #($urandom_range(90, 10) * period / 100.0);
+        core_reset_fall();
+        $display("rst_n falls at %0.1f ns, cycle %0d, for %0.1f ns", $realtime, cycle, widths[k]);
+        #(widths[k]);
+        core_reset_rise();
+        repeat (7) @(posedge apb_clock);
+        enable_all();
+      end
+
+      wait_cycles(60);
+      for (int n = 0; n < PARTITIONS; n++)
+        host[n].start(HOST_IDLE, 0);
+      finish_run();
+    endtask
+
+    // ------------------------------------------------------------------
     // APB reset alone
     // ------------------------------------------------------------------
 
@@ -2179,6 +2228,7 @@ module hci_tile_tb;
         "steering":    test_steering(1, 1);
         "apb":         test_apb();
         "reset_core":  test_core_reset();
+        "reset_write": test_reset_write();
         "reset_apb":   test_apb_reset();
         "lane_phase":  test_lane_phase();
         "map_change":  test_map_change();
