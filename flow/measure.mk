@@ -154,6 +154,22 @@ define measure_selftest
 	echo "$@ $(1): the bad case failed as expected"
 endef
 
+# The same for a good case, which must exit zero with RESULT PASS last
+define measure_selftest_good
+	@mkdir -p $(MEASURE_SELFTEST)
+	@report=$(MEASURE_SELFTEST)/$(1).txt; rm -f $$report; \
+	if ! $(2) > $(MEASURE_SELFTEST)/$(1).log 2>&1; then \
+	  echo "$@ $(1): the good case failed, see $(MEASURE_SELFTEST)/$(1).log"; exit 1; \
+	fi; \
+	tail -n 1 $$report | grep -q "^RESULT PASS$$" || \
+	  { echo "$@ $(1): RESULT PASS missing from $$report"; exit 1; }; \
+	for pattern in $(3); do \
+	  grep -Eq "$$pattern" $$report || \
+	    { echo "$@ $(1): '$$pattern' missing from $$report"; exit 1; }; \
+	done; \
+	echo "$@ $(1): the good case passed as expected"
+endef
+
 # The small partition has a lane tree of ten buffers beside a bare
 # register, a core register behind twenty buffers that breaks hold, and
 # one read bit instead of 72 per lane
@@ -161,6 +177,13 @@ MEASURE_TIMING_CASE = env MEASURE_LEVEL=partition MEASURE_CORNER=SS \
   MEASURE_PCHAN_NETLIST=$(MEASURE_CASES)/measure_timing.v \
   MEASURE_PCHAN_SDC=$(MEASURE_CASES)/measure_timing.sdc \
   MEASURE_PCHAN_SPEF=$(MEASURE_CASES)/measure_timing.spef
+
+# Two small partitions whose core tree spreads 30 ps at SS. In the early
+# case rd_valid_reg hangs one buffer off the clk_core pin, about 170 ps
+# ahead of the tree, and in the level case seven buffers off it.
+MEASURE_CORE_CLOCK_CASE = env MEASURE_LEVEL=partition MEASURE_CORNER=SS \
+  MEASURE_PCHAN_SDC=$(MEASURE_CASES)/measure_core_clock.sdc \
+  MEASURE_PCHAN_SPEF=$(MEASURE_CASES)/measure_core_clock.spef
 
 # The tile case has 15 um between u_pchan2 and u_pchan3
 MEASURE_AREA_CASE = env MEASURE_LEVEL=tile MEASURE_TILE_DB=$(MEASURE_CASES)/measure_area_channels.def \
@@ -173,6 +196,14 @@ measure-selftest:
 	  $(MEASURE_STA) scripts/measure/lanes.tcl,"^wdqs0 .* FAIL$$" "^wdqs1 .* pass$$" "^lane0 .* FAIL")
 	$(call measure_selftest,core_clock,$(MEASURE_TIMING_CASE) MEASURE_REPORT=$$report \
 	  $(MEASURE_STA) scripts/measure/core_clock.tcl,"^FAIL skew" "^FAIL insertion")
+	$(call measure_selftest,core_clock_early,$(MEASURE_CORE_CLOCK_CASE) \
+	  MEASURE_PCHAN_NETLIST=$(MEASURE_CASES)/measure_core_clock_early.v MEASURE_REPORT=$$report \
+	  $(MEASURE_STA) scripts/measure/core_clock.tcl,"^FAIL skew .* every clk_core register$$" \
+	  "^every register +7 .* FAIL$$" "^read launch branch +3 " \
+	  "^core tree without launch branch +4( +[0-9.]+){3} +[0-7]?[0-9]\.[0-9] +not judged$$")
+	$(call measure_selftest_good,core_clock_level,$(MEASURE_CORE_CLOCK_CASE) \
+	  MEASURE_PCHAN_NETLIST=$(MEASURE_CASES)/measure_core_clock_level.v MEASURE_REPORT=$$report \
+	  $(MEASURE_STA) scripts/measure/core_clock.tcl,"^every register +7 .* pass$$" "^read launch branch +3 ")
 	$(call measure_selftest,flat_timing,$(MEASURE_TIMING_CASE) MEASURE_REPORT=$$report \
 	  $(MEASURE_STA) scripts/measure/flat_timing.tcl,"^hold +-[0-9]")
 	$(call measure_selftest,area,$(MEASURE_AREA_CASE) MEASURE_REPORT=$$report \

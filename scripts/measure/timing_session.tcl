@@ -193,7 +193,9 @@ proc finish {handle failures} {
 
 # The partition's read launch registers and the rdqs enable register run
 # on their own branch ahead of the core tree, for the read window at the
-# pins. Core clock figures leave them out and report them apart.
+# pins. Flat timing leaves them out of the mean core arrival, and the
+# core clock report shows them apart beside its figures over every
+# register.
 proc launch_branch_pin {name} {
   regsub {^u_pchan\d/} $name {} name
   foreach pattern {rd_lane*/CLK rd_valid_reg/CLK u_read_path.rdqs_enable_reg/CLK} {
