@@ -1161,6 +1161,9 @@ runs are listed below.
    ``reset_core``    ``rst_n`` alone in mid-traffic, lanes released between strobe
                      edges, bursts split around a reset, a fail before the resend, a
                      repair lost at reset, and the first access after release
+   ``reset_write``   Five ``rst_n`` pulses of 3 T to 200 ns in mid-traffic while every
+                     host writes for R cycles after ``throttle`` rises, at full rate
+                     and with gaps, every later burst scored
    ``reset_apb``     ``presetn`` alone in mid-traffic and during a write, and the first
                      access after release
    ``lane_phase``    Each lane's ``wdqs`` phase stepped across a period with lane skew
@@ -1231,11 +1234,13 @@ scan flip-flops and routing layers.
 13 Status
 =========
 
-RTL freeze is declared on the RTL of commit 63cb6ff, which is unchanged
-by the first full pass of both levels to GDS and sign-off. Later RTL
-changes need a reason from a report, a review or a failing test, and
-none was made in runs route-3 to route-10, tile-route-5 to tile-route-17,
-release-1 or release-2. Release 1.0 is commit 1ea5aef, built and signed
+RTL freeze is declared on the RTL of commit 6f405cf. It differs from the
+RTL of the first full pass (commit 63cb6ff) only in the capture FIFO's
+overwrite assertion, which synthesis ignores. Both levels synthesize to
+netlists byte for byte those of commit 63cb6ff, and sign-off proves the
+final netlists against this RTL. Later RTL changes need a reason from a
+report, a review or a failing test.
+Release 1.0 is commit 1ea5aef, built and signed
 off from a clean checkout in run release-1, and release 1.1 is commit
 25b70c2, built and signed off the same way in run release-2: the
 partition passes, and the tile is open on the read window at its pins
