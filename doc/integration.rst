@@ -412,10 +412,15 @@ is therefore a condition of the floorplan.
 
 ``make handoff`` writes the views of both levels from their routed
 databases into ``build/handoff/hci_pchan`` and ``build/handoff/hci_tile``.
-Each timing model is written in a session with one corner loaded, from
-the functional constraints without a driving cell, with the clocks
-propagated through the built trees and extracted parasitics. The views
-are listed below.
+Each timing model is written in a session with one corner and one mode
+loaded, without a driving cell, with the clocks propagated through the
+built trees and extracted parasitics. The model of a corner is the
+functional one with every arc of the shift session on ``test_clk``
+added (``flow/common/views_modes.py``), so the scan ports and the other
+ports in shift mode are timed on ``test_clk`` by the same model. A base
+die that parks ``test_clk`` in its functional mode and the functional
+clocks in its shift mode, as the tile does with the partition's model,
+reads each mode's arcs alone. The views are listed below.
 
 .. table:: Views of each level
 
@@ -425,7 +430,7 @@ are listed below.
    GDS                                          No          ``make pchan-final``, ``make tile-final``
    Netlist (Verilog)                            No          Final stage of each level
    Abstract LEF                                 Yes         Partition views, tile hand-off session
-   Liberty                 SS, TT, FF           Yes         One session a corner
+   Liberty                 SS, TT, FF           Yes         One session a corner and mode
    SPEF                    SS, TT, FF           No          Extraction in the same sessions
    SDC                     func, shift          No          Constraints read on the routed database
    ======================  ===================  ==========  =========================================

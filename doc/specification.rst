@@ -302,7 +302,10 @@ is left free. A capture cycle has ``scan_en`` at 0, so the functional
 paths between registers, including those between the lane and core
 domains, are timed on ``test_clk`` together with the shift paths. Port
 budgets in shift mode are 2.0 ns in and out. ``test_mode`` changes only
-while the clocks are stopped.
+while the clocks are stopped. The partition's timing model carries the
+arcs of its shift mode on ``test_clk`` beside the functional ones, so
+the tile's shift mode times the scan links between partitions, the scan
+ports and every other partition port on ``test_clk``.
 
 The tile has 24 scan chains. Chains 0 to 15 pass through the partitions
 from ``u_pchan0`` to ``u_pchan7`` in order, and chains 16 to 23 hold the

@@ -62,7 +62,7 @@ $(HANDOFF_TILE_MODE_VIEWS): handoff-tile-view-%:
 	$(HANDOFF_STAGE) views_$${mode}_$$corner $(TILE_BUILD) \
 	  "$(TILE_COMMON) flow/common/extract.tcl flow/common/slew_model.tcl flow/common/views_merge.py \
 	   flow/tile/handoff.tcl $(TILE_BUILD)/final.odb \
-	   $(wildcard constraints/*.sdc) $(TILE_PCHAN)/hci_pchan_$$corner.lib" \
+	   $(wildcard constraints/*.sdc) $(TILE_PCHAN)/func/hci_pchan_$$corner.lib $(TILE_PCHAN)/hci_pchan_$$corner.lib" \
 	  "$(TILE_BUILD)/views/$$mode/hci_tile_$$corner.lib $$spef $$abstract" \
 	  $(TILE_ENV) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
 	  HANDOFF_SDC=constraints/hci_tile_$$mode.sdc \

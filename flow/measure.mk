@@ -57,7 +57,7 @@ MEASURE_SPEF_partition = $(MEASURE_STAGE) spef_partition $(MEASURE_SCRATCH) \
 
 MEASURE_SPEF_tile = $(MEASURE_STAGE) spef_tile $(MEASURE_SCRATCH) \
   "flow/common/platform.tcl flow/common/vt.tcl flow/common/tile_platform.tcl \
-   scripts/measure/parasitics.tcl $(MEASURE_TILE_DB) $(MEASURE_PCHAN_VIEWS)/hci_pchan_SS.lib" \
+   scripts/measure/parasitics.tcl $(MEASURE_TILE_DB) $(MEASURE_PCHAN_VIEWS)/func/hci_pchan_SS.lib" \
   "$(MEASURE_SCRATCH)/hci_tile.spef" \
   $(MEASURE_ENV) MEASURE_LEVEL=tile $(MEASURE_OPENROAD) scripts/measure/parasitics.tcl
 

@@ -22,7 +22,7 @@ pchan-stitch: pchan-place
 tile-stitch: tile-place
 	@$(TILE_STAGE) stitch $(TILE_BUILD) \
 	  "$(TILE_COMMON) flow/common/scan_stitch.tcl flow/tile/stitch.tcl $(TILE_BUILD)/place.odb \
-	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_PCHAN)/hci_pchan_SS.lib" \
+	   $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_PCHAN)/func/hci_pchan_SS.lib" \
 	  "$(TILE_BUILD)/stitch.odb $(TILE_BUILD)/stitch.v $(TILE_BUILD)/scan_chains.txt" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) $(STITCH_OPENROAD) flow/tile/stitch.tcl
 

@@ -68,7 +68,7 @@ tile-place: tile-scan
 	@$(TILE_STAGE) place $(TILE_BUILD) \
 	  "$(TILE_COMMON) flow/common/place_checks.tcl flow/tile/place.tcl \
 	   $(TILE_BUILD)/scan.odb $(TILE_SDC) $(wildcard constraints/*.sdc) \
-	   $(TILE_PCHAN)/hci_pchan_SS.lib" \
+	   $(TILE_PCHAN)/func/hci_pchan_SS.lib" \
 	  "$(TILE_BUILD)/place.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) QT_QPA_PLATFORM=offscreen \
 	  $(TILE_OPENROAD) flow/tile/place.tcl

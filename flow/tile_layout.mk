@@ -15,7 +15,7 @@ TILE_ROUTE_OPENROAD   := openroad -exit -no_splash -threads $(TILE_ROUTE_THREADS
 TILE_LAYOUT_CORNERS := SS FF
 TILE_KLAYOUT        := klayout -zz
 TILE_KIT            := $(FLOW_HOME)/platforms/asap7
-TILE_VIEW_INPUTS     = $(TILE_PCHAN)/hci_pchan.lef $(foreach corner,SS FF,$(TILE_PCHAN)/hci_pchan_$(corner).lib)
+TILE_VIEW_INPUTS     = $(TILE_PCHAN)/hci_pchan.lef $(foreach corner,SS FF,$(TILE_PCHAN)/func/hci_pchan_$(corner).lib $(TILE_PCHAN)/hci_pchan_$(corner).lib)
 
 .PHONY: tile-cts tile-groute tile-groute-selftest tile-route tile-clock-trim tile-read-trim tile-read-eco tile-read-eco-selftest tile-eco tile-final tile-gds
 

@@ -22,7 +22,7 @@ foreach lib [corner_libs SS $vt_list] {
 if {$level eq "hci_tile"} {
   source flow/common/tile_platform.tcl
   read_liberty $log_ram_lib
-  read_liberty [pchan_lib SS]
+  read_liberty [pchan_lib SS $::env(HANDOFF_MODE)]
 }
 read_db build/$level/final.odb
 read_spef build/$level/views/${level}_SS.spef

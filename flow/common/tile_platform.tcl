@@ -26,8 +26,15 @@ if {[info exists ::env(TILE_PCHAN_VIEWS)]} {
 }
 set pchan_lef    $pchan_views/$pchan_cell.lef
 
-proc pchan_lib {corner} {
-  return $::pchan_views/${::pchan_cell}_$corner.lib
+# Sessions in shift mode read the partition's model of both modes.
+# Functional sessions read its functional model, in which test_clk is a
+# plain input, since the timer's setup check counts the parked test_clk
+# pins as unclocked and every input that they constrain as unconstrained.
+proc pchan_lib {corner {mode func}} {
+  if {$mode eq "shift"} {
+    return $::pchan_views/${::pchan_cell}_$corner.lib
+  }
+  return $::pchan_views/func/${::pchan_cell}_$corner.lib
 }
 
 # ----------------------------------------------------------------------

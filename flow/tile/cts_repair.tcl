@@ -28,7 +28,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
   read_liberty -corner $corner $log_ram_lib
-  read_liberty -corner $corner [pchan_lib $corner]
+  read_liberty -corner $corner [pchan_lib $corner $mode]
 }
 read_db $build_dir/$input.odb
 

@@ -16,7 +16,7 @@ foreach lib [corner_libs SS $vt_list] {
   read_liberty $lib
 }
 read_liberty $log_ram_lib
-read_liberty [pchan_lib SS]
+read_liberty [pchan_lib SS shift]
 read_db $build_dir/cts_tree.odb
 
 set ::clock_tree_built 1

@@ -25,7 +25,7 @@ proc eco_read_libs {corner} {
     read_liberty -corner $corner $lib
   }
   read_liberty -corner $corner $::log_ram_lib
-  read_liberty -corner $corner [pchan_lib $corner]
+  read_liberty -corner $corner [pchan_lib $corner $::eco_mode]
 }
 
 source flow/common/eco_swap.tcl

@@ -21,7 +21,7 @@ foreach lib [corner_libs $corner $vt_list] {
   read_liberty $lib
 }
 read_liberty $log_ram_lib
-read_liberty [pchan_lib $corner]
+read_liberty [pchan_lib $corner $mode]
 read_db $build_dir/final.odb
 
 # The base die times the tile's ports with its own drivers, so the SDC
