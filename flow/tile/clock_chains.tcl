@@ -80,28 +80,28 @@ proc chain_sizes {delay scale count {least 1}} {
 # Partition latency from the clock tree path arcs of its view. The view
 # gives them over the clock pin's transition (flow/common/slew_model.tcl),
 # and the latency is read at the mean slew of the eight partitions'
-# clk_core pins in the current timing, about 4 ps above the ideal-slew
+# clock pins in the current timing, about 4 ps above the ideal-slew
 # value at SS. The timer must have been updated.
-proc view_latency {lib_file kind} {
+proc view_latency {lib_file kind {clock_pin clk_core}} {
   set handle [open $lib_file r]
   set text [read $handle]
   close $handle
-  set start [string first {pin("clk_core")} $text]
+  set start [string first "pin(\"$clock_pin\")" $text]
   if {$start < 0} {
-    error "$lib_file has no clk_core pin"
+    error "$lib_file has no $clock_pin pin"
   }
   set text [string range $text $start end]
   set pattern [string map [list KIND $kind] {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(clock_tree_slew\)\s*\{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)}]
   if {![regexp $pattern $text -> index values]} {
-    error "$lib_file gives no ${kind}_clock_tree_path table on clk_core"
+    error "$lib_file gives no ${kind}_clock_tree_path table on $clock_pin"
   }
   set index  [split [string map {" " ""} $index] ,]
   set values [split [string map {" " ""} $values] ,]
   if {[llength $index] < 2 || [llength $index] != [llength $values]} {
-    error "$lib_file: ${kind}_clock_tree_path on clk_core is not a table over slew"
+    error "$lib_file: ${kind}_clock_tree_path on $clock_pin is not a table over slew"
   }
   set slews {}
-  foreach pin [get_pins u_pchan*/clk_core] {
+  foreach pin [get_pins u_pchan*/$clock_pin] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew >= 1e9} {
       error "no slew at [get_full_name $pin]"
@@ -109,7 +109,7 @@ proc view_latency {lib_file kind} {
     lappend slews $slew
   }
   if {[llength $slews] != 8} {
-    error "[llength $slews] partition clk_core pins, not 8"
+    error "[llength $slews] partition $clock_pin pins, not 8"
   }
   set slew [expr {[tcl::mathop::+ {*}$slews] / 8.0}]
   # Linear between the two points around the slew, and beyond the ends

@@ -354,21 +354,24 @@ puts "Test clock registers: [llength $core_pins] on the core root, [llength $apb
 # partitions' test_clk pins are reached more directly. The early side of
 # each pair takes the difference as hold cells ahead of its mux, where
 # the functional clocks never pass. Inside each partition, test_clk and
-# clk_core reach the registers through the same mux and tree, so its
-# test_clk pin is matched to the shift arrival at its clk_core pin.
+# clk_core reach the registers through the same mux and tree, but the
+# test_clk pin lies further from the mux. Its pin is matched to the
+# shift arrival at the clk_core pin less that difference, which the
+# partition's model gives as the gap between the two pins' latest clock
+# tree paths (66 ps at SS in run release-4).
 
-proc branch_gap {reference branch} {
+proc branch_gap {reference branch {offset 0.0}} {
   estimate_parasitics -placement
-  return [expr {[mean_arrival $reference] - [mean_arrival $branch]}]
+  return [expr {[mean_arrival $reference] - [mean_arrival $branch] + $offset}]
 }
 
 # The largest cell is added at the front of the chain while the branch
 # is early by more than 25 ps, or 15 ps once a chain stands. A last cell
 # that overshoots is resized to the size that leaves the smallest gap. No cell is ever
 # removed, because that left the parasitics estimate unusable (EST-0104).
-proc level_branch {name loads x y reference branch} {
+proc level_branch {name loads x y reference branch {offset 0.0}} {
   global delay_cells db block
-  set gap   [branch_gap $reference $branch]
+  set gap   [branch_gap $reference $branch $offset]
   set start $gap
   set cells {}
   set front $loads
@@ -380,19 +383,19 @@ proc level_branch {name loads x y reference branch} {
     set cell [add_buffer [lindex $delay_cells end] $front $x $y $name]
     lappend cells $cell
     set front [get_pins $cell/A]
-    set gap [branch_gap $reference $branch]
+    set gap [branch_gap $reference $branch $offset]
     if {$gap < 0} {
       set inst [$block findInst $cell]
       set best [list [expr {abs($gap)}] [lindex $delay_cells end]]
       foreach master [lrange $delay_cells 0 end-1] {
         $inst swapMaster [$db findMaster $master]
-        set trial [branch_gap $reference $branch]
+        set trial [branch_gap $reference $branch $offset]
         if {abs($trial) < [lindex $best 0]} {
           set best [list [expr {abs($trial)}] $master]
         }
       }
       $inst swapMaster [$db findMaster [lindex $best 1]]
-      set gap [branch_gap $reference $branch]
+      set gap [branch_gap $reference $branch $offset]
       break
     }
   }
@@ -411,15 +414,19 @@ foreach iterm [[output_net $test_gate] getITerms] {
 if {$core_test_pin eq ""} {
   error "the test clock gate does not reach the core mux"
 }
+set pchan_test_lead [expr {[view_latency [pchan_lib SS shift] max test_clk] - \
+                            [view_latency [pchan_lib SS shift] max clk_core]}]
+puts [format "Partition test_clk pin to its registers: %.1f ps longer than from clk_core" $pchan_test_lead]
 set chain_results {}
-if {[branch_gap $pchan_test_pins $pchan_core_pins] > 0} {
+if {[branch_gap $pchan_test_pins $pchan_core_pins $pchan_test_lead] > 0} {
   lassign [inst_center $core_mux] x y
-  set result [level_branch core_test_delay $core_test_pin $x $y $pchan_test_pins $pchan_core_pins]
+  set result [level_branch core_test_delay $core_test_pin $x $y $pchan_test_pins $pchan_core_pins \
+    $pchan_test_lead]
   lappend chain_results [concat [list "core mux test input"] $result]
 } else {
   lassign [inst_center [sta::sta_to_db_inst $test_center]] x y
   set result [level_branch pchan_test_delay [get_pins [get_full_name $test_center]/A] $x $y \
-    $pchan_core_pins $pchan_test_pins]
+    $pchan_core_pins $pchan_test_pins [expr {-$pchan_test_lead}]]
   lappend chain_results [concat [list "partition test_clk pins"] $result]
 }
 
@@ -462,6 +469,7 @@ puts $handle [format "%-34s %8d %s" "test_clk, core root registers" [llength $co
 puts $handle [format "%-34s %8d %s" "test_clk, pclk root registers" [llength $apb_pins] [spread $apb_pins]]
 puts $handle [format "%-34s %8d %s" "test_clk, partition clk_core pins" [llength $pchan_core_pins] [spread $pchan_core_pins]]
 puts $handle [format "%-34s %8d %s" "test_clk, partition test_clk pins" [llength $pchan_test_pins] [spread $pchan_test_pins]]
+puts $handle [format "Partition test_clk pins are matched %.1f ps ahead of the clk_core pins (partition model)" $pchan_test_lead]
 puts $handle ""
 puts $handle [format "%-34s %8s %12s %12s" "Delay chain" Cells "Gap before" "Gap after"]
 foreach row $chain_results {

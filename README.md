@@ -42,8 +42,10 @@ clocks, electrical, IR, DRC on the sampled windows, LVS, routing and
 every other path of both modes at every corner. The project's flat
 timing script fails hold at SS on the read window bits and passes
 everything else. `signoff/pending` lists every open miss with its
-figure. RTL freeze is declared on the RTL of commit 63cb6ff, unchanged
-since.
+figure. RTL freeze is declared on the RTL of commit 6f405cf, which
+differs from the first full pass's (63cb6ff) only in the capture FIFO's
+overwrite assertion; both levels synthesize to the same netlists byte
+for byte.
 
 ## Targets and results
 
