@@ -170,8 +170,9 @@ their own. One buffer (``read_launch_node``) takes the branch from the
 partition's clock mux ahead of the core tree and drives the five gates,
 so the launch registers are clocked about 80 ps before the core tree's
 registers at SS. They are listed in the sign-off configuration as
-registers clocked apart for pin timing, and the core tree's skew and
-insertion figures leave them out.
+registers clocked apart for pin timing. The requirement's skew limit has
+no exception for them, and with them the partition misses it
+(section 11.4).
 
 The tile times a partition by its timing model, in which the arcs from
 ``clk_core`` to ``rd_*`` and to ``rdqs`` are derated whole, with no
@@ -1017,6 +1018,16 @@ split as below.
 The ``rdqs`` group's 15 ps is a target for the tree stage only. Once
 routed, the read window at the partition pins binds the group, since it
 leaves the bits about 9 ps of spread at SS (section 11.3).
+
+Counted over every ``clk_core`` register, the read launch branch
+included, the partition's skew is 149.8 ps at SS and 99.5 ps at FF
+(run tile-route-22), over its 80 ps limit. The ``rdqs`` enable register
+arrives at 106.2 ps, the branch's other registers at 156.4 to 166.1 ps
+and the core tree at 224.6 to 256.0 ps. This is a miss of the design
+as built. Meeting it needs the branch at the core tree's arrival, which
+lengthens the partition's arcs to the read ports that the tile's read
+window already binds on, and has not been attempted. The core tree
+figures below leave the branch out.
 
 The trunk's 330 ps is the tile's 595 ps less the partition's 265 ps. The
 partition's core tree, without the read launch branch, reaches 220.3 to

@@ -71,6 +71,7 @@ a stage that the run did not reach.
    tile-route-21  tile       sign-off   +9.9      0         +12.2      0         0       4,246
    release-3      partition  sign-off   +1.0      0         +2.5       0         0       3,275
    release-3      tile       sign-off   +9.9      0         +12.2      0         0       4,246
+   tile-route-22  tile       routing    -20.4     -99.3     -2.1       0         0       -
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -166,3 +167,9 @@ and its sign-off of the slack and LVS checks stands in its record
 (``runs/tile-route-21.rst``). Run release-3 is ``make signoff`` from a
 clean clone for release 1.2 (``runs/release-3.rst``); its rows read as
 release-2's, and its tile equals tile-route-21's.
+
+Run tile-route-22 rebuilt both levels on timing models of both modes
+and a test clock balance that counts the partition's longer ``test_clk``
+path (``runs/tile-route-22.rst``). The partition passes sign-off on its
+unchanged layout; the tile's row is that of its route stage, before the
+read trim and the ECOs, and the run stopped in the shift ECO stage.

@@ -47,6 +47,21 @@ differs from the first full pass's (63cb6ff) only in the capture FIFO's
 overwrite assertion; both levels synthesize to the same netlists byte
 for byte.
 
+Since release 1.2 the partition's timing model carries its shift
+mode's arcs on `test_clk` beside the functional ones, so that the tile's
+shift mode times the scan links between partitions and the scan ports,
+and the core clock skew is judged over every `clk_core` register. With
+the new models the partition passes sign-off again (SIGNOFF PASS, run
+tile-route-22, the layout rebuilt byte for byte), but it misses the
+80 ps skew limit once its read launch branch is counted (149.8 ps at
+SS). Read against those models, release 1.2's tile misses hold in shift
+mode by up to 69.6 ps at its tree stage, because its test clock balance
+left out the partition's longer `test_clk` path. The flow now counts
+it, and run tile-route-22 rebuilt the tile with the correction as far as
+its shift ECO stage, where the session ended. The tile has therefore no
+sign-off on the new models yet, and its committed views are still
+release 1.2's (`runs/tile-route-22.rst`, `signoff/pending`).
+
 ## Targets and results
 
 Figures come from run release-3 at SS (0.63 V, 100 C) unless stated.
@@ -62,7 +77,8 @@ project's scripts (`make measure`, `make lane-report`).
 | Partition setup and hold, all paths | 0 | met in both modes at SS, TT and FF; worst setup +1.0 ps at SS, worst hold +0.1 ps at FF |
 | Partition read window at its pins, with uncertainty and derates | +-45 ps | setup +2.1 ps (trim report of run route-9, the same layout), hold +2.5 ps at SS; +6.1 / +13.3 ps at FF |
 | Capture lane skew and insertion, partition | 25 ps, 150 ps | 15.9 ps, 133.4 ps at SS; 13.4 ps, 83.7 ps at FF |
-| `clk_core` in the partition, skew and insertion (read launch branch apart) | 80 ps, 350 ps | 31.5 ps, 256.0 ps at SS; 23.4 ps, 160.4 ps at FF |
+| `clk_core` in the partition, skew and insertion, every register | 80 ps, 350 ps | **missed** (run tile-route-22): skew 149.8 ps at SS and 99.5 ps at FF, insertion 256.0 / 160.4 ps (the read launch branch 106.2 to 166.1 ps at SS, the core tree 224.6 to 256.0 ps) |
+| `clk_core` in the partition, core tree without the read launch branch (not judged) | | 31.5 ps at SS, 23.4 ps at FF |
 | Partition DRC, LVS, IR drop | clean, 0.5% | clean over all 60 windows (nine draws of sign-off's deck), clean, 0.32% |
 | Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 68.8 ps, 544.8 ps at SS; 45.5 ps, 360.4 ps at FF |
 | Tile `clk_core` port registers against their mean arrival (sign-off) | 44.4 ps | 26.3 ps at SS |
@@ -83,6 +99,7 @@ project's scripts (`make measure`, `make lane-report`).
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 30/30, 19/20 |
 | Coverage, lines and branches | 90% | 100%, 100% |
 | Four-state outputs after reset | none unknown | none unknown |
+| Shift mode timed across the levels on `test_clk` | setup and hold 0 | partition models carry the arcs (2,597 a corner); tile not yet signed off on them: release 1.2's test clock balance misses shift hold by 69.6 ps at the tree stage, the corrected balance leaves 478 misses (-73.8 ps) for the shift repair (run tile-route-22, stopped in the shift ECO stage) |
 | SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile SIGNOFF OPEN on the read window at its pins (3 of 4,762 endpoints, by 0.035 ps at most) |
 
 ## Repository
@@ -192,6 +209,16 @@ Open items stand in `signoff/pending`, each with its figure and run.
 * The partition's worst hold at FF is +0.1 ps, short of the 5 ps margin
   that flat timing across the tile may need (flat hold at FF passes at
   +0.1 ps).
+* `clk_core` skew counted over every register misses its limits
+  (`signoff/pending`, row `core_clock`): within the partition 149.8 ps
+  at SS and 99.5 ps at FF against 80 ps, since the read launch branch
+  runs 90 to 150 ps ahead of the core tree (specification 11.4).
+  The tile's figure over every register has not been measured, since
+  run tile-route-22 stopped before its final database. Not attempted, since the branch keeps the read ports'
+  arcs short, on which the tile's read window binds.
+* The interface's exact 6 `pclk` cycles an APB access rest on the
+  routed delays of the two register-bus crossings together staying
+  under about 1 ns; the constraints bound each at one core period.
 * The log port's read valid reset value is a surviving mutant that no
   tile output shows (`tb/README.rst`).
 * Review rows EG-1, EG-6 and RT-2 are open (the read window).
