@@ -162,7 +162,12 @@ tile-read-eco-selftest:
 # The last setup, hold and slew misses take faster or slower flavours of
 # their own cells, with no change to the wires: the functional mode
 # first, then shift mode, whose hold at FF on the TSV read inputs missed
-# by 2.5 ps after the functional round alone (tile-route-10)
+# by 2.5 ps after the functional round alone (tile-route-10). Between
+# the two, the partitions' test_clk pins are levelled on the routed
+# wires by hold cell chains whose nets alone are routed
+# (flow/tile/test_trim.tcl), and those chains and the pclk root's test
+# chain then take the flavours that level them on the extracted wires
+# (flow/tile/test_level.tcl)
 tile-eco: tile-read-eco
 	@$(TILE_STAGE) eco_func $(TILE_BUILD) \
 	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/read_eco.odb \
@@ -170,11 +175,29 @@ tile-eco: tile-read-eco
 	  "$(TILE_BUILD)/eco_func.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_ECO_MODE=func TILE_ECO_INPUT=read_eco TILE_ECO_OUTPUT=eco_func \
 	  $(TILE_OPENROAD) flow/tile/eco.tcl
+	@$(TILE_STAGE) test_trim_plan $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/common/fill.tcl flow/tile/clock_chains.tcl \
+	   flow/tile/test_trim.tcl $(TILE_BUILD)/eco_func.odb $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) \
+	   $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/reports/test_trim_plan.txt" \
+	  $(TILE_ENV) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) TILE_TEST_TRIM_STEP=plan $(TILE_OPENROAD) flow/tile/test_trim.tcl
+	@$(TILE_STAGE) test_trim $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/common/fill.tcl flow/tile/clock_chains.tcl \
+	   flow/tile/test_trim.tcl $(TILE_BUILD)/eco_func.odb $(TILE_BUILD)/reports/test_trim_plan.txt \
+	   $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/test_trim.odb" \
+	  $(TILE_ENV) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) TILE_TEST_TRIM_STEP=apply \
+	  TILE_ROUTE_THREADS=$(TILE_ROUTE_THREADS) $(TILE_OPENROAD) flow/tile/test_trim.tcl
+	@$(TILE_STAGE) test_level $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/tile/clock_chains.tcl flow/tile/test_level.tcl \
+	   $(TILE_BUILD)/test_trim.odb $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/test_level.odb" \
+	  $(TILE_ENV) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) $(TILE_OPENROAD) flow/tile/test_level.tcl
 	@$(TILE_STAGE) eco $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/eco_func.odb \
+	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/test_level.odb \
 	   $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/eco.odb" \
-	  $(TILE_ENV) TILE_SDC=$(TILE_SHIFT_SDC) TILE_ECO_MODE=shift TILE_ECO_INPUT=eco_func TILE_ECO_OUTPUT=eco \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SHIFT_SDC) TILE_ECO_MODE=shift TILE_ECO_INPUT=test_level TILE_ECO_OUTPUT=eco \
 	  $(TILE_OPENROAD) flow/tile/eco.tcl
 
 tile-final: tile-eco
