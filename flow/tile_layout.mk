@@ -167,7 +167,9 @@ tile-read-eco-selftest:
 # wires by hold cell chains whose nets alone are routed
 # (flow/tile/test_trim.tcl), and those chains and the pclk root's test
 # chain then take the flavours that level them on the extracted wires
-# (flow/tile/test_level.tcl)
+# (flow/tile/test_level.tcl). After the shift ECO, a partition whose
+# outputs still miss shift hold at a corner takes slower flavours on its
+# test chain (flow/tile/test_hold.tcl)
 tile-eco: tile-read-eco
 	@$(TILE_STAGE) eco_func $(TILE_BUILD) \
 	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/read_eco.odb \
@@ -199,10 +201,15 @@ tile-eco: tile-read-eco
 	  "$(TILE_BUILD)/eco.odb" \
 	  $(TILE_ENV) TILE_SDC=$(TILE_SHIFT_SDC) TILE_ECO_MODE=shift TILE_ECO_INPUT=test_level TILE_ECO_OUTPUT=eco \
 	  $(TILE_OPENROAD) flow/tile/eco.tcl
+	@$(TILE_STAGE) test_hold $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/tile/clock_chains.tcl flow/tile/test_hold.tcl $(TILE_BUILD)/eco.odb \
+	   $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) $(foreach corner,SS FF,$(TILE_PCHAN)/hci_pchan_$(corner).lib)" \
+	  "$(TILE_BUILD)/test_hold.odb" \
+	  $(TILE_ENV) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) $(TILE_OPENROAD) flow/tile/test_hold.tcl
 
 tile-final: tile-eco
 	@$(TILE_STAGE) final $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/final.tcl $(TILE_BUILD)/eco.odb $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_COMMON) flow/tile/final.tcl $(TILE_BUILD)/test_hold.odb $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v" \
 	  $(TILE_ENV) $(TILE_OPENROAD) flow/tile/final.tcl
 	@$(MAKE) --no-print-directory tile-gds
