@@ -247,6 +247,28 @@ The ``test_clk`` branches ahead of the muxes are balanced in the clock
 tree stage, so that capture between the lane and core domains holds on
 ``test_clk`` (section 6).
 
+At the tile, each partition's ``test_clk`` pin is balanced against the
+shift arrival at its ``clk_core`` pin less the partition's own
+``test_clk`` lead, the difference between the latest clock tree paths
+of the two pins in its timing model (70.6 to 84.4 ps at SS, by the
+pins' slews). The tree stage balances on placement parasitics, on which
+the long repeater chains of the test branches read slow: once routed,
+the partitions' ``test_clk`` pins came 47.7 to 87.9 ps early and the
+``pclk`` root's registers 48.7 ps early against the core root's (run
+tile-route-22). Two stages on the routed database therefore level them
+on extracted wires, between the functional and the shift ECO stages: a
+chain of hold cells beside each partition's ``test_clk`` pin, whose
+nets alone are routed again, and then a flavour for each cell of those
+chains and of the ``pclk`` root's test chain, which keeps the wires. In
+run tile-route-23 the pins end within -6.1 and +3.5 ps of their target
+and the ``pclk`` root 4.2 ps late, all at SS. Levelled at SS alone,
+partition 0's log write outputs still missed shift hold by 4.4 ps at FF
+and 1.2 ps at TT in sign-off. A third stage, after the shift ECO, gives
+a partition whose outputs miss shift hold at SS or FF a slower flavour
+on a cell of its test chain, while its inputs keep their hold; in run
+tile-route-24 partition 0's first chain cell went from SLVT to RVT
+(hold of its outputs +4.1 ps at FF, of its inputs +6.0 ps).
+
 5 Resets
 ========
 
@@ -986,9 +1008,12 @@ and -0.035 ps of hold (1 endpoint, ``pc7_rd_lane0_dq[19]``) at SS, +4.0
 and +6.2 ps at TT, and +4.6 and +10.1 ps at FF (run tile-route-21, and
 release-3 from a clean checkout). Those two bits have no entry inside
 their window: the two nearest lie 0.8 ps of setup and 1.2 ps of hold
-apart. Met with margin, the window at the tile pins needs shorter or
-less derated arcs from ``clk_core`` to the read ports in the
-partition's model.
+apart. In run tile-route-23, whose test clock balance counts the
+partition's longer ``test_clk`` path, the same stages leave the window
+met at SS in sign-off, by 0.1 ps of setup (``pc2_rd_lane3_dq[5]``) and
+0.0 ps of hold (``pc7_rd_lane0_dq[19]``). The margin is nil: met with
+margin, the window at the tile pins needs shorter or less derated arcs
+from ``clk_core`` to the read ports in the partition's model.
 
 11.4 Clock skew and insertion
 -----------------------------
@@ -1024,7 +1049,12 @@ included, the partition's skew is 149.8 ps at SS and 99.5 ps at FF
 (run tile-route-22), over its 80 ps limit. The ``rdqs`` enable register
 arrives at 106.2 ps, the branch's other registers at 156.4 to 166.1 ps
 and the core tree at 224.6 to 256.0 ps. This is a miss of the design
-as built. Meeting it needs the branch at the core tree's arrival, which
+as built. Over the flat tile, every ``clk_core`` register counted, the
+skew is 177.8 ps at SS and 104.1 ps at FF against 100 ps, with 533.9
+and 349.7 ps of insertion against 595 ps (run tile-route-23): the
+branches reach 356.1 to 423.9 ps at SS and the core trees 474.5 to
+533.9 ps (59.5 ps of skew without the branches, 35.1 ps at FF).
+Meeting either limit needs the branch at the core tree's arrival, which
 lengthens the partition's arcs to the read ports that the tile's read
 window already binds on, and has not been attempted. The core tree
 figures below leave the branch out.

@@ -72,6 +72,8 @@ a stage that the run did not reach.
    release-3      partition  sign-off   +1.0      0         +2.5       0         0       3,275
    release-3      tile       sign-off   +9.9      0         +12.2      0         0       4,246
    tile-route-22  tile       routing    -20.4     -99.3     -2.1       0         0       -
+   tile-route-23  tile       sign-off   +0.1      0         +0.0       0         0       -
+   tile-route-24  tile       sign-off   +0.1      0         +0.0       0         0       -
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -173,3 +175,14 @@ and a test clock balance that counts the partition's longer ``test_clk``
 path (``runs/tile-route-22.rst``). The partition passes sign-off on its
 unchanged layout; the tile's row is that of its route stage, before the
 read trim and the ECOs, and the run stopped in the shift ECO stage.
+
+Run tile-route-23 took that tile on from its functional ECO stage with
+the test trim and test level stages, which level the test clock
+branches again on the routed wires (``runs/tile-route-23.rst``). Its
+row is that of its full sign-off at SS in the functional mode, the read
+window met with no margin; the run had not ended its ir, routing, drc,
+levels, goals and record checks when the session closed, and its slack
+check failed on shift hold. Run tile-route-24 added the test hold stage
+and ran the timing groups of sign-off alone (``runs/tile-route-24.rst``).
+Neither row has a cell area, since neither run's placement figures
+were read.

@@ -10,7 +10,7 @@ when the stack reports a failure. Read bursts from the TSVs are steered, given
 a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
 holds the steering maps, thresholds and error counters.
 
-![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run release-2)](runs/hci_tile_final.png)
+![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-23)](runs/hci_tile_final.png)
 
 **Release 1.2** is commit 30344ab. Its figures come from run release-3,
 `make signoff` on a clean clone of `main` with an empty `build/`, begun
@@ -31,13 +31,13 @@ rebuilt byte for byte.
 The design is **not signed off** as a whole. The partition `hci_pchan`
 is signed off: SIGNOFF PASS in modes `func` and `shift` at SS, TT and
 FF, its read window meeting the +-45 ps at its pins with +2.1 ps of
-setup and +2.5 ps of hold at SS. The tile `hci_tile` reads SIGNOFF OPEN
-on one target: the read window at the tile pins misses at SS by
+setup and +2.5 ps of hold at SS. In release 1.2 the tile `hci_tile`
+read SIGNOFF OPEN on one target: the read window at the tile pins missed at SS by
 0.004 ps of setup on 2 of its 4,762 endpoints (`pc7_rd_lane0_dq[23]`)
 and 0.035 ps of hold on 1 (`pc7_rd_lane0_dq[19]`), against 2.0 and
-1.9 ps in release 1.1; it is met at TT and FF. Those two bits have no
+1.9 ps in release 1.1; it was met at TT and FF. Those two bits had no
 port buffer inside their window on their wires, after seven attempts
-(specification 11.3). Every other check of the tile passes, among them
+(specification 11.3). Every other check of that tile passed, among them
 clocks, electrical, IR, DRC on the sampled windows, LVS, routing and
 every other path of both modes at every corner. The project's flat
 timing script fails hold at SS on the read window bits and passes
@@ -49,18 +49,26 @@ for byte.
 
 Since release 1.2 the partition's timing model carries its shift
 mode's arcs on `test_clk` beside the functional ones, so that the tile's
-shift mode times the scan links between partitions and the scan ports,
-and the core clock skew is judged over every `clk_core` register. With
-the new models the partition passes sign-off again (SIGNOFF PASS, run
-tile-route-22, the layout rebuilt byte for byte), but it misses the
-80 ps skew limit once its read launch branch is counted (149.8 ps at
-SS). Read against those models, release 1.2's tile misses hold in shift
-mode by up to 69.6 ps at its tree stage, because its test clock balance
-left out the partition's longer `test_clk` path. The flow now counts
-it, and run tile-route-22 rebuilt the tile with the correction as far as
-its shift ECO stage, where the session ended. The tile has therefore no
-sign-off on the new models yet, and its committed views are still
-release 1.2's (`runs/tile-route-22.rst`, `signoff/pending`).
+shift mode times the scan links between partitions, the scan ports and
+every other partition port on `test_clk`, and the core clock skew is
+judged over every `clk_core` register. Read against those models,
+release 1.2's tile missed shift hold, because its test clock balance
+left out the partition's longer `test_clk` path (run tile-route-22) and
+because the test branches, long repeater chains, came out about 105 ps
+faster once routed than the tree stage's placement estimate (run
+tile-route-23). The flow now counts the lead at the tree stage and
+levels the test branches again on the routed wires in three scripted
+stages (specification 4.5). Run tile-route-23 is the tile so built but
+for the last stage; its full sign-off reads SIGNOFF FAIL on shift hold
+alone: -4.4 ps at FF (15 endpoints) and -1.2 ps at TT (1) on partition
+0's log write outputs, and two pending rows of the read window that it
+now meets. Run tile-route-24 adds that last stage, which gives one cell
+of partition 0's test chain a slower flavour; its timing sign-off
+(rebuilt, equiv, parasitics, electrical, slack, corners, clocks) passes
+but for shift hold at FF on two of partition 4's TSV inputs, by 0.5 ps.
+The hand-off views are tile-route-24's
+(`runs/tile-route-23.rst`, `runs/tile-route-24.rst`,
+`signoff/pending`).
 
 ## Targets and results
 
@@ -68,7 +76,7 @@ Figures come from run release-3 at SS (0.63 V, 100 C) unless stated.
 Sign-off figures are those of `signoff run`, and the others those of the
 project's scripts (`make measure`, `make lane-report`).
 
-| Target | Limit | Measured (run release-3) |
+| Target | Limit | Measured (run release-3 where a row names no other) |
 |---|---|---|
 | Write throughput per partition | 288 Gb/s | 288 Gb/s (bench `test=workload`) |
 | Read throughput per partition (lowest) | 288 Gb/s | 288 Gb/s |
@@ -80,27 +88,28 @@ project's scripts (`make measure`, `make lane-report`).
 | `clk_core` in the partition, skew and insertion, every register | 80 ps, 350 ps | **missed** (run tile-route-22): skew 149.8 ps at SS and 99.5 ps at FF, insertion 256.0 / 160.4 ps (the read launch branch 106.2 to 166.1 ps at SS, the core tree 224.6 to 256.0 ps) |
 | `clk_core` in the partition, core tree without the read launch branch (not judged) | | 31.5 ps at SS, 23.4 ps at FF |
 | Partition DRC, LVS, IR drop | clean, 0.5% | clean over all 60 windows (nine draws of sign-off's deck), clean, 0.32% |
-| Tile `clk_core` skew and insertion, flat | 100 ps, 595 ps | 68.8 ps, 544.8 ps at SS; 45.5 ps, 360.4 ps at FF |
+| Tile `clk_core` skew and insertion, flat, every register | 100 ps, 595 ps | **missed** (run tile-route-23): skew 177.8 ps at SS and 104.1 ps at FF, insertion 533.9 / 349.7 ps (the read launch branches 356.1 to 423.9 ps at SS, the core trees 474.5 to 533.9 ps) |
+| Tile `clk_core`, core trees without the read launch branches, flat (not judged) | | 59.5 ps at SS, 35.1 ps at FF (run tile-route-23) |
 | Tile `clk_core` port registers against their mean arrival (sign-off) | 44.4 ps | 26.3 ps at SS |
-| Tile capture lanes, 32 lanes (Gelada-HCI lane report) | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.3 ps at SS (85.1 ps at FF) |
+| Tile capture lanes, 32 lanes (Gelada-HCI lane report) | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.2 ps at SS; every lane and launch group passes at SS and FF (run tile-route-23) |
 | Tile read window, 32 lanes, nominal | +-45 ps | bits 8.2 to 19.6 ps ahead of `rdqs` at SS, 3.4 to 15.2 ps at FF |
-| Tile read window with uncertainty and derates | +-45 ps | **missed**: setup -0.004 ps (2 of 4,762 endpoints, `pc7_rd_lane0_dq[23]`) and hold -0.035 ps (1, `pc7_rd_lane0_dq[19]`) at SS; met at TT (+4.0 / +6.2 ps) and FF (+4.6 / +10.1 ps). Release 1.1 (run release-2): -2.0 / -1.9 ps at SS |
-| Tile setup and hold, all paths but the read window | 0 | met in both modes at SS, TT and FF; worst setup +2.2 ps at SS (`pc4_tsv_rd_lane3[13]`), worst hold +1.3 ps at FF |
-| Flat timing across the hierarchy | 0 | setup +2.3 ps at SS, +7.7 ps at FF; hold -4.0 ps at SS on read window bits (2,304 paths), +0.1 ps at FF; minimum input delays delivered to every partition (least 32.8 ps against 25 on the register bus, 17.3 ps against 10 on the log read data, at FF) |
+| Tile read window with uncertainty and derates | +-45 ps | met at SS with no margin: setup +0.1 ps (`pc2_rd_lane3_dq[5]`), hold +0.0 ps (`pc7_rd_lane0_dq[19]`) in sign-off of run tile-route-23; release-3: -0.004 / -0.035 ps |
+| Tile setup and hold, all paths but the read window | 0 | functional mode met at SS, TT and FF (run tile-route-23); shift mode: tile-route-23 missed hold by 4.4 ps at FF (15 endpoints) and 1.2 ps at TT (1), mostly on partition 0's log write outputs; **tile-route-24 misses hold at FF by 0.5 ps** on 2 of 22,570 endpoints (`pc4_tsv_rd_lane1[55]` into `u_pchan4`), met at SS and TT; setup met in both modes |
+| Flat timing across the hierarchy | 0 | setup +2.3 ps at SS, +7.7 ps at FF; hold -4.0 ps at SS on read window bits (2,304 paths), +0.1 ps at FF; minimum input delays delivered to every partition (least 35.8 ps against 25 on the register bus, 18.1 ps against 10 on the log read data, at FF) (run tile-route-23) |
 | Tile IR drop | 2.5% | 2.02% VDD, 2.12% VSS (estimate: the log macro's power is typical only) |
-| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in 551 of 1,456 windows (three draws of sign-off's deck on the GDS of release-3; see open items) |
+| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in the 292 windows of the draw with seed 2 on the GDS of tile-route-23; the full run's draw had not ended when the session closed (see open items) |
 | Tile LVS | clean | clean (metal traced to the cells' pins, as the kit has no deck) |
 | Tile routing | no violations | none |
-| Tile slew, capacitance, fanout | Liberty and SDC limits | met (sign-off electrical); clock slew 49.8 ps at TT against 60 |
-| Scan shift through every chain, final netlists | pass | 16 chains of the partition and 24 of the tile pass |
+| Tile slew, capacitance, fanout | Liberty and SDC limits | met (sign-off electrical, run tile-route-23) |
+| Scan shift through every chain, final netlists | pass | 16 chains of the partition and 24 of the tile pass (tile: run tile-route-23) |
 | SLVT share, partition / top | 28% of cells | 11.5% / 6.2% (10.4% flat) |
 | Channels between partitions | 12 um | 9.72 um |
 | Placed cells, whole tile | about 190,000 first estimate; about 173,000 corrected plan at FIFO depth 6 | 199,473 (8 x 19,733 + 41,609 of the top) |
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 30/30, 19/20 |
 | Coverage, lines and branches | 90% | 100%, 100% |
 | Four-state outputs after reset | none unknown | none unknown |
-| Shift mode timed across the levels on `test_clk` | setup and hold 0 | partition models carry the arcs (2,597 a corner); tile not yet signed off on them: release 1.2's test clock balance misses shift hold by 69.6 ps at the tree stage, the corrected balance leaves 478 misses (-73.8 ps) for the shift repair (run tile-route-22, stopped in the shift ECO stage) |
-| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes; tile SIGNOFF OPEN on the read window at its pins (3 of 4,762 endpoints, by 0.035 ps at most) |
+| Shift mode timed across the levels on `test_clk` | setup and hold 0 | both levels' models carry the shift arcs (partition 2,597 a corner; tile `scan_out` pins from `test_clk`); sign-off's constrained check passes in both modes (run tile-route-23); hold as in the row above |
+| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes (run tile-route-22); tile: run tile-route-23 FAIL on shift hold and two stale pending rows, ir, routing, drc, levels, goals and record unfinished when the session closed; run tile-route-24's timing groups pass but for the 0.5 ps shift hold miss at FF |
 
 ## Repository
 
@@ -162,31 +171,37 @@ reruns when the content of its inputs changes.
 
 Open items stand in `signoff/pending`, each with its figure and run.
 
-* The read window at the tile pins misses at SS by 0.004 ps of setup
-  (2 endpoints, `pc7_rd_lane0_dq[23]`) and 0.035 ps of hold (1,
-  `pc7_rd_lane0_dq[19]`) in sign-off of run release-3, against -2.0
-  and -1.9 ps in release 1.1; it is met at TT and FF. The tile times
-  each partition by its model, whose arcs from `clk_core` to the read
-  ports are derated whole, so each bit alone keeps only 0.6 to 2.1 ps
-  of setup plus hold at SS while a partition's bits arrive over 3.5 ps.
-  Seven attempts are recorded (tile-route-5, -6, -7, -11, -13, -19 and
-  -21, specification 11.3). The sixth gives each bit a port buffer of
-  another size and routes the resized buffers' nets again (-0.3 /
-  -0.2 ps); the seventh, the read ECO stage, swaps the bits still short
-  to buffers whose metal keeps their routed wires, and leaves the two
-  bits above with no buffer inside their window (the nearest entries
-  lie 0.8 ps of setup and 1.2 ps of hold apart). The stage takes an
-  entry only for 0.05 ps more, so `pc7_rd_lane0_dq[39]` kept -0.002 ps
-  where a BUFx6f in SLVT gives +0.01 ps; that alone would not change
-  the verdict. Met with margin, the window needs shorter or less
-  derated arcs in the partition's model (a partition rebuild, not
+* The tile's full sign-off of the final flow has not been run. Run
+  tile-route-23's full sign-off read SIGNOFF FAIL in its slack check on
+  shift hold (-4.4 ps at FF on 15 endpoints, -1.2 ps at TT on 1, all
+  partition 0's log write outputs into cluster 0) and on the two
+  read-window rows that it no longer needed, and every check up to
+  `power` passed; ir, clocks, routing, drc, lvs, levels, goals and record
+  had not finished when the session closed. Run tile-route-24 adds the
+  test hold stage for that miss, and only its timing groups were run
+  (rebuilt, equiv, parasitics, electrical, slack, corners, clocks): they
+  pass but for shift hold at FF on two of partition 4's TSV inputs
+  (-0.5 ps, `pc4_tsv_rd_lane1[55]`), which the ECO stages' own session,
+  with both corners loaded, read at +1.1 ps.
+* The read window at the tile pins is met at SS with no margin (+0.1 ps
+  of setup, +0.0 ps of hold, run tile-route-23). The tile times each
+  partition by its model, whose arcs from `clk_core` to the read ports
+  are derated whole, so each bit alone keeps only 0.6 to 2.1 ps of
+  setup plus hold at SS while a partition's bits arrive over 3.5 ps
+  (specification 11.3). Met with margin, the window needs shorter or
+  less derated arcs in the partition's model (a partition rebuild, not
   attempted).
-* Flat timing (`make measure-flat-timing`, run release-3) fails hold
-  by 4.0 ps at SS on read window bits at the tile pins (2,304 paths,
-  `pc2_rd_lane2_dq[12]` the worst; -4.8 ps in release-2), where
-  sign-off's model reads -0.035 ps: the model places the bits
-  about 3 ps later against `rdqs` than the flat netlists do. Everything
-  else passes there, at SS and FF. Sign-off does not judge flat timing.
+* Flat timing (`make measure-flat-timing`, run tile-route-23) fails hold
+  by 4.0 ps at SS on the read window bits at the tile pins (2,304
+  paths), where sign-off's model reads +0.0 ps: the model places the
+  bits about 4 ps later against `rdqs` than the flat netlists do.
+  Everything else passes there, at SS and FF. Sign-off does not judge
+  flat timing.
+* The test clock branches are balanced at the tree stage on placement
+  parasitics, which read their long repeater chains about 105 ps slow,
+  and are levelled again on the routed wires by the test trim, test
+  level and test hold stages; the tree stage's own estimate is not
+  corrected.
 * The flat timing script places the port budgets at a register about
   10 ps earlier than the tile's session, since its mean register arrival
   includes the partitions' own registers; input paths read about 10 ps
@@ -197,11 +212,11 @@ Open items stand in `signoff/pending`, each with its figure and run.
   others. The partition's draws with seeds 1 to 9 pass and check all
   60 windows together, which `scripts/drc_window_cover.py` establishes
   from the runs' window files (`make drc-cover-pchan`, part of `make
-  signoff`). The tile's three draws on the GDS of release-3 (seeds 1 to
-  3) pass and check 551 windows, 105 of them new in the third, at an
-  hour to 77 minutes a draw on 3 to 4 cores beside the sign-off; the
-  four draws on release-2's GDS do not count for this one. The tile has
-  not been checked over every window.
+  signoff`). On the GDS of run tile-route-23 the draw with seed 2 passes
+  (292 windows, about 3 hours on 3 cores beside the other runs); the
+  full run's own draw had not ended when the session closed, and the
+  draws on release-3's GDS do not count for this one. The tile has not
+  been checked over every window.
 * The TSV input margin is thin: +2.2 ps at SS on
   `pc4_tsv_rd_lane3[13]`. The tree stage repeats the pins over 50 ps
   of slew on the placement estimate, and one pin under it there,
@@ -211,14 +226,15 @@ Open items stand in `signoff/pending`, each with its figure and run.
   +0.1 ps).
 * `clk_core` skew counted over every register misses its limits
   (`signoff/pending`, row `core_clock`): within the partition 149.8 ps
-  at SS and 99.5 ps at FF against 80 ps, since the read launch branch
-  runs 90 to 150 ps ahead of the core tree (specification 11.4).
-  The tile's figure over every register has not been measured, since
-  run tile-route-22 stopped before its final database. Not attempted, since the branch keeps the read ports'
-  arcs short, on which the tile's read window binds.
+  at SS and 99.5 ps at FF against 80 ps, and over the flat tile
+  177.8 ps at SS and 104.1 ps at FF against 100 ps (run
+  tile-route-23), since the read launch branch runs 90 to 150 ps ahead
+  of the core tree (specification 11.4). Not attempted, since the
+  branch keeps the read ports' arcs short, on which the tile's read
+  window binds.
 * The interface's exact 6 `pclk` cycles an APB access rest on the
   routed delays of the two register-bus crossings together staying
   under about 1 ns; the constraints bound each at one core period.
 * The log port's read valid reset value is a surviving mutant that no
   tile output shows (`tb/README.rst`).
-* Review rows EG-1, EG-6 and RT-2 are open (the read window).
+* Review rows EG-1, EG-6 and RT-2 are open (the read window's margin).
