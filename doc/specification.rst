@@ -269,6 +269,22 @@ on a cell of its test chain, while its inputs keep their hold; in run
 tile-route-24 partition 0's first chain cell went from SLVT to RVT
 (hold of its outputs +4.1 ps at FF, of its inputs +6.0 ps).
 
+The shift constraints refer their port budgets to the register nearest
+the mean ``test_clk`` arrival. The ECO and test stages time SS and FF
+in one session, which picks that register over both corners, while
+sign-off times one corner a session and picks it at that corner alone:
+run tile-route-24 read +1.1 ps of shift hold at FF on
+``pc4_tsv_rd_lane1[55]`` into ``u_pchan4`` in those stages and -0.5 ps
+in sign-off. A last stage therefore reads shift hold with FF alone
+loaded and gives each path under 1 ps a slower flavour on its data
+cells, next to the endpoint first, and a functional session at SS alone
+keeps only the swaps that leave functional setup through the cell at 2
+ps or more. In run tile-route-25 that session read -0.50 ps on the same
+endpoint, as sign-off had, and six TSV input buffers and one buffer on
+the scan link into ``log_rd_data[895]_reg`` went from LVT to RVT, which
+brought all seven shift hold endpoints under 1 ps at FF to 1 ps or
+more; the least functional setup through a swapped cell was +88.7 ps.
+
 5 Resets
 ========
 

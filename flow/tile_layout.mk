@@ -169,7 +169,9 @@ tile-read-eco-selftest:
 # chain then take the flavours that level them on the extracted wires
 # (flow/tile/test_level.tcl). After the shift ECO, a partition whose
 # outputs still miss shift hold at a corner takes slower flavours on its
-# test chain (flow/tile/test_hold.tcl)
+# test chain (flow/tile/test_hold.tcl). Shift hold at FF is then read
+# with FF alone loaded, as sign-off reads it, and closed by flavour swaps
+# that keep functional setup at SS (flow/tile/hold_close.tcl)
 tile-eco: tile-read-eco
 	@$(TILE_STAGE) eco_func $(TILE_BUILD) \
 	  "$(TILE_COMMON) flow/common/eco_swap.tcl flow/tile/eco.tcl $(TILE_BUILD)/read_eco.odb \
@@ -206,10 +208,20 @@ tile-eco: tile-read-eco
 	   $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) $(foreach corner,SS FF,$(TILE_PCHAN)/hci_pchan_$(corner).lib)" \
 	  "$(TILE_BUILD)/test_hold.odb" \
 	  $(TILE_ENV) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) $(TILE_OPENROAD) flow/tile/test_hold.tcl
+	@$(TILE_STAGE) hold_close_plan $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/tile/hold_close.tcl $(TILE_BUILD)/test_hold.odb \
+	   $(TILE_SHIFT_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/reports/hold_close_plan.txt" \
+	  $(TILE_ENV) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) TILE_HOLD_CLOSE_STEP=plan $(TILE_OPENROAD) flow/tile/hold_close.tcl
+	@$(TILE_STAGE) hold_close $(TILE_BUILD) \
+	  "$(TILE_COMMON) flow/common/extract.tcl flow/tile/hold_close.tcl $(TILE_BUILD)/test_hold.odb \
+	   $(TILE_BUILD)/reports/hold_close_plan.txt $(TILE_SDC) $(wildcard constraints/*.sdc) $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_BUILD)/hold_close.odb" \
+	  $(TILE_ENV) TILE_SDC=$(TILE_SDC) TILE_HOLD_CLOSE_STEP=apply $(TILE_OPENROAD) flow/tile/hold_close.tcl
 
 tile-final: tile-eco
 	@$(TILE_STAGE) final $(TILE_BUILD) \
-	  "$(TILE_COMMON) flow/tile/final.tcl $(TILE_BUILD)/test_hold.odb $(TILE_VIEW_INPUTS)" \
+	  "$(TILE_COMMON) flow/tile/final.tcl $(TILE_BUILD)/hold_close.odb $(TILE_VIEW_INPUTS)" \
 	  "$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v" \
 	  $(TILE_ENV) $(TILE_OPENROAD) flow/tile/final.tcl
 	@$(MAKE) --no-print-directory tile-gds

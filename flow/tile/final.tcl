@@ -12,7 +12,7 @@ foreach lib [corner_libs SS $vt_list] {
 }
 read_liberty $log_ram_lib
 read_liberty [pchan_lib SS]
-read_db $build_dir/test_hold.odb
+read_db $build_dir/hold_close.odb
 
 # ----------------------------------------------------------------------
 # Outputs
