@@ -74,6 +74,7 @@ a stage that the run did not reach.
    tile-route-22  tile       routing    -20.4     -99.3     -2.1       0         0       -
    tile-route-23  tile       sign-off   +0.1      0         +0.0       0         0       -
    tile-route-24  tile       sign-off   +0.1      0         +0.0       0         0       -
+   tile-route-25  tile       sign-off   +0.1      0         +0.0       0         0       -
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -186,3 +187,10 @@ check failed on shift hold. Run tile-route-24 added the test hold stage
 and ran the timing groups of sign-off alone (``runs/tile-route-24.rst``).
 Neither row has a cell area, since neither run's placement figures
 were read.
+
+Run tile-route-25 rebuilt both levels from the committed files on an
+empty build cache, the partition byte for byte and the tile as
+tile-route-24 up to a new last stage that reads shift hold at FF with
+that corner alone loaded, as sign-off does (``runs/tile-route-25.rst``).
+Its row is that of its sign-off at SS in the functional mode; shift hold
+is met at every corner.

@@ -10,7 +10,7 @@ when the stack reports a failure. Read bursts from the TSVs are steered, given
 a CRC and launched to the PHY with a forwarded strobe. APB4 on its own clock
 holds the steering maps, thresholds and error counters.
 
-![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-23)](runs/hci_tile_final.png)
+![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-25)](runs/hci_tile_final.png)
 
 **Release 1.2** is commit 30344ab. Its figures come from run release-3,
 `make signoff` on a clean clone of `main` with an empty `build/`, begun
@@ -64,10 +64,17 @@ alone: -4.4 ps at FF (15 endpoints) and -1.2 ps at TT (1) on partition
 0's log write outputs, and two pending rows of the read window that it
 now meets. Run tile-route-24 adds that last stage, which gives one cell
 of partition 0's test chain a slower flavour; its timing sign-off
-(rebuilt, equiv, parasitics, electrical, slack, corners, clocks) passes
-but for shift hold at FF on two of partition 4's TSV inputs, by 0.5 ps.
-The hand-off views are tile-route-24's
-(`runs/tile-route-23.rst`, `runs/tile-route-24.rst`,
+passed but for shift hold at FF on two of partition 4's TSV inputs, by
+0.5 ps, which the ECO stages, timing SS and FF in one session, read at
++1.1 ps. Run tile-route-25 rebuilt both levels from the committed files
+on an empty build cache (the partition and its views byte for byte,
+the tile stage for stage as tile-route-24) and adds a stage that reads
+shift hold at FF with that corner alone loaded, as sign-off does, and
+gives the paths under 1 ps slower flavours that keep functional setup
+at SS (specification 4.5). In its sign-off every slack item passes in
+both modes at SS, TT and FF: shift hold +1.1 ps at FF, and the read
+window met at SS with no margin (+0.1 ps setup, +0.0 ps hold). The
+hand-off views are tile-route-25's (`runs/tile-route-25.rst`,
 `signoff/pending`).
 
 ## Targets and results
@@ -93,11 +100,11 @@ project's scripts (`make measure`, `make lane-report`).
 | Tile `clk_core` port registers against their mean arrival (sign-off) | 44.4 ps | 26.3 ps at SS |
 | Tile capture lanes, 32 lanes (Gelada-HCI lane report) | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.2 ps at SS; every lane and launch group passes at SS and FF (run tile-route-23) |
 | Tile read window, 32 lanes, nominal | +-45 ps | bits 8.2 to 19.6 ps ahead of `rdqs` at SS, 3.4 to 15.2 ps at FF |
-| Tile read window with uncertainty and derates | +-45 ps | met at SS with no margin: setup +0.1 ps (`pc2_rd_lane3_dq[5]`), hold +0.0 ps (`pc7_rd_lane0_dq[19]`) in sign-off of run tile-route-23; release-3: -0.004 / -0.035 ps |
-| Tile setup and hold, all paths but the read window | 0 | functional mode met at SS, TT and FF (run tile-route-23); shift mode: tile-route-23 missed hold by 4.4 ps at FF (15 endpoints) and 1.2 ps at TT (1), mostly on partition 0's log write outputs; **tile-route-24 misses hold at FF by 0.5 ps** on 2 of 22,570 endpoints (`pc4_tsv_rd_lane1[55]` into `u_pchan4`), met at SS and TT; setup met in both modes |
+| Tile read window with uncertainty and derates | +-45 ps | met at SS with no margin: setup +0.1 ps (`pc2_rd_lane3_dq[5]`), hold +0.0 ps (`pc7_rd_lane0_dq[19]`) in sign-off of run tile-route-25 (the same in tile-route-23); release-3: -0.004 / -0.035 ps |
+| Tile setup and hold, all paths but the read window | 0 | met in both modes at SS, TT and FF (sign-off of run tile-route-25): functional setup +0.7 ps at SS (`pc0_tsv_status_seq` into `u_pchan0`), hold +1.8 ps at FF; shift hold +8.9 ps at SS, +4.7 ps at TT and +1.1 ps at FF, setup +549 ps at SS |
 | Flat timing across the hierarchy | 0 | setup +2.3 ps at SS, +7.7 ps at FF; hold -4.0 ps at SS on read window bits (2,304 paths), +0.1 ps at FF; minimum input delays delivered to every partition (least 35.8 ps against 25 on the register bus, 18.1 ps against 10 on the log read data, at FF) (run tile-route-23) |
 | Tile IR drop | 2.5% | 2.02% VDD, 2.12% VSS (estimate: the log macro's power is typical only) |
-| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in the 292 windows of the draw with seed 2 on the GDS of tile-route-23; the full run's draw had not ended when the session closed (see open items) |
+| Tile DRC | no rule beyond a stock block's | none beyond the stock rules in the 292 windows of the full run's draw on the GDS of tile-route-25, and of the draw with seed 2 on tile-route-23's; not every window is checked (see open items) |
 | Tile LVS | clean | clean (metal traced to the cells' pins, as the kit has no deck) |
 | Tile routing | no violations | none |
 | Tile slew, capacitance, fanout | Liberty and SDC limits | met (sign-off electrical, run tile-route-23) |
@@ -108,8 +115,8 @@ project's scripts (`make measure`, `make lane-report`).
 | Mutants caught, partition / tile | 26 of 30, 14 of 20 | 30/30, 20/20 / 30/30, 19/20 |
 | Coverage, lines and branches | 90% | 100%, 100% |
 | Four-state outputs after reset | none unknown | none unknown |
-| Shift mode timed across the levels on `test_clk` | setup and hold 0 | both levels' models carry the shift arcs (partition 2,597 a corner; tile `scan_out` pins from `test_clk`); sign-off's constrained check passes in both modes (run tile-route-23); hold as in the row above |
-| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes (run tile-route-22); tile: run tile-route-23 FAIL on shift hold and two stale pending rows, ir, routing, drc, levels, goals and record unfinished when the session closed; run tile-route-24's timing groups pass but for the 0.5 ps shift hold miss at FF |
+| Shift mode timed across the levels on `test_clk` | setup and hold 0 | met: both levels' models carry the shift arcs (partition 2,597 a corner; tile `scan_out` pins from `test_clk`); sign-off's constrained check passes in both modes (run tile-route-23), setup and hold as in the row above (run tile-route-25) |
+| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes (run tile-route-25, its layout and views those of tile-route-22); tile, run tile-route-25: every check that ended passes, slack on every item in both modes (its one failure was the stale pending row of tile-route-24's miss, now removed); ir (2.02% on VDD), drc on the run's draw of 292 windows, clocks, sdc, constrained, exceptions, power, placement, grid, electrical and rebuilt pass; routing, lvs, levels, goals, faults and record had not ended when the session closed |
 
 ## Repository
 
@@ -171,18 +178,11 @@ reruns when the content of its inputs changes.
 
 Open items stand in `signoff/pending`, each with its figure and run.
 
-* The tile's full sign-off of the final flow has not been run. Run
-  tile-route-23's full sign-off read SIGNOFF FAIL in its slack check on
-  shift hold (-4.4 ps at FF on 15 endpoints, -1.2 ps at TT on 1, all
-  partition 0's log write outputs into cluster 0) and on the two
-  read-window rows that it no longer needed, and every check up to
-  `power` passed; ir, clocks, routing, drc, lvs, levels, goals and record
-  had not finished when the session closed. Run tile-route-24 adds the
-  test hold stage for that miss, and only its timing groups were run
-  (rebuilt, equiv, parasitics, electrical, slack, corners, clocks): they
-  pass but for shift hold at FF on two of partition 4's TSV inputs
-  (-0.5 ps, `pc4_tsv_rd_lane1[55]`), which the ECO stages' own session,
-  with both corners loaded, read at +1.1 ps.
+* The tile has no complete sign-off of the final flow in one run.
+  Run tile-route-25's sign-off ran in three parts (every check but drc
+  and rebuilt, rebuilt, drc): every check that ended passes, among them slack in both modes at SS, TT and FF, clocks, electrical, ir, drc on the run's draw of 292 windows, sdc, constrained, exceptions and rebuilt; routing, lvs, levels, goals, faults and record had not ended when the session closed. Its slack check failed only
+  on the pending row of tile-route-24's shift hold miss, under which
+  nothing fails any more, and the row is removed.
 * The read window at the tile pins is met at SS with no margin (+0.1 ps
   of setup, +0.0 ps of hold, run tile-route-23). The tile times each
   partition by its model, whose arcs from `clk_core` to the read ports
@@ -217,10 +217,12 @@ Open items stand in `signoff/pending`, each with its figure and run.
   full run's own draw had not ended when the session closed, and the
   draws on release-3's GDS do not count for this one. The tile has not
   been checked over every window.
-* The TSV input margin is thin: +2.2 ps at SS on
-  `pc4_tsv_rd_lane3[13]`. The tree stage repeats the pins over 50 ps
-  of slew on the placement estimate, and one pin under it there,
-  `pc4_tsv_rd_lane2[58]`, reads 131 ps routed (+2.4 ps).
+* The TSV input margin is thin: +0.7 ps of setup at SS on
+  `pc0_tsv_status_seq[3]` into `u_pchan0` in sign-off of run
+  tile-route-25 (+2.2 ps on `pc4_tsv_rd_lane3[13]` in release-3). The
+  tree stage repeats the pins over 50 ps of slew on the placement
+  estimate, and one pin under it there, `pc4_tsv_rd_lane2[58]`, read
+  131 ps routed in release-3.
 * The partition's worst hold at FF is +0.1 ps, short of the 5 ps margin
   that flat timing across the tile may need (flat hold at FF passes at
   +0.1 ps).
