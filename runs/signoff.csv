@@ -35,5 +35,5 @@ hci_tile,period_ns,0.8889
 hci_tile,power_mw,367.465
 hci_tile,setup_slack_ns,-0.000312
 hci_tile,synth_cells,9131
-hci_tile,timed_endpoints,47734
+hci_tile,timed_endpoints,50206
 hci_tile,wire_length_um,816781
