@@ -23,13 +23,15 @@ The tile is handed over as a hard block with the views of section 10.
 Its outline and pins are fixed by the committed outline and pin table
 (sections 2 and 3). The figures below come from run release-3, the
 build of release 1.2 from a clean checkout, unless another run is named;
-the views committed in ``handoff/`` are that run's, with timing models
+the views committed in ``handoff/`` are those of run tile-route-25,
+which adds the shift mode's arcs on ``test_clk`` to the timing models
 indexed by input slew (section 10). Release-3's partition and clock
 trees are those of run release-2 (release 1.1), whose figures stand
 where that run is named. Release 1.0 (run release-1) was
 built on views at an ideal slew; where a figure of it is still given,
-its run is named. The design is not signed off, and the misses that
-concern an integrator are stated where they arise.
+its run is named. Both levels read SIGNOFF PASS in both modes on the
+layout of run tile-route-25; the misses that concern an integrator are
+stated where they arise.
 
 2 Outline and notch
 ===================
@@ -194,10 +196,13 @@ run release-3 reads -0.004 ps of setup (2 of 4,762 endpoints,
 ``pc7_rd_lane0_dq[23]``) and -0.035 ps of hold (1,
 ``pc7_rd_lane0_dq[19]``) at SS after the read trim and the read ECO
 stage, +4.0 and +6.2 ps at TT, and +4.6 and +10.1 ps at FF; release 1.1
-read -2.0 and -1.9 ps at SS (run release-2). Flat timing of both
-netlists reads +2.3 ps of setup and -4.0 ps of hold at SS on those
-bits. The read window at the tile pins is therefore not met at SS,
-by 0.035 ps in sign-off and by 4.0 ps of hold in flat timing. The capture
+read -2.0 and -1.9 ps at SS (run release-2). Sign-off of run
+tile-route-25 reads the window met at SS with no margin: +0.1 ps of
+setup (``pc7_rd_lane0_dq[23]``) and +0.0 ps of hold
+(``pc7_rd_lane0_dq[19]``). Flat timing of both netlists reads +2.3 ps
+of setup and -4.0 ps of hold at SS on those bits (run tile-route-23),
+so the window at the tile pins is met in sign-off and missed by 4.0 ps
+of hold in flat timing. The capture
 lanes meet their limits in every run.
 
 4.3 Port budgets

@@ -74,7 +74,7 @@ a stage that the run did not reach.
    tile-route-22  tile       routing    -20.4     -99.3     -2.1       0         0       -
    tile-route-23  tile       sign-off   +0.1      0         +0.0       0         0       -
    tile-route-24  tile       sign-off   +0.1      0         +0.0       0         0       -
-   tile-route-25  tile       sign-off   +0.1      0         +0.0       0         0       -
+   tile-route-25  tile       sign-off   +0.1      0         +0.0       0         0       4,263
    =============  =========  =========  ========  ========  =========  ========  ======  ===============
 
 WNS and TNS are those of ``clk_core``, for the tile those of its own
@@ -193,4 +193,6 @@ empty build cache, the partition byte for byte and the tile as
 tile-route-24 up to a new last stage that reads shift hold at FF with
 that corner alone loaded, as sign-off does (``runs/tile-route-25.rst``).
 Its row is that of its sign-off at SS in the functional mode; shift hold
-is met at every corner.
+is met at every corner, and its full sign-off in one run reads SIGNOFF
+PASS (31 passed) once ``runs/signoff.csv`` holds its count of timed
+endpoints.

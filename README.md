@@ -28,21 +28,20 @@ every via that lands on it, so that no net is routed again (run
 tile-route-21). The partition's layout and views are release 1.1's,
 rebuilt byte for byte.
 
-The design is **not signed off** as a whole. The partition `hci_pchan`
-is signed off: SIGNOFF PASS in modes `func` and `shift` at SS, TT and
-FF, its read window meeting the +-45 ps at its pins with +2.1 ps of
-setup and +2.5 ps of hold at SS. In release 1.2 the tile `hci_tile`
-read SIGNOFF OPEN on one target: the read window at the tile pins missed at SS by
-0.004 ps of setup on 2 of its 4,762 endpoints (`pc7_rd_lane0_dq[23]`)
-and 0.035 ps of hold on 1 (`pc7_rd_lane0_dq[19]`), against 2.0 and
-1.9 ps in release 1.1; it was met at TT and FF. Those two bits had no
-port buffer inside their window on their wires, after seven attempts
-(specification 11.3). Every other check of that tile passed, among them
-clocks, electrical, IR, DRC on the sampled windows, LVS, routing and
-every other path of both modes at every corner. The project's flat
-timing script fails hold at SS on the read window bits and passes
-everything else. `signoff/pending` lists every open miss with its
-figure. RTL freeze is declared on the RTL of commit 6f405cf, which
+Both levels are signed off: `hci_pchan` and `hci_tile` read SIGNOFF
+PASS in modes `func` and `shift` at SS, TT and FF, each in one run of
+every check on the layout of run tile-route-25 (partition: 29 passed;
+tile: 31 passed). The partition's read window meets the +-45 ps at its
+pins with +2.1 ps of setup and +2.5 ps of hold at SS; the tile's is met
+at SS with no margin (+0.1 ps of setup, +0.0 ps of hold). Two targets
+are missed and stand in `signoff/pending` with their figures: `clk_core`
+skew over every register (partition 149.8 ps against 80 ps, tile
+177.8 ps against 100 ps, at SS), and hold at SS on the read window bits
+in the project's flat timing script (-4.0 ps), which sign-off does not
+run. Sign-off's DRC checks a draw of the tile's windows, not every
+window. In release 1.2 the tile read SIGNOFF OPEN on the read window at
+the tile pins alone (-0.004 ps of setup, -0.035 ps of hold at SS, run
+release-3). RTL freeze is declared on the RTL of commit 6f405cf, which
 differs from the first full pass's (63cb6ff) only in the capture FIFO's
 overwrite assertion; both levels synthesize to the same netlists byte
 for byte.
@@ -74,7 +73,8 @@ gives the paths under 1 ps slower flavours that keep functional setup
 at SS (specification 4.5). In its sign-off every slack item passes in
 both modes at SS, TT and FF: shift hold +1.1 ps at FF, and the read
 window met at SS with no margin (+0.1 ps setup, +0.0 ps hold). The
-hand-off views are tile-route-25's (`runs/tile-route-25.rst`,
+hand-off views are tile-route-25's, and the tile's full sign-off of
+that run in one run reads SIGNOFF PASS (`runs/tile-route-25.rst`,
 `signoff/pending`).
 
 ## Targets and results
@@ -97,17 +97,17 @@ project's scripts (`make measure`, `make lane-report`).
 | Partition DRC, LVS, IR drop | clean, 0.5% | clean over all 60 windows (nine draws of sign-off's deck), clean, 0.32% |
 | Tile `clk_core` skew and insertion, flat, every register | 100 ps, 595 ps | **missed** (run tile-route-23): skew 177.8 ps at SS and 104.1 ps at FF, insertion 533.9 / 349.7 ps (the read launch branches 356.1 to 423.9 ps at SS, the core trees 474.5 to 533.9 ps) |
 | Tile `clk_core`, core trees without the read launch branches, flat (not judged) | | 59.5 ps at SS, 35.1 ps at FF (run tile-route-23) |
-| Tile `clk_core` port registers against their mean arrival (sign-off) | 44.4 ps | 26.3 ps at SS |
+| Tile `clk_core` port registers against their mean arrival (sign-off) | 44.4 ps | 14.7 ps at SS (run tile-route-25; release-3: 26.3 ps) |
 | Tile capture lanes, 32 lanes (Gelada-HCI lane report) | 25 ps, 150 ps | skew up to 15.9 ps, insertion up to 136.2 ps at SS; every lane and launch group passes at SS and FF (run tile-route-23) |
 | Tile read window, 32 lanes, nominal | +-45 ps | bits 8.2 to 19.6 ps ahead of `rdqs` at SS, 3.4 to 15.2 ps at FF |
-| Tile read window with uncertainty and derates | +-45 ps | met at SS with no margin: setup +0.1 ps (`pc2_rd_lane3_dq[5]`), hold +0.0 ps (`pc7_rd_lane0_dq[19]`) in sign-off of run tile-route-25 (the same in tile-route-23); release-3: -0.004 / -0.035 ps |
+| Tile read window with uncertainty and derates | +-45 ps | met at SS with no margin: setup +0.1 ps (`pc7_rd_lane0_dq[23]`), hold +0.0 ps (`pc7_rd_lane0_dq[19]`) in sign-off of run tile-route-25 (tile-route-23: +0.1 ps on `pc2_rd_lane3_dq[5]`, +0.0 ps); release-3: -0.004 / -0.035 ps |
 | Tile setup and hold, all paths but the read window | 0 | met in both modes at SS, TT and FF (sign-off of run tile-route-25): functional setup +0.7 ps at SS (`pc0_tsv_status_seq` into `u_pchan0`), hold +1.8 ps at FF; shift hold +8.9 ps at SS, +4.7 ps at TT and +1.1 ps at FF, setup +549 ps at SS |
 | Flat timing across the hierarchy | 0 | setup +2.3 ps at SS, +7.7 ps at FF; hold -4.0 ps at SS on read window bits (2,304 paths), +0.1 ps at FF; minimum input delays delivered to every partition (least 35.8 ps against 25 on the register bus, 18.1 ps against 10 on the log read data, at FF) (run tile-route-23) |
 | Tile IR drop | 2.5% | 2.02% VDD, 2.12% VSS (estimate: the log macro's power is typical only) |
 | Tile DRC | no rule beyond a stock block's | none beyond the stock rules in the 292 windows of the full run's draw on the GDS of tile-route-25, and of the draw with seed 2 on tile-route-23's; not every window is checked (see open items) |
 | Tile LVS | clean | clean (metal traced to the cells' pins, as the kit has no deck) |
 | Tile routing | no violations | none |
-| Tile slew, capacitance, fanout | Liberty and SDC limits | met (sign-off electrical, run tile-route-23) |
+| Tile slew, capacitance, fanout | Liberty and SDC limits | met (sign-off electrical, run tile-route-25) |
 | Scan shift through every chain, final netlists | pass | 16 chains of the partition and 24 of the tile pass (tile: run tile-route-23) |
 | SLVT share, partition / top | 28% of cells | 11.5% / 6.2% (10.4% flat) |
 | Channels between partitions | 12 um | 9.72 um |
@@ -116,7 +116,7 @@ project's scripts (`make measure`, `make lane-report`).
 | Coverage, lines and branches | 90% | 100%, 100% |
 | Four-state outputs after reset | none unknown | none unknown |
 | Shift mode timed across the levels on `test_clk` | setup and hold 0 | met: both levels' models carry the shift arcs (partition 2,597 a corner; tile `scan_out` pins from `test_clk`); sign-off's constrained check passes in both modes (run tile-route-23), setup and hold as in the row above (run tile-route-25) |
-| SIGNOFF PASS, both levels and modes | PASS | partition PASS in both modes (run tile-route-25, its layout and views those of tile-route-22); tile, run tile-route-25: every check that ended passes, slack on every item in both modes (its one failure was the stale pending row of tile-route-24's miss, now removed); ir (2.02% on VDD), drc on the run's draw of 292 windows, clocks, sdc, constrained, exceptions, power, placement, grid, electrical and rebuilt pass; routing, lvs, levels, goals, faults and record had not ended when the session closed |
+| SIGNOFF PASS, both levels and modes | PASS | met: partition SIGNOFF PASS in both modes (29 passed; run tile-route-25, its layout and views those of tile-route-22); tile SIGNOFF PASS in both modes (31 passed) in one run of every check on run tile-route-25, after `runs/signoff.csv` took that run's count of timed endpoints (50,206) |
 
 ## Repository
 
@@ -178,13 +178,8 @@ reruns when the content of its inputs changes.
 
 Open items stand in `signoff/pending`, each with its figure and run.
 
-* The tile has no complete sign-off of the final flow in one run.
-  Run tile-route-25's sign-off ran in three parts (every check but drc
-  and rebuilt, rebuilt, drc): every check that ended passes, among them slack in both modes at SS, TT and FF, clocks, electrical, ir, drc on the run's draw of 292 windows, sdc, constrained, exceptions and rebuilt; routing, lvs, levels, goals, faults and record had not ended when the session closed. Its slack check failed only
-  on the pending row of tile-route-24's shift hold miss, under which
-  nothing fails any more, and the row is removed.
 * The read window at the tile pins is met at SS with no margin (+0.1 ps
-  of setup, +0.0 ps of hold, run tile-route-23). The tile times each
+  of setup, +0.0 ps of hold, runs tile-route-23 and tile-route-25). The tile times each
   partition by its model, whose arcs from `clk_core` to the read ports
   are derated whole, so each bit alone keeps only 0.6 to 2.1 ps of
   setup plus hold at SS while a partition's bits arrive over 3.5 ps
@@ -212,11 +207,11 @@ Open items stand in `signoff/pending`, each with its figure and run.
   others. The partition's draws with seeds 1 to 9 pass and check all
   60 windows together, which `scripts/drc_window_cover.py` establishes
   from the runs' window files (`make drc-cover-pchan`, part of `make
-  signoff`). On the GDS of run tile-route-23 the draw with seed 2 passes
-  (292 windows, about 3 hours on 3 cores beside the other runs); the
-  full run's own draw had not ended when the session closed, and the
-  draws on release-3's GDS do not count for this one. The tile has not
-  been checked over every window.
+  signoff`). On the GDS of run tile-route-25 the draw of its full
+  sign-off runs passes (292 windows); on that of run tile-route-23 the
+  draw with seed 2 passes (292 windows), and the draws on release-3's
+  GDS do not count for either. The tile has not been checked over
+  every window.
 * The TSV input margin is thin: +0.7 ps of setup at SS on
   `pc0_tsv_status_seq[3]` into `u_pchan0` in sign-off of run
   tile-route-25 (+2.2 ps on `pc4_tsv_rd_lane3[13]` in release-3). The
