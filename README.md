@@ -12,70 +12,53 @@ holds the steering maps, thresholds and error counters.
 
 ![Routed tile hci_tile: the notch at the northwest, eight partitions in the south row, log macros in the north band (run tile-route-25)](runs/hci_tile_final.png)
 
+## Status
+
+The design is not signed off. Both levels, `hci_pchan` and `hci_tile`,
+read SIGNOFF PASS in modes `func` and `shift` at SS, TT and FF, each in
+one run of every check on the layout of run tile-route-25 (partition:
+29 passed; tile: 31 passed; `runs/tile-route-25.rst`). But two of the
+project's own checks fail, and the tile's DRC has not been checked over
+every window; each stands in `signoff/pending` with its figure:
+
+* flat timing across the hierarchy (`make measure-flat-timing`, row
+  `flat_timing`): hold -4.0 ps at SS on the read window bits at the
+  tile pins, 2,304 paths (run tile-route-23);
+* `clk_core` skew over every register (`make measure-core-clock`, row
+  `core_clock`): 149.8 ps at SS within the partition against 80 ps, and
+  177.8 ps at SS over the tile against 100 ps (run tile-route-23);
+* sign-off's DRC checks a draw of 292 of the tile's 1,456 windows in a
+  run, a fault of the command (row `drc_windows`).
+
+The partition's read window meets the +-45 ps at its pins with +2.1 ps
+of setup and +2.5 ps of hold at SS; the tile's is met at SS with no
+margin (+0.1 ps of setup, +0.0 ps of hold, sign-off of run
+tile-route-25). The hand-off views are tile-route-25's. RTL freeze is
+declared on the RTL of commit 6f405cf, which differs from the first
+full pass's (63cb6ff) only in the capture FIFO's overwrite assertion;
+both levels synthesize to the same netlists byte for byte.
+
+The partition's timing model carries its shift mode's arcs on
+`test_clk` beside the functional ones, so that the tile's shift mode
+times the scan links between partitions, the scan ports and every other
+partition port on `test_clk`. The tile's read trim gives every read bit
+and strobe a port buffer of five sizes in three flavours, and its read
+ECO stage gives each bit still short at SS on the extracted final wires
+a buffer whose metal keeps every via that lands on it, so that no net
+is routed again. The test clock branches are levelled again on the
+routed wires by the test trim, test level and test hold stages, and the
+hold close stage reads shift hold at FF with that corner alone loaded
+and gives the paths under 1 ps slower flavours that keep functional
+setup at SS (specification 4.5).
+
 **Release 1.2** is commit 30344ab. Its figures come from run release-3,
 `make signoff` on a clean clone of `main` with an empty `build/`, begun
 at the commit before the read ECO stage and taken to 30344ab between its
 invocations; each stage ran on the inputs of 30344ab
-(`runs/release-3.rst`). Release 1.1 is commit 25b70c2 (run release-2,
-`runs/release-2.rst`) and release 1.0 commit 1ea5aef (run release-1).
-
-Against release 1.1, the tile's read trim gives every read bit and
-strobe a port buffer of five sizes in three flavours and routes the
-nets of the resized buffers again (run tile-route-19), and a read ECO
-stage then gives each bit still short at SS, on the extracted final
-wires, the buffer that leaves it the most among those whose metal keeps
-every via that lands on it, so that no net is routed again (run
-tile-route-21). The partition's layout and views are release 1.1's,
-rebuilt byte for byte.
-
-Both levels are signed off: `hci_pchan` and `hci_tile` read SIGNOFF
-PASS in modes `func` and `shift` at SS, TT and FF, each in one run of
-every check on the layout of run tile-route-25 (partition: 29 passed;
-tile: 31 passed). The partition's read window meets the +-45 ps at its
-pins with +2.1 ps of setup and +2.5 ps of hold at SS; the tile's is met
-at SS with no margin (+0.1 ps of setup, +0.0 ps of hold). Two targets
-are missed and stand in `signoff/pending` with their figures: `clk_core`
-skew over every register (partition 149.8 ps against 80 ps, tile
-177.8 ps against 100 ps, at SS), and hold at SS on the read window bits
-in the project's flat timing script (-4.0 ps), which sign-off does not
-run. Sign-off's DRC checks a draw of the tile's windows, not every
-window. In release 1.2 the tile read SIGNOFF OPEN on the read window at
-the tile pins alone (-0.004 ps of setup, -0.035 ps of hold at SS, run
-release-3). RTL freeze is declared on the RTL of commit 6f405cf, which
-differs from the first full pass's (63cb6ff) only in the capture FIFO's
-overwrite assertion; both levels synthesize to the same netlists byte
-for byte.
-
-Since release 1.2 the partition's timing model carries its shift
-mode's arcs on `test_clk` beside the functional ones, so that the tile's
-shift mode times the scan links between partitions, the scan ports and
-every other partition port on `test_clk`, and the core clock skew is
-judged over every `clk_core` register. Read against those models,
-release 1.2's tile missed shift hold, because its test clock balance
-left out the partition's longer `test_clk` path (run tile-route-22) and
-because the test branches, long repeater chains, came out about 105 ps
-faster once routed than the tree stage's placement estimate (run
-tile-route-23). The flow now counts the lead at the tree stage and
-levels the test branches again on the routed wires in three scripted
-stages (specification 4.5). Run tile-route-23 is the tile so built but
-for the last stage; its full sign-off reads SIGNOFF FAIL on shift hold
-alone: -4.4 ps at FF (15 endpoints) and -1.2 ps at TT (1) on partition
-0's log write outputs, and two pending rows of the read window that it
-now meets. Run tile-route-24 adds that last stage, which gives one cell
-of partition 0's test chain a slower flavour; its timing sign-off
-passed but for shift hold at FF on two of partition 4's TSV inputs, by
-0.5 ps, which the ECO stages, timing SS and FF in one session, read at
-+1.1 ps. Run tile-route-25 rebuilt both levels from the committed files
-on an empty build cache (the partition and its views byte for byte,
-the tile stage for stage as tile-route-24) and adds a stage that reads
-shift hold at FF with that corner alone loaded, as sign-off does, and
-gives the paths under 1 ps slower flavours that keep functional setup
-at SS (specification 4.5). In its sign-off every slack item passes in
-both modes at SS, TT and FF: shift hold +1.1 ps at FF, and the read
-window met at SS with no margin (+0.1 ps setup, +0.0 ps hold). The
-hand-off views are tile-route-25's, and the tile's full sign-off of
-that run in one run reads SIGNOFF PASS (`runs/tile-route-25.rst`,
-`signoff/pending`).
+(`runs/release-3.rst`). Its tile read SIGNOFF OPEN on the read window
+at the tile pins alone (-0.004 ps of setup, -0.035 ps of hold at SS).
+Release 1.1 is commit 25b70c2 (run release-2, `runs/release-2.rst`) and
+release 1.0 commit 1ea5aef (run release-1).
 
 ## Targets and results
 
